@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan added
+three cases (S1 to S3). Each row gives the failing case, its severity, the
+fix that the specification now carries and the bench run or flow run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the bank taken from ``m[2:0]`` and the class in ``m[1:0]``, a
+       class-0 storm from four ports on four pipes lands in two banks,
+       which serve 1.75 of 4 updates a cycle. Over half the charges are
+       dropped.
+     - high
+     - Bank ``m[2:0] ^ m[5:3] ^ m[8:6]``, entry ``m[9:3]``, in slices and
+       banks alike.
+     - ``storm``: single-class storm at four descriptors a cycle, no drop,
+       charges equal to the model's
+   * - 2
+     - A link aggregate on one meter gives one merged update a cycle to a
+       bank that serves seven in eight. Its queue fills in about 64 cycles,
+       then one charge in eight is lost and the bank's other meters starve.
+     - high
+     - An update joins a waiting entry of its meter. Entry counts are 6 and
+       20 bits, and an overflowing sum takes a new entry.
+     - ``storm``: four pipes on one meter plus a second meter of the same
+       bank, and two aggregates in one bank, sustained
+   * - 3
+     - A whole rate unit per refill is 7.8 Mb/s or 976,563 packets per
+       second, so a 10,000 packet/s limit can't be set.
+     - medium
+     - Eight fraction bits per rate, added by a dither on the bit-reversed
+       pass count.
+     - ``refill``: fractional rate over 256 sweeps, credit equal to the
+       model's
+   * - 4
+     - A lone event waits in a half-filled tail word in flops. The
+       interrupt is high but a read returns empty, because the head is
+       fetched only from the SRAM.
+     - medium
+     - Each event is written at once into its half word with the write
+       mask. A write into the head word also updates the head copy.
+     - ``events``: one event alone, read, interrupt falls, and an event
+       written into the head word right after its prefetch
+   * - 5
+     - The reset sweep shares the write port with refills, and a meter
+       access right after reset reads an unwritten word or is overwritten.
+     - medium
+     - Sweeper, queues and meter accesses start only when the sweep has
+       ended (cycle 128).
+     - ``reset_core``: meter write and read in the first cycle after a
+       core reset, and one held across it
+   * - 6
+     - A register write moves a meter to another profile just before its
+       refill. Stage P sends the old index and the refill clamps at the
+       old burst.
+     - medium
+     - The profile index is bypassed into stage P1 like the word into C.
+     - ``bypass``: profile change at each distance of one to four cycles
+       before a refill of the same meter
+   * - 7
+     - A double error in the profile index or the credit sign bit is
+       counted, then re-encoded, so the meter runs on a wrong profile or
+       stays suppressed.
+     - medium
+     - An uncorrectable word with no bypassed value is replaced by the
+       reset word and the operation's change is dropped. The meter is
+       recorded.
+     - ``ecc``: double-bit injection into the profile index and into the
+       credit sign bit
+   * - 8
+     - A register port reset during a meter access that waits for the
+       sweep ends while the acknowledge is still low. The bridge issues
+       anew and takes the late acknowledge as its own.
+     - medium
+     - Every core access is bounded (136 cycles) and the register port
+       reset's minimum length (64 ``reg_clk`` and 160 ``clk`` cycles)
+       covers it.
+     - ``reset_port``: register port reset in each cycle of a transfer,
+       one of them waiting for the sweep, then a new access
+   * - 9
+     - The first cell estimate at 16 profiles can't reach 53,000 cells
+       within 8 to 24 profiles.
+     - low
+     - Estimate redone (about 58,000 at 16 profiles). The first synthesis
+       counts and ``PROFILES`` is set from it.
+     - First synthesis, recorded in the run table
+   * - 10
+     - About 260 bus bits cross the bank row on M6, half its tracks there,
+       while the plan had dense M6 straps over the macros.
+     - low
+     - M6 straps stay sparse over the bank row and M5 carries the macro
+       supply.
+     - Global-route congestion of the bus band and the bank row, recorded
+       in the run table
+   * - 11
+     - The 128:1 lookup and the profile trip were budgeted at half of what
+       the SS Liberty gives.
+     - low
+     - Budgets corrected. The profile trip takes two stages (P1 out, P2
+       back).
+     - Placed timing at SS with scan flops and OCV, worst paths recorded
+   * - S1
+     - One charge can suppress both buckets at once (or one refill release
+       both), but the event held one bucket and the bank buffer one event,
+       so one change was lost.
+     - medium
+     - One event per operation, with a changed bit and a new-state bit for
+       each bucket and a 17-bit time stamp.
+     - ``events``: both buckets changed by one charge and by one refill
+   * - S2
+     - An enable write held across a core reset is served a few cycles
+       after it, while the banks still initialize, and charges are lost.
+     - medium
+     - Metering is active only when the enable bit and the
+       initialization flag are both set.
+     - ``reset_core``: enable write held across a core reset, charges
+       equal to the model's
+   * - S3
+     - An event written in the cycle that its word's prefetch read is
+       issued is overwritten by the old word that the read returns, and an
+       event 128 places old is read instead.
+     - medium
+     - From the prefetch read until the copy is loaded, writes to that word
+       are merged into the returned data by half.
+     - ``events``: arrival in the cycle the prefetch is issued and in the
+       next one, just after the queue empties

@@ -1,0 +1,524 @@
+Saurashtra-SC specification
+===========================
+
+Saurashtra-SC meters broadcast and unknown-unicast traffic for the four
+ingress pipes of a 2.4 Tb/s switch. It holds 1,024 meters (256 logical
+ports times four storm classes), each with a byte bucket and a packet
+bucket, and answers every descriptor with a forward or suppress bit at four
+descriptors per cycle without backpressure. It also carries the 576-bit
+header-metadata bus from the parsers to the packet buffer.
+
+The block is one flat level, ``saurashtra_sc``, on ASAP7 with the reduced
+cell list, at 1.0 GHz (``clk``) with a 250 MHz register port (``reg_clk``)
+that is asynchronous to the core. Ports, register map and the outcome of
+colliding requests are in *Saurashtra-SC interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Content
+   * - Decision
+     - ``sc_decide``
+     - input registers, 1,024 suppression flops in eight slices of 128,
+       two-level lookup, output registers
+   * - Combining
+     - ``sc_combine``
+     - same-meter merge, eight coalescing bank queues, drop counters
+   * - Meter bank (8)
+     - ``sc_bank``
+     - 128x64 SRAM, read-modify-write pipeline, SECDED, bypass
+   * - Sweeper and profiles
+     - ``sc_sweep``
+     - sweep and pass counters, ``PROFILES`` x 132-bit profile table,
+       shared lookup
+   * - Event queue
+     - ``sc_events``
+     - per-bank event buffers, collector, 64x64 SRAM, head copy
+   * - Register block
+     - ``sc_regs``
+     - core-side registers, counters, read multiplexer, meter access
+   * - Register bridge
+     - ``sc_reg_bridge``
+     - ``reg_clk`` side of the register port and the crossing
+   * - Pass-through
+     - ``sc_hdr_pass``
+     - 576 entry and 576 exit flops
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sc_ram_128x64``, ``sc_ram_64x64``, ``sc_clock_gate`` and ``sc_sync``.
+
+Cycle numbering
+---------------
+
+All core timing below is in ``clk`` cycles. A signal "in cycle x" is its
+value between the rising edge that starts cycle x and the one that ends it.
+A register "loaded at the end of x" shows its new value in cycle x+1.
+
+Core cycle 0 is the first cycle after a core reset in which the reset
+synchronizer output is high (see Resets). The cycle counter, the
+initialization sweep and the event time stamps count from it.
+
+Meters and banks
+----------------
+
+Meter ``m`` (10 bits) belongs to logical port ``m[9:2]`` and storm class
+``m[1:0]``. It lives in bank ``b = m[2:0] ^ m[5:3] ^ m[8:6]`` at entry
+``e = m[9:3]``. The map is one-to-one. The inverse is
+``m = {e, b ^ e[2:0] ^ e[5:3]}``. A port's four classes land in four
+banks, and one class of many ports spreads over all eight.
+
+Meter word
+~~~~~~~~~~
+
+Each bank entry is a 64-bit codeword: 57 data bits and 7 check bits of a
+Hsiao SECDED code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 26:0
+     - byte credits, two's complement
+   * - 49:27
+     - packet credits, two's complement
+   * - 54:50
+     - profile index
+   * - 55
+     - byte bucket suppressed
+   * - 56
+     - packet bucket suppressed
+   * - 63:57
+     - check bits
+
+The reset word has every data bit 0 (profile 0, zero credits, both buckets
+released), and its check bits are 0 as well. A meter is *suppressed* while
+either of its buckets is.
+
+Profiles
+~~~~~~~~
+
+The profile table holds ``PROFILES`` profiles (16 planned, 8 to 24
+accepted) in flops. Each has six fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - byte rate
+     - 24
+     - bytes added per refill, 16 integer and 8 fraction bits
+   * - byte burst
+     - 24
+     - upper bound of byte credits
+   * - byte resume
+     - 24
+     - byte credits at which a suppressed byte bucket is released
+   * - packet rate
+     - 20
+     - packets added per refill, 12 integer and 8 fraction bits
+   * - packet burst
+     - 20
+     - upper bound of packet credits
+   * - packet resume
+     - 20
+     - packet credits at which a suppressed packet bucket is released
+
+Profiles have no reset. Software writes every profile that a meter can
+select before it enables metering. A profile index of ``PROFILES`` or more
+selects profile 0, and each refill that does so is counted in
+PROFILE_RANGE.
+
+Metering enable
+~~~~~~~~~~~~~~~
+
+Metering is *active* in cycle x when both the enable bit of CONTROL and the
+initialization flag were set at the start of x (both are registers). It is
+inactive after every core reset. While inactive, every valid descriptor is
+forwarded, nothing is charged and the sweeper does not run. A write that
+sets the enable bit during the initialization sweep takes effect only when
+the sweep has ended in all banks.
+
+Decision stage
+--------------
+
+The decision is a four-register pipeline. A descriptor that stands at the
+pins in cycle t gets its decision at ``dec_forward`` in cycle t+4.
+
+* End of t: the input registers beside the north pins load
+  ``desc_valid``, ``desc_meter`` and ``desc_length``.
+* Cycle t+1: each pipe's entry ``e`` goes to all eight slices. Each slice
+  selects one bit per pipe with a 128:1 multiplexer. The 32 results are
+  loaded at the end of t+1. The suppression value used for the descriptor
+  is therefore the slice flop as it stands in cycle t+1.
+* Cycle t+2: per pipe, an 8:1 multiplexer on the bank number gives the
+  suppression bit ``s``. With ``a`` the metering-active flag in cycle t+2,
+  the forward bit is ``valid & !(a & s)`` and the charge bit is
+  ``valid & a & !s``. Both are loaded at the end of t+2.
+* Cycle t+3: the output register beside the pins loads the forward bit at
+  the end of t+3 and drives ``dec_forward`` in cycle t+4.
+
+An invalid slot returns 0. The slice bit of meter m is written only by its
+own bank, at the end of the bank's stage W (see below), so a descriptor in
+cycle t sees every bank write that ended at or before the end of cycle t.
+
+Combining stage
+---------------
+
+Only charged descriptors are charged. Per cycle:
+
+* Cycle t+3: the charged descriptors of cycle t are compared pairwise.
+  Each charged pipe p whose meter equals that of a lower charged pipe
+  merges into the lowest such pipe. A merged update carries the meter, a
+  packet count (1 to 4) and a byte count (the sum of the lengths, up to
+  65,532). The updates are loaded at the end of t+3.
+* Cycle t+4: each update goes to the queue of its bank. The queue is
+  updated at the end of t+4, so the update can be issued to the bank from
+  cycle t+5 on.
+
+Bank queues
+~~~~~~~~~~~
+
+Each bank has a queue of ``QUEUE_DEPTH`` = 8 entries, issued oldest first.
+An entry holds the 7-bit bank entry, a 6-bit packet count and a 20-bit byte
+count. In cycle x, with the arriving updates of that bank taken in pipe
+order:
+
+1. If the bank takes the queue head in cycle x (see bank arbitration), the
+   head is removed at the end of x.
+2. An update joins the youngest waiting entry of the same bank entry when
+   that entry is not the head issued in x and both sums fit (packets at
+   most 63, bytes at most 1,048,575).
+3. Otherwise it takes a new entry at the tail, if the entries held at the
+   start of x plus those added in x are fewer than 8. The head removed in
+   x still counts.
+4. Otherwise it is dropped, and the bank's saturating 32-bit drop counter
+   counts it.
+
+A bank's load is thus bounded by the number of distinct meters waiting,
+and a link aggregate storming one meter from all pipes never fills its
+queue. The remaining overload is more distinct meters in one bank than the
+bank serves: seven operations in eight cycles when metering is active, less
+the register accesses. Such an overload drops updates and counts them.
+
+Meter bank
+----------
+
+Each bank does at most one operation per cycle in a six-stage pipeline: A,
+R, P1, P2, C and W. An operation taken in stage A in cycle x is in R in
+x+1, P1 in x+2, P2 in x+3, C in x+4 and W in x+5.
+
+Arbitration (stage A, cycle x), highest first:
+
+1. a refill, when metering is active in x and the sweep counter's bank is
+   this bank;
+2. a pending register access of this bank, once initialization has ended;
+3. the queue head, once initialization has ended.
+
+Stages:
+
+* A: selection and SRAM read address.
+* R: read data, SECDED check and correction.
+* P1: for a refill, the newest profile index goes to the centre, where the
+  profile table is read and the profile is registered at the end of P1.
+* P2: the profile comes back and is registered in the bank.
+* C: newest word (bypass), credit arithmetic, flags and event.
+* W: SECDED encode and SRAM write. At the end of W the slice bit of the
+  meter takes the meter's new suppressed value, the event (if any) enters
+  the bank's event buffer, and a register access completes.
+
+Every operation writes its word back in W. A register read writes back the
+word it read, which also scrubs a corrected single-bit error.
+
+Newest value
+~~~~~~~~~~~~
+
+Every operation acts on the newest value of its word, that is, the value
+left by all earlier operations of the same bank in issue order, as if they
+ran one at a time. The SRAM read in A misses the writes of the five
+operations issued in the five cycles before it, so stage C takes the word
+from the operation in W and from the four writes that landed since the read
+was issued. Stage P1 takes the newest profile index the same way, so a
+refill right after a profile index change uses the new profile. The bypass
+carries the word as computed, before any error injection.
+
+A read and a write of one word in one cycle return the old word. The
+design never relies on that.
+
+Credit arithmetic
+~~~~~~~~~~~~~~~~~
+
+A charge of ``n`` packets and ``k`` bytes:
+
+* byte credits become ``max(bytes - k, -2^26)``, packet credits
+  ``max(packets - n, -2^22)``;
+* a bucket whose new credits are below 0 becomes suppressed, and a
+  suppressed bucket stays suppressed.
+
+A refill with profile ``f`` and pass count ``q``:
+
+* the dither bit of a rate is 1 when the bit-reversed value of ``q[7:0]``
+  is less than the rate's 8 fraction bits;
+* byte credits become ``min(bytes + byte_rate_int + byte_dither,
+  byte_burst)``, packet credits likewise with the packet fields;
+* a suppressed bucket whose new credits are at least its resume level is
+  released. Credits are signed, and rates, bursts and resume levels are
+  unsigned.
+
+Over 256 sweeps the dither adds exactly the fraction times 256. The meter's
+profile index and flags are otherwise unchanged. A register write replaces
+the whole data word with the meter registers, and a register read leaves
+it unchanged.
+
+A charge or refill that changes either bucket's flag makes one event
+(see Event queue). Register accesses make no event.
+
+Error handling
+~~~~~~~~~~~~~~
+
+A single-bit error in a word read from the SRAM is corrected and counted
+in ECC_CORRECTED. A double-bit error is counted in ECC_UNCORRECTABLE, and
+its meter is recorded in ECC_LAST_METER (the highest-numbered bank's when
+several banks see one in the same cycle). A word that the bypass replaces is
+not checked or counted.
+
+An uncorrectable word is never re-encoded. For a charge, a refill or a
+register read, the bank writes the reset word and drops the operation's own
+change, and the meter's slice bit becomes 0. No event is made. A register
+read then returns the reset word. A register write writes its own data as
+usual.
+
+The ECC_INJECT register flips one or two chosen codeword bits of the next
+SRAM write of a chosen bank. The bypass keeps the word as computed, so the
+error shows only to a later read from the SRAM.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset every bank writes the reset word into entry i in cycle
+i, for i = 0 to 127, all banks at once. The initialization flag is set at
+the end of cycle 127, so register meter accesses, queue issue and (with
+the enable bit set) refills and charges start in cycle 128. All slice flops
+are 0 from the reset on.
+
+Sweeper
+-------
+
+The sweeper holds a 10-bit sweep counter ``c`` and a pass counter, both 0
+after reset. In every cycle in which metering is active it issues a refill
+to bank ``c[2:0]``, entry ``c[9:3]``, then increments ``c``, and the pass
+counter increments when ``c`` wraps from 1023 to 0. The refill uses the pass
+count of its stage A cycle. While metering is inactive both counters hold.
+Every meter is therefore refilled exactly every 1,024 active cycles, and at
+most one refill is in stage P1 in any cycle, so one lookup in the centre
+serves all banks.
+
+A refill reads the profile table as it stands in its P1 cycle. A register
+write to a profile field is loaded at the end of its decode cycle (see
+Register access), so it applies to refills whose P1 cycle comes later.
+
+Event queue
+-----------
+
+Event format
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid, 1 in every event
+   * - 30:21
+     - meter index
+   * - 20
+     - byte bucket changed
+   * - 19
+     - byte bucket suppressed after the operation
+   * - 18
+     - packet bucket changed
+   * - 17
+     - packet bucket suppressed after the operation
+   * - 16:0
+     - cycle counter in the operation's W cycle, low 17 bits
+
+One operation that changes both buckets makes one event with both changed
+bits set.
+
+Collection
+~~~~~~~~~~
+
+Each bank has a one-entry event buffer. An event made at the end of W is
+stored when the buffer is empty at the start of that cycle or its event is
+taken by the collector in that cycle. Otherwise it is lost and counted in
+LOST_EVENTS.
+
+The queue holds up to 128 events in a 64x64 SRAM, two to a word: slot s is
+word ``s >> 1``, bits 31:0 for even s and 63:32 for odd s. Each event is
+written at once into its half with the macro's write mask. In cycle x the
+collector, with ``room`` = 128 minus the count at the start of x, takes the
+first occupied buffer in round-robin order starting at its pointer, if
+``room`` is at least 1, into slot ``wp``. When ``wp`` is even, ``room`` is at
+least 2 and another occupied buffer follows in round-robin order, it takes
+that one into slot ``wp+1`` in the same cycle. The pointer then moves to the
+bank after the last one taken. Events taken in x are readable from x+1 on.
+A buffered event is never dropped. It waits for room, and new events of its
+bank are lost meanwhile.
+
+Reading
+~~~~~~~
+
+Reading EVENT in decode cycle k returns the oldest event and removes it
+(at the end of k) when the count at the start of k is not 0, and returns 0
+otherwise. The head word is kept in flops so that a read is answered at
+once. From the cycle in which the next head word's SRAM read is issued
+until the copy is loaded, every event written into that word is merged
+into the returned data by half, so no event is lost or read twice.
+
+``event_irq`` is high while the queue holds an event and the interrupt
+enable bit of CONTROL is set. A core flop loads ``irq_enable & (count !=
+0)`` at the end of every cycle, and ``reg_clk`` takes it through a two-flop
+synchronizer and an output flop.
+
+Register access
+---------------
+
+The host raises ``reg_req`` with ``reg_addr``, ``reg_write`` and
+``reg_wdata``, holds them until ``reg_ack`` and sees one transfer at a time.
+The crossing is a four-phase level handshake:
+
+``reg_clk`` side, in each cycle (all loads at the end of the cycle):
+
+* IDLE: if ``reg_req`` is 1, load the hold registers (address, write flag,
+  data), set the request level and go to WAIT_ACK.
+* WAIT_ACK: if the synchronized acknowledge is 1, set ``reg_ack`` for one
+  cycle with ``reg_rdata`` (the core's read data for a read, 0 for a
+  write), clear the request level and go to WAIT_LOW.
+* WAIT_LOW: if the synchronized acknowledge is 0, go to IDLE.
+
+``reg_ack`` is 0 and ``reg_rdata`` is 0 in every other cycle.
+
+Core side: the request level passes a two-flop synchronizer. The core is
+idle when its acknowledge level is 0 and no meter access is under way. The
+decode cycle k is the first idle cycle, outside reset, in which the
+synchronized request is 1. In k the core reads the hold registers, which
+the bridge keeps stable while its request level is 1.
+
+* A register read returns the register's value in cycle k. A register
+  write is loaded at the end of k. Both set the acknowledge level at the
+  end of k.
+* A write of METER_COMMAND posts a meter access to the bank of METER_INDEX.
+  It is pending from cycle k+1 and completes at the end of its W cycle,
+  when the meter registers take the result (for a read) and the
+  acknowledge level is set.
+* The acknowledge level is cleared at the end of the first cycle after it
+  was set in which the synchronized request is 0.
+
+The acknowledge level passes a two-flop synchronizer into ``reg_clk``. The
+hold registers and the core's read data have no reset and are taken only
+while the synchronized level that qualifies them is 1.
+
+Register counters saturate at their width. The counts reach the register
+block late in their cycle, so they are registered first: an event counted
+in cycle x is added at the end of x+1, and ECC_LAST_METER is loaded then as
+well. A write to a counter clears it at the end of the decode cycle k, and
+the counts added at that edge (those of cycle k-1) are kept in the new
+value.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk`` domain) and ``reg_rst_n`` the register
+port (``reg_clk`` domain). Each passes a two-flop synchronizer in its own
+domain, and the synchronizer output acts synchronously. The core is in
+reset in each cycle in which its synchronizer output is 0, and its
+registers take their reset values at the end of the first such cycle, so
+``dec_forward`` is 0 from the third rising edge of ``clk`` after ``rst_n``
+falls. Scan flops have no asynchronous reset, and pass-through and
+datapath flops have no reset. Synchronizer flops have no reset.
+
+While the core is in reset, ``dec_forward`` is 0 and the core does not
+acknowledge. A request held across a core reset is served after the reset
+ends, with the core state as reset, and a meter access then waits for the
+initialization sweep. A core reset empties the pipelines and queues,
+clears every counter, register and slice flop, and restarts the
+initialization sweep. Profiles keep their values.
+
+A register port reset alone clears the request level, ``reg_ack`` and
+``reg_rdata`` and puts the bridge in WAIT_LOW. The core finishes what it has
+started and drops its acknowledge when it sees the request fall, and the
+bridge issues no new request before the acknowledge has fallen.
+``event_irq`` is 0 while the register port is in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The longest core access is a meter access posted in the first cycle after
+a core reset. It waits 128 cycles for the initialization sweep, at most one
+more for a refill slot, and six for the bank pipeline, so it completes at
+most 136 cycles after its decode cycle. Adding the request synchronizer
+(three cycles) and the acknowledge drop (three cycles), the core side of
+any transfer ends within 142 ``clk`` cycles of the request level falling.
+
+* ``rst_n`` must be low for at least 32 ``clk`` cycles and at least 8
+  ``reg_clk`` cycles, with both clocks running. That covers the reset
+  synchronizer and lets the bridge settle on either outcome of an
+  acknowledge that the reset cut short: it either has taken it and
+  dropped its request, or still holds the request, which the core then
+  serves again.
+* ``reg_rst_n`` must be low for at least 64 ``reg_clk`` cycles (256 ns) and
+  at least 160 ``clk`` cycles, with both clocks running. That covers the
+  longest core access, so a late acknowledge can't be taken for a new
+  request.
+
+Both resets may be asserted together, in either order.
+
+Pass-through
+------------
+
+``hdr_in`` is loaded into the entry register beside the west edge at the
+end of cycle t and into the exit register beside the east edge at the end
+of t+1, so ``hdr_out`` in cycle t+2 equals ``hdr_in`` of cycle t. These
+1,152 flops are scanned and have no reset.
+
+Clocks, scan and floorplan
+--------------------------
+
+``clk`` is one tree from the north pin, with clock gates for each profile,
+the register block and idle bank stages. The SRAM clock pins are balanced
+with the register tree. ``reg_clk`` has its own small tree. In scan shift
+mode both clocks run at 10 ns with ``scan_en`` = 1. Scan uses 16 chains, 15
+on ``clk`` balanced and stitched by location and one on ``reg_clk``.
+Synchronizer flops stay out of the chains, and clock gates take
+``scan_en`` as their test enable.
+
+The outline is 2:1 with the long side east-west, sized for 52% starting
+utilization (cells and macros over the core). The data flows from north to
+south:
+
+* North band: pipe pins grouped by pipe (pipe 0 westmost), ``clk`` and
+  ``rst_n`` at the centre, with the input and output registers, the merge
+  and the second lookup level just inside the edge.
+* Below it the eight state slices and bank queues, each above its bank.
+* Middle: the bank row, banks 0 to 3 west and 4 to 7 east, upright, each
+  with its pin edge facing its own pipeline logic. The centre column holds
+  the sweeper, the profile table, the event macro and the register block.
+* South band: the register bridge, with the register port, ``event_irq``,
+  scan, ``reg_clk`` and ``reg_rst_n`` pins at the centre of the south edge.
+
+The bus pins spread in bit order (bit 0 southmost) over the middle of the
+west and east edges on M4 and M6. The bus runs straight across on M4 and
+M6 and takes M6 over the macros, which block M1 to M4. M5 and M7 stay free
+for the north-south traffic. Signals use M1 to M7, and M8 and M9 carry
+power. The grid is M1 and M2 rails, sparse M5 and M6 straps (M5 dense over
+the macros, M6 sparse there for the bus) and an M8 and M9 mesh, with the
+block's supply pins on M9. Static drop must stay within 3% of 0.63 V at
+SS with 3 mW per bank macro and 2 mW for the event macro.
