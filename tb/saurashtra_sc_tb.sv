@@ -1,0 +1,1758 @@
+module saurashtra_sc_tb;
+
+  localparam int PROFILES = 16;
+
+  localparam logic [11:0] ID             = 12'h000;
+  localparam logic [11:0] CONTROL        = 12'h001;
+  localparam logic [11:0] STATUS         = 12'h002;
+  localparam logic [11:0] EVENT          = 12'h003;
+  localparam logic [11:0] LOST_EVENTS    = 12'h004;
+  localparam logic [11:0] PROFILE_RANGE  = 12'h005;
+  localparam logic [11:0] ECC_CORRECTED  = 12'h006;
+  localparam logic [11:0] ECC_UNCORR     = 12'h007;
+  localparam logic [11:0] ECC_LAST_METER = 12'h008;
+  localparam logic [11:0] ECC_INJECT     = 12'h009;
+  localparam logic [11:0] METER_INDEX    = 12'h010;
+  localparam logic [11:0] METER_BYTES    = 12'h011;
+  localparam logic [11:0] METER_PACKETS  = 12'h012;
+  localparam logic [11:0] METER_STATE    = 12'h013;
+  localparam logic [11:0] METER_COMMAND  = 12'h014;
+  localparam logic [11:0] DROP_COUNT     = 12'h020;
+  localparam logic [11:0] PROFILE_BASE   = 12'h100;
+
+  localparam int CORE_RESET_CYCLES = 32;   // clk cycles, also 8 reg_clk cycles
+  localparam int PORT_RESET_CYCLES = 64;   // reg_clk cycles, also 256 clk cycles
+
+  // PORTS
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic [3:0]    desc_valid = '0;
+  logic [39:0]   desc_meter = '0;
+  logic [55:0]   desc_length = '0;
+  logic [575:0]  hdr_in = '0;
+  logic          reg_clk = 1'b0;
+  logic          reg_rst_n = 1'b0;
+  logic          reg_req = 1'b0;
+  logic          reg_write = 1'b0;
+  logic [11:0]   reg_addr = '0;
+  logic [31:0]   reg_wdata = '0;
+  logic          scan_en = 1'b0;
+  logic [15:0]   scan_in = '0;
+
+  wire  [3:0]    dec_forward;
+  wire  [575:0]  hdr_out;
+  wire           reg_ack;
+  wire  [31:0]   reg_rdata;
+  wire           event_irq;
+  wire  [15:0]   scan_out;
+
+  wire  [3:0]    model_forward;
+  wire  [575:0]  model_hdr_out;
+  wire           model_ack;
+  wire  [31:0]   model_rdata;
+  wire           model_irq;
+  wire  [15:0]   model_scan_out;
+
+  saurashtra_sc dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .desc_valid  (desc_valid),
+    .desc_meter  (desc_meter),
+    .desc_length (desc_length),
+    .dec_forward (dec_forward),
+    .hdr_in      (hdr_in),
+    .hdr_out     (hdr_out),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .event_irq   (event_irq),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  sc_model #(.PROFILES(PROFILES)) model (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .desc_valid  (desc_valid),
+    .desc_meter  (desc_meter),
+    .desc_length (desc_length),
+    .dec_forward (model_forward),
+    .hdr_in      (hdr_in),
+    .hdr_out     (model_hdr_out),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (model_ack),
+    .reg_rdata   (model_rdata),
+    .event_irq   (model_irq),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (model_scan_out)
+  );
+
+  // CLOCKS
+  // reg_clk edges sit 0.3 ns off the clk grid, so no edge of one clock meets an edge of the other.
+  real period_ns;
+  int  clock_count = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #2.0 reg_clk = ~reg_clk;
+  end
+
+  always @(posedge clk) clock_count++;
+
+  // CHECKING
+  bit    core_checking = 1'b0;
+  bit    port_checking = 1'b0;
+  int    mismatches = 0;
+  int    failures = 0;
+  string test_name;
+
+  task automatic finish_bench();
+    $display("%s: %0d mismatches, %0d failed checks at %0.1f ns", test_name, mismatches, failures,
+             $realtime);
+    if (mismatches == 0 && failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic mismatch(input string signal, input logic [575:0] expected, input logic [575:0] seen);
+    mismatches++;
+    $error("%0.3f ns: %s expected %0h seen %0h", $realtime, signal, expected, seen);
+    if (mismatches >= 20) finish_bench();
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $error("%0.3f ns: %s", $realtime, message);
+    if (failures >= 20) finish_bench();
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    core_checking = 1'b1;
+  end
+
+  initial begin
+    repeat (3) @(posedge reg_clk);
+    port_checking = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (core_checking) begin
+      if (dec_forward !== model_forward) mismatch("dec_forward", model_forward, dec_forward);
+      if (hdr_out !== model_hdr_out) mismatch("hdr_out", model_hdr_out, hdr_out);
+      if (scan_out !== 16'h0) mismatch("scan_out", 16'h0, scan_out);
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (port_checking) begin
+      if (reg_ack !== model_ack) mismatch("reg_ack", model_ack, reg_ack);
+      if (reg_rdata !== model_rdata) mismatch("reg_rdata", model_rdata, reg_rdata);
+      if (event_irq !== model_irq) mismatch("event_irq", model_irq, event_irq);
+    end
+  end
+
+  // HELPERS
+  function automatic logic [2:0] bank_of(input int meter);
+    logic [9:0] m;
+    m = 10'(meter);
+    return m[2:0] ^ m[5:3] ^ m[8:6];
+  endfunction
+
+  function automatic int meter_of(input int bank, input int entry);
+    logic [6:0] e;
+    e = 7'(entry);
+    return int'({e, 3'(bank) ^ e[2:0] ^ e[5:3]});
+  endfunction
+
+  // meter refilled when the sweep counter holds index
+  function automatic int meter_at_sweep(input int index);
+    return meter_of(index % 8, (index / 8) % 128);
+  endfunction
+
+  function automatic int sweep_index(input int meter);
+    return int'(bank_of(meter)) + 8 * (meter / 8);
+  endfunction
+
+  function automatic int random_length();
+    case ($urandom_range(0, 15))
+      0: return $urandom_range(0, 16383);
+      1: return 16383;
+      2: return 64;
+      default: return $urandom_range(64, 1518);
+    endcase
+  endfunction
+
+  // TRAFFIC
+  typedef enum int {
+    TRAFFIC_MANUAL, TRAFFIC_IDLE, TRAFFIC_BALANCED, TRAFFIC_RANDOM, TRAFFIC_STORM,
+    TRAFFIC_AGGREGATE, TRAFFIC_OVERLOAD
+  } traffic_t;
+
+  traffic_t traffic = TRAFFIC_IDLE;
+  int       density = 16;          // valid slots per 16
+  int       pool [$];
+  int       storm_class = 0;
+  int       storm_order [8];
+  int       storm_block = 0;
+  int       aggregate_a = 0;
+  int       aggregate_b = 0;
+  int       aggregate_pattern = 0;
+  int       aggregate_length = 0;  // 0 for random lengths
+  int       overload_bank = 0;
+  bit       counting = 1'b0;
+  longint   descriptors_sent = 0;
+  longint   counted_cycles = 0;
+  bit       phase = 1'b0;
+
+  task automatic drive_traffic();
+    int entries [4];
+    for (int p = 0; p < 4; p++) begin
+      desc_meter[10 * p +: 10] = 10'($urandom);
+      desc_length[14 * p +: 14] = 14'(random_length());
+    end
+    desc_valid = '0;
+    phase = !phase;
+    case (traffic)
+      TRAFFIC_BALANCED: begin
+        for (int p = 0; p < 4; p++) begin
+          desc_valid[p] = 1'b1;
+          desc_meter[10 * p +: 10] = 10'(meter_of(4 * int'(phase) + p, $urandom_range(0, 127)));
+          if (p > 0 && $urandom_range(0, 15) == 0) desc_meter[10 * p +: 10] = desc_meter[10 * (p - 1) +: 10];
+        end
+      end
+      TRAFFIC_RANDOM: begin
+        for (int p = 0; p < 4; p++) begin
+          desc_valid[p] = ($urandom_range(0, 15) < density);
+          desc_meter[10 * p +: 10] = 10'(pool[$urandom_range(0, pool.size() - 1)]);
+        end
+      end
+      TRAFFIC_STORM: begin
+        if (!phase) begin
+          storm_block = $urandom_range(0, 31);
+          for (int i = 7; i > 0; i--) begin
+            int j;
+            int swap;
+            j = $urandom_range(0, i);
+            swap = storm_order[i];
+            storm_order[i] = storm_order[j];
+            storm_order[j] = swap;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          desc_valid[p] = 1'b1;
+          desc_meter[10 * p +: 10] = 10'(4 * (8 * storm_block + storm_order[4 * int'(phase) + p]) + storm_class);
+        end
+      end
+      TRAFFIC_AGGREGATE: begin
+        desc_valid = 4'hF;
+        for (int p = 0; p < 4; p++) begin
+          case (aggregate_pattern)
+            0: desc_meter[10 * p +: 10] = 10'(aggregate_a);
+            1: desc_meter[10 * p +: 10] = 10'((phase && p == 3) ? aggregate_b : aggregate_a);
+            2: desc_meter[10 * p +: 10] = 10'($urandom_range(0, 1) ? aggregate_b : aggregate_a);
+            3: desc_meter[10 * p +: 10] = 10'(phase ? aggregate_b : aggregate_a);
+            default: desc_meter[10 * p +: 10] = 10'(p < 2 ? aggregate_a : aggregate_b);
+          endcase
+          if (aggregate_length != 0) desc_length[14 * p +: 14] = 14'(aggregate_length);
+        end
+      end
+      TRAFFIC_OVERLOAD: begin
+        entries[0] = $urandom_range(0, 127);
+        for (int p = 0; p < 4; p++) begin
+          desc_valid[p] = 1'b1;
+          desc_meter[10 * p +: 10] = 10'(meter_of(overload_bank, (entries[0] + 29 * p) % 128));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  always @(negedge clk) begin
+    for (int i = 0; i < 18; i++) hdr_in[32 * i +: 32] = $urandom;
+    if (traffic != TRAFFIC_MANUAL) drive_traffic();
+    if (counting) begin
+      counted_cycles++;
+      descriptors_sent += $countones(desc_valid);
+    end
+  end
+
+  // one descriptor in the current cycle, then an idle cycle
+  task automatic send(input int pipe, input int meter, input int length);
+    desc_valid = '0;
+    desc_valid[pipe] = 1'b1;
+    desc_meter[10 * pipe +: 10] = 10'(meter);
+    desc_length[14 * pipe +: 14] = 14'(length);
+    @(negedge clk);
+    desc_valid = '0;
+  endtask
+
+  // REGISTER PORT HOST
+  // One process drives the port, and the tests post their requests to it.
+  typedef enum int {HOST_TRANSFER, HOST_METER_WRITE, HOST_METER_READ} host_op_t;
+
+  host_op_t    host_op;
+  bit          host_write;
+  logic [11:0] host_address;
+  logic [31:0] host_data;
+  logic [31:0] host_result;
+  bit          host_aborted;
+  int          host_meter;
+  int          host_bytes;
+  int          host_packets;
+  logic [31:0] host_state;
+  event        host_start;
+  event        host_done;
+  realtime     port_mark = -1.0;
+  int          transfer_timeout = 2000;
+
+  task automatic scramble_port();
+    reg_addr = 12'($urandom);
+    reg_wdata = $urandom;
+    reg_write = 1'($urandom);
+  endtask
+
+  // A transfer starts at once when called at the falling reg_clk edge where the last one ended.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] rdata, output bit aborted);
+    int waited;
+    if ($realtime != port_mark) @(negedge reg_clk);
+    aborted = 1'b0;
+    rdata = '0;
+    if (reg_rst_n !== 1'b1) begin
+      aborted = 1'b1;
+      port_mark = $realtime;
+      return;
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_req = 1'b0;
+        scramble_port();
+        aborted = 1'b1;
+        port_mark = $realtime;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+      waited++;
+      if (waited > transfer_timeout) begin
+        fail($sformatf("no reg_ack for %s of %03h", write ? "write" : "read", address));
+        finish_bench();
+      end
+    end
+    rdata = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    scramble_port();
+    port_mark = $realtime;
+  endtask
+
+  initial begin
+    logic [31:0] unused;
+    forever begin
+      @(host_start);
+      case (host_op)
+        HOST_METER_WRITE: begin
+          transfer(1'b1, METER_INDEX, host_meter, unused, host_aborted);
+          transfer(1'b1, METER_BYTES, host_bytes, unused, host_aborted);
+          transfer(1'b1, METER_PACKETS, host_packets, unused, host_aborted);
+          transfer(1'b1, METER_STATE, host_state, unused, host_aborted);
+          transfer(1'b1, METER_COMMAND, 2, unused, host_aborted);
+        end
+        HOST_METER_READ: begin
+          transfer(1'b1, METER_INDEX, host_meter, unused, host_aborted);
+          transfer(1'b1, METER_COMMAND, 1, unused, host_aborted);
+          transfer(1'b0, METER_BYTES, 0, host_result, host_aborted);
+          host_bytes = int'(host_result);
+          transfer(1'b0, METER_PACKETS, 0, host_result, host_aborted);
+          host_packets = int'(host_result);
+          transfer(1'b0, METER_STATE, 0, host_state, host_aborted);
+        end
+        default: transfer(host_write, host_address, host_data, host_result, host_aborted);
+      endcase
+      -> host_done;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit aborted);
+    host_op = HOST_TRANSFER;
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    -> host_start;
+    @(host_done);
+    rdata = host_result;
+    aborted = host_aborted;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          aborted;
+    reg_access(1'b1, address, data, rdata, aborted);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit aborted;
+    reg_access(1'b0, address, '0, data, aborted);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic write_meter(input int meter, input int bytes, input int packets, input int profile,
+                             input bit byte_suppressed, input bit packet_suppressed);
+    host_op = HOST_METER_WRITE;
+    host_meter = meter;
+    host_bytes = bytes;
+    host_packets = packets;
+    host_state = {22'b0, packet_suppressed, byte_suppressed, 3'b0, 5'(profile)};
+    -> host_start;
+    @(host_done);
+  endtask
+
+  task automatic read_meter(input int meter, output int bytes, output int packets, output logic [31:0] state);
+    host_op = HOST_METER_READ;
+    host_meter = meter;
+    -> host_start;
+    @(host_done);
+    bytes = host_bytes;
+    packets = host_packets;
+    state = host_state;
+  endtask
+
+  task automatic check_meter(input int meter);
+    int          bytes;
+    int          packets;
+    logic [31:0] state;
+    read_meter(meter, bytes, packets, state);
+  endtask
+
+  // PROFILES
+  int profile_field [PROFILES][6];
+
+  task automatic write_profile(input int profile, input int byte_rate, input int byte_burst,
+                               input int byte_resume, input int packet_rate, input int packet_burst,
+                               input int packet_resume);
+    int values [6];
+    values = '{byte_rate, byte_burst, byte_resume, packet_rate, packet_burst, packet_resume};
+    for (int f = 0; f < 6; f++) begin
+      profile_field[profile][f] = values[f];
+      write_register(PROFILE_BASE + 12'(8 * profile + f), values[f]);
+    end
+  endtask
+
+  // Burst and resume stay below 2^23 (bytes) and 2^19 (packets) in every profile here.
+  task automatic write_random_profile(input int profile);
+    int byte_burst;
+    int packet_burst;
+    byte_burst = $urandom_range(0, 200000);
+    packet_burst = $urandom_range(0, 200);
+    write_profile(profile, $urandom_range(0, 24'hFFFFFF), byte_burst, $urandom_range(0, byte_burst),
+                  $urandom_range(0, 20'h3FFF), packet_burst, $urandom_range(0, packet_burst));
+  endtask
+
+  // CORE TIME
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input int target);
+    while (model.cycle < target) @(negedge clk);
+  endtask
+
+  task automatic wait_init();
+    @(negedge clk);
+    while (!(model.init_done === 1'b1 && model.in_reset === 1'b0)) @(negedge clk);
+  endtask
+
+  // no charge or register access left in flight, and no event that can still be queued (refills go on)
+  task automatic wait_quiet();
+    bit busy;
+    do begin
+      @(negedge clk);
+      busy = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (model.queue_count[b] != 0) busy = 1'b1;
+        for (int s = 1; s < 6; s++) if (model.stage[b][s].valid && model.stage[b][s].kind != 0) busy = 1'b1;
+      end
+      if ((model.buffer_valid != 0 && model.event_count < 128) || model.s1_valid != 0 || model.s2_valid != 0 || model.s3_charge != 0
+          || model.update_valid != 0) busy = 1'b1;
+    end while (busy);
+  endtask
+
+  // bridge idle and core acknowledge low, at a falling reg_clk edge
+  task automatic wait_port_idle();
+    do @(negedge reg_clk);
+    while (!(model.bridge_state == 0 && model.ack_level === 1'b0 && model.access_busy === 1'b0));
+    port_mark = $realtime;
+  endtask
+
+  int decode_delay = -1;   // core cycles from raising reg_req on an idle port to the decode cycle
+
+  task automatic calibrate_decode();
+    int start;
+    int count;
+    logic [31:0] data;
+    wait_port_idle();
+    start = model.cycle;
+    count = model.decode_count;
+    read_register(ID, data);
+    if (model.decode_count != count + 1) fail("calibration transfer decoded more than once");
+    decode_delay = model.last_decode_cycle - start;
+    $display("decode %0d cycles after the request", decode_delay);
+  endtask
+
+  // RESETS
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_port_reset(input int cycles);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    traffic = TRAFFIC_IDLE;
+    for (int i = 0; i < 8; i++) storm_order[i] = i;
+    #300;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    port_mark = -1.0;
+  endtask
+
+  task automatic expect_no_drops();
+    logic [31:0] data;
+    for (int b = 0; b < 8; b++) begin
+      read_register(DROP_COUNT + 12'(b), data);
+      if (data != 0) fail($sformatf("bank %0d dropped %0d updates", b, data));
+    end
+  endtask
+
+  task automatic drain_events(output int count);
+    logic [31:0] data;
+    count = 0;
+    do begin
+      read_register(EVENT, data);
+      if (data != 0) count++;
+    end while (data != 0 && count < 300);
+  endtask
+
+  // Fresh meters still hold the reset word, so one charge suppresses both buckets and makes one event.
+  int fresh_next [8];
+  int fresh_entry [8][128];
+
+  task automatic shuffle_fresh();
+    for (int b = 0; b < 8; b++) begin
+      fresh_next[b] = 0;
+      for (int e = 0; e < 128; e++) fresh_entry[b][e] = e;
+      for (int e = 127; e > 0; e--) begin
+        int j;
+        int swap;
+        j = $urandom_range(0, e);
+        swap = fresh_entry[b][e];
+        fresh_entry[b][e] = fresh_entry[b][j];
+        fresh_entry[b][j] = swap;
+      end
+    end
+  endtask
+
+  function automatic int fresh_in_bank(input int bank);
+    int entry;
+    entry = fresh_entry[bank][fresh_next[bank] % 128];
+    fresh_next[bank]++;
+    return meter_of(bank, entry);
+  endfunction
+
+  function automatic int fresh_meter();
+    return fresh_in_bank($urandom_range(0, 7));
+  endfunction
+
+  task automatic wait_refill(input int meter);
+    int count;
+    count = model.refill_count[meter];
+    while (model.refill_count[meter] == count) @(negedge clk);
+  endtask
+
+  // TESTS
+  // cycles from a lone descriptor to its forward bit, the same on every pipe or -1
+  task automatic measure_latency(output int latency);
+    int start;
+    int seen;
+    traffic = TRAFFIC_MANUAL;
+    desc_valid = '0;
+    for (int p = 0; p < 4; p++) begin
+      wait_cycles(8);
+      start = clock_count;
+      send(p, $urandom_range(0, 1023), 64);
+      seen = -1;
+      for (int i = 0; i < 12 && seen < 0; i++) begin
+        if (dec_forward[p] === 1'b1) seen = clock_count - start;
+        else @(negedge clk);
+      end
+      if (p == 0) latency = seen;
+      else if (seen != latency) latency = -1;
+    end
+    traffic = TRAFFIC_IDLE;
+  endtask
+
+  task automatic test_workload();
+    int          latency;
+    bit          window_done;
+    logic [31:0] data;
+    start_up();
+    for (int p = 0; p < PROFILES; p++) begin
+      write_profile(p, $urandom_range(1000, 6000) << 8 | $urandom_range(0, 255),
+                    $urandom_range(4000, 40000), $urandom_range(0, 4000),
+                    $urandom_range(2, 8) << 8 | $urandom_range(0, 255),
+                    $urandom_range(4, 24), $urandom_range(0, 4));
+    end
+    wait_init();
+    measure_latency(latency);
+    write_register(CONTROL, 3);
+
+    // TRAFFIC WINDOW
+    window_done = 1'b0;
+    traffic = TRAFFIC_BALANCED;
+    counting = 1'b1;
+    fork
+      begin
+        wait_cycles(20000);
+        window_done = 1'b1;
+      end
+      begin
+        while (!window_done) begin
+          case ($urandom_range(0, 7))
+            0, 1: write_meter($urandom_range(0, 1023), $urandom_range(0, 30000), $urandom_range(0, 20),
+                              $urandom_range(0, PROFILES - 1), 1'b0, 1'b0);
+            2: check_meter($urandom_range(0, 1023));
+            3: read_register(STATUS, data);
+            default: read_register(EVENT, data);
+          endcase
+        end
+      end
+    join
+    counting = 1'b0;
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    expect_no_drops();
+    if (model.total_drops != 0) fail("the model dropped updates");
+    $display("charges %0d, events %0d", model.charge_count, model.total_events);
+    $display("FIGURE descriptors_per_cycle %0.3f", real'(descriptors_sent) / real'(counted_cycles));
+    $display("FIGURE decision_latency_cycles %0d", latency);
+    if (latency != 4) fail($sformatf("decision latency %0d cycles", latency));
+  endtask
+
+  // Place a meter access so that the bank issues it offset cycles before the refill of the meter.
+  // The sweep advances one step per core cycle while metering is active.
+  task automatic timed_command(input int meter, input int command, input int offset);
+    int target;
+    int lead;
+    wait_port_idle();
+    target = sweep_index(meter);
+    forever begin
+      lead = (target - offset - decode_delay - 1 - int'(model.sweep)) & 1023;
+      if (lead == 0) break;
+      @(negedge reg_clk);
+      port_mark = $realtime;
+    end
+    write_register(METER_COMMAND, command);
+    wait_cycles(10);
+    if (model.refill_cycle[meter] - model.last_access_issue_cycle != offset)
+      fail($sformatf("meter access landed %0d cycles before the refill of %03h, wanted %0d",
+                     model.refill_cycle[meter] - model.last_access_issue_cycle, meter, offset));
+  endtask
+
+  // A meter whose refill falls where the register port can place an access offset cycles before it.
+  // Both clocks keep their phase, so the sweep moves four steps between falling reg_clk edges.
+  task automatic reachable_meter(input int offset, output int meter);
+    int index;
+    wait_port_idle();
+    index = $urandom_range(0, 1023);
+    index = (index & ~3) | ((int'(model.sweep) + offset + decode_delay + 1) & 3);
+    meter = meter_at_sweep(index);
+  endtask
+
+  task automatic test_refill();
+    int          meter;
+    int          bytes [2];
+    int          packets [2];
+    int          refills;
+    logic [31:0] state;
+    logic [31:0] data;
+    int          stamps [$];
+    int          interval;
+    int          count;
+    int          fraction_meter [2];
+    start_up();
+    write_profile(0, 0, 0, 0, 0, 0, 0);
+    write_profile(1, 1000 << 8, 100, 0, 1 << 8, 0, 0);
+    write_profile(2, 3 << 8 | 8'h5B, 24'h7FFFFF, 0, 8'hA7, 20'h7FFFF, 0);
+    write_profile(3, 8'h01, 24'h7FFFFF, 0, 7 << 8 | 8'hFF, 20'h7FFFF, 0);
+    for (int p = 4; p < PROFILES; p++) write_random_profile(p);
+    wait_init();
+    calibrate_decode();
+
+    // RELEASE INTERVAL
+    meter = $urandom_range(0, 1023);
+    write_meter(meter, 100, 0, 1, 1'b0, 1'b0);
+    write_register(CONTROL, 3);
+    traffic = TRAFFIC_MANUAL;
+    for (int sweep = 0; sweep < 5; sweep++) begin
+      wait_refill(meter);
+      wait_cycles(200);
+      send(0, meter, 64);
+    end
+    wait_refill(meter);
+    wait_cycles(20);
+    count = 0;
+    do begin
+      read_register(EVENT, data);
+      if (data[31] && data[30:21] == 10'(meter) && data[18] && !data[17]) stamps.push_back(int'(data[16:0]));
+      count++;
+    end while (data != 0 && count < 100);
+    interval = -1;
+    for (int i = 1; i < stamps.size(); i++) begin
+      count = (stamps[i] - stamps[i - 1]) & 17'h1FFFF;
+      if (count != 1024) fail($sformatf("release events %0d cycles apart", count));
+      interval = count;
+    end
+    if (stamps.size() < 3) fail($sformatf("only %0d release events", stamps.size()));
+    $display("FIGURE refill_interval_cycles %0d", interval);
+
+    // FRACTIONAL RATES OVER 256 SWEEPS
+    reachable_meter(-37, fraction_meter[0]);
+    fraction_meter[1] = fraction_meter[0] ^ 10'h200;
+    write_meter(fraction_meter[1], -5000000, -100000, 3, 1'b0, 1'b0);
+    write_meter(fraction_meter[0], -1000000, -100000, 2, 1'b0, 1'b0);
+    meter = fraction_meter[0];
+    write_register(METER_INDEX, meter);
+    timed_command(meter, 1, -37);
+    refills = model.refill_count[meter];
+    read_register(METER_BYTES, data);
+    bytes[0] = int'(data);
+    read_register(METER_PACKETS, data);
+    packets[0] = int'(data);
+    wait_until_cycle(model.cycle + 256 * 1024 - 200);
+    write_register(METER_INDEX, meter);
+    timed_command(meter, 1, -37);
+    read_register(METER_BYTES, data);
+    bytes[1] = int'(data);
+    read_register(METER_PACKETS, data);
+    packets[1] = int'(data);
+    refills = model.refill_count[meter] - refills;
+    $display("fraction: %0d refills, bytes %0d to %0d, packets %0d to %0d", refills, bytes[0], bytes[1],
+             packets[0], packets[1]);
+    if (refills != 256) fail($sformatf("%0d refills between the reads", refills));
+    if (bytes[1] - bytes[0] != 256 * 3 + 8'h5B) fail("byte credit after 256 sweeps");
+    if (packets[1] - packets[0] != 8'hA7) fail("packet credit after 256 sweeps");
+    check_meter(fraction_meter[1]);
+
+    // TIME STAMPS PAST THE 17-BIT WRAP
+    shuffle_fresh();
+    for (int i = 0; i < 3; i++) begin
+      send(i, fresh_in_bank(2 * i + 1), 64);
+      wait_cycles($urandom_range(1, 40));
+    end
+    wait_quiet();
+    drain_events(count);
+    if (count != 3) fail($sformatf("%0d events after the wrap", count));
+  endtask
+
+  task automatic test_storm();
+    int          a;
+    int          b;
+    logic [31:0] data;
+    start_up();
+    write_profile(0, 1500 << 8 | 8'h80, 6000, 3000, 2 << 8 | 8'h80, 8, 4);
+    write_profile(1, 16'hFFFF << 8, 24'h7FFFFF, 24'h400000, 12'hFFF << 8, 20'h7FFFF, 20'h40000);
+    write_profile(2, 0, 0, 0, 0, 0, 0);
+    for (int p = 3; p < PROFILES; p++) write_random_profile(p);
+    wait_init();
+    write_register(CONTROL, 3);
+
+    // SINGLE-CLASS STORM
+    for (int c = 0; c < 4; c += 3) begin
+      storm_class = c;
+      traffic = TRAFFIC_STORM;
+      fork
+        wait_cycles(5000);
+        repeat (40) read_register(EVENT, data);
+      join
+      traffic = TRAFFIC_IDLE;
+      wait_quiet();
+      for (int i = 0; i < 8; i++) check_meter(4 * $urandom_range(0, 255) + c);
+    end
+    expect_no_drops();
+
+    // AGGREGATES IN ONE BANK
+    b = $urandom_range(0, 7);
+    a = $urandom_range(0, 127);
+    aggregate_a = meter_of(b, a);
+    aggregate_b = meter_of(b, (a + 1 + $urandom_range(0, 125)) % 128);
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      write_meter(aggregate_a, 24'h7F0000, 20'h70000, 1, 1'b0, 1'b0);
+      write_meter(aggregate_b, 24'h7F0000, 20'h70000, 1, 1'b0, 1'b0);
+      aggregate_pattern = pattern;
+      aggregate_length = (pattern == 0) ? 16383 : 0;
+      traffic = TRAFFIC_AGGREGATE;
+      fork
+        wait_cycles(3000);
+        repeat (10) check_meter(pattern[0] ? aggregate_a : aggregate_b);
+      join
+      traffic = TRAFFIC_IDLE;
+      wait_quiet();
+      check_meter(aggregate_a);
+      check_meter(aggregate_b);
+    end
+    expect_no_drops();
+    if (model.total_drops != 0) fail("the model dropped updates");
+
+    // MERGES FROM A SMALL POOL
+    pool.delete();
+    for (int i = 0; i < 3; i++) pool.push_back(meter_of(b, (a + 7 * i) % 128));
+    pool.push_back($urandom_range(0, 1023));
+    density = 12;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(3000);
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    foreach (pool[i]) check_meter(pool[i]);
+
+    // OVERLOAD OF ONE BANK
+    write_profile(1, 0, 0, 0, 0, 0, 0);
+    overload_bank = $urandom_range(0, 7);
+    traffic = TRAFFIC_OVERLOAD;
+    wait_cycles(300);
+    write_register(DROP_COUNT + 12'(overload_bank), 0);
+    read_register(DROP_COUNT + 12'(overload_bank), data);
+    wait_cycles(300);
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    for (int i = 0; i < 8; i++) read_register(DROP_COUNT + 12'(i), data);
+    if (model.total_drops == 0) fail("overload made no drops");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] other_commands [5] = '{0, 3, 5, 32'h101, 32'hFFFFFFFF};
+    int          range_meters [4] = '{100, 517, 518, 519};
+    logic [31:0] data;
+    int          count;
+    int          address;
+    int          bytes;
+    int          packets;
+    logic [31:0] state;
+    start_up();
+
+    // IDENTITY, CONTROL AND STATUS
+    expect_register(ID, {24'h534301, 8'(PROFILES)});
+    read_register(STATUS, data);
+    if (data[0]) fail("initialization done too early");
+    write_register(ID, 32'hFFFFFFFF);
+    write_register(STATUS, 32'hFFFFFFFF);
+    write_register(EVENT, 32'hFFFFFFFF);
+    expect_register(ID, {24'h534301, 8'(PROFILES)});
+    expect_register(EVENT, 0);
+    write_register(CONTROL, 32'hFFFFFFFC);
+    expect_register(CONTROL, 0);
+    write_register(CONTROL, 32'hFFFFFFFE);
+    expect_register(CONTROL, 2);
+
+    // PROFILE TABLE
+    for (int p = 0; p < 32; p++) begin
+      for (int f = 0; f < 8; f++) write_register(PROFILE_BASE + 12'(8 * p + f), $urandom);
+    end
+    for (int p = 0; p < 32; p++) begin
+      for (int f = 0; f < 8; f++) read_register(PROFILE_BASE + 12'(8 * p + f), data);
+    end
+    write_profile(0, 2000 << 8, 50000, 1000, 4 << 8, 40, 2);
+    for (int p = 1; p < PROFILES; p++) write_random_profile(p);
+    wait_init();
+    expect_register(STATUS, 32'h1);
+    write_register(CONTROL, 32'hFFFFFFFD);
+    expect_register(CONTROL, 1);
+    expect_register(STATUS, 32'h3);
+    write_register(CONTROL, 2);
+
+    // METER REGISTERS
+    write_register(METER_INDEX, 32'hFFFFFFFF);
+    expect_register(METER_INDEX, 32'h3FF);
+    write_register(METER_BYTES, 32'h7C000000);
+    expect_register(METER_BYTES, 32'hFC000000);
+    write_register(METER_BYTES, 32'h83FFFFFF);
+    expect_register(METER_BYTES, 32'h03FFFFFF);
+    write_register(METER_PACKETS, 32'h00400000);
+    expect_register(METER_PACKETS, 32'hFFC00000);
+    write_register(METER_PACKETS, 32'hFF3FFFFF);
+    expect_register(METER_PACKETS, 32'h003FFFFF);
+    write_register(METER_STATE, 32'hFFFFFFFF);
+    expect_register(METER_STATE, 32'h31F);
+    expect_register(METER_COMMAND, 0);
+    foreach (other_commands[i]) write_register(METER_COMMAND, other_commands[i]);
+    for (int i = 0; i < 12; i++) begin
+      case (i % 4)
+        0: bytes = -(1 << 26);
+        1: bytes = (1 << 26) - 1;
+        default: bytes = $urandom_range(0, 1 << 27) - (1 << 26);
+      endcase
+      packets = (i % 4 == 1) ? -(1 << 22) : $urandom_range(0, 1 << 23) - (1 << 22);
+      address = $urandom_range(0, 1023);
+      write_meter(address, bytes, packets, $urandom_range(0, 31), 1'($urandom), 1'($urandom));
+      read_meter(address, bytes, packets, state);
+    end
+
+    // ECC INJECTION FIELDS
+    write_register(ECC_INJECT, 32'h7F01_3F2A);
+    expect_register(ECC_INJECT, 32'h0701_3F2A & 32'h0701_3F3F);
+    write_register(ECC_INJECT, 32'h0000_0000);
+    expect_register(ECC_INJECT, 0);
+
+    // UNMAPPED ADDRESSES
+    for (int a = 12'h00A; a < 12'h010; a++) write_register(12'(a), $urandom);
+    for (int a = 12'h015; a < 12'h020; a++) write_register(12'(a), $urandom);
+    for (int i = 0; i < 40; i++) begin
+      case (i % 3)
+        0: address = $urandom_range(12'h028, 12'h0FF);
+        1: address = $urandom_range(12'h200, 12'hFFF);
+        default: address = 12'h100 + 8 * $urandom_range(PROFILES, 31) + $urandom_range(0, 7);
+      endcase
+      write_register(12'(address), $urandom);
+      read_register(12'(address), data);
+      if (data != 0) fail($sformatf("unmapped address %03h reads %08h", address, data));
+    end
+    for (int a = 12'h00A; a < 12'h010; a++) expect_register(12'(a), 0);
+    for (int a = 12'h015; a < 12'h020; a++) expect_register(12'(a), 0);
+    for (int p = 0; p < PROFILES; p++) begin
+      expect_register(PROFILE_BASE + 12'(8 * p + 6), 0);
+      expect_register(PROFILE_BASE + 12'(8 * p + 7), 0);
+    end
+    expect_register(CONTROL, 2);
+
+    // PROFILE INDEX OUT OF RANGE
+    write_meter(100, 0, 0, PROFILES, 1'b0, 1'b0);
+    write_meter(517, -300, -3, 31, 1'b1, 1'b1);
+    write_meter(518, 50, 2, PROFILES + 4, 1'b0, 1'b0);
+    write_meter(519, 0, 0, PROFILES - 1, 1'b0, 1'b0);
+    write_register(CONTROL, 3);
+    wait_cycles(2100);
+    write_register(CONTROL, 2);
+    wait_cycles(20);
+    read_register(PROFILE_RANGE, data);
+    if (data < 6) fail($sformatf("PROFILE_RANGE %0d after two sweeps", data));
+    foreach (range_meters[i]) check_meter(range_meters[i]);
+    write_register(PROFILE_RANGE, 32'hFFFFFFFF);
+    expect_register(PROFILE_RANGE, 0);
+
+    // EVENTS AND LOST EVENTS
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_init();
+    write_register(CONTROL, 3);
+    shuffle_fresh();
+    traffic = TRAFFIC_MANUAL;
+    for (int i = 0; i < 100; i++) begin
+      desc_valid = 4'hF;
+      for (int p = 0; p < 4; p++) begin
+        desc_meter[10 * p +: 10] = 10'(fresh_in_bank(4 * (i % 2) + p));
+        desc_length[14 * p +: 14] = 100;
+      end
+      @(negedge clk);
+    end
+    desc_valid = '0;
+    wait_quiet();
+    read_register(STATUS, data);
+    if (data[15:8] != 128) fail($sformatf("%0d events queued after the flood", data[15:8]));
+    read_register(LOST_EVENTS, data);
+    if (data == 0) fail("no lost events");
+    write_register(LOST_EVENTS, 0);
+    read_register(LOST_EVENTS, data);
+    drain_events(count);
+    write_register(LOST_EVENTS, 0);
+    expect_register(LOST_EVENTS, 0);
+
+    // DROP COUNTERS
+    overload_bank = 5;
+    traffic = TRAFFIC_OVERLOAD;
+    wait_cycles(200);
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    for (int i = 0; i < 8; i++) read_register(DROP_COUNT + 12'(i), data);
+    for (int i = 0; i < 8; i++) write_register(DROP_COUNT + 12'(i), 32'(i));
+    for (int i = 0; i < 8; i++) expect_register(DROP_COUNT + 12'(i), 0);
+
+    // ECC COUNTERS
+    write_register(CONTROL, 0);
+    write_register(ECC_INJECT, 32'h8000_0003 | {5'b0, bank_of(300), 24'b0});
+    expect_register(ECC_INJECT, 32'h8000_0003 | {5'b0, bank_of(300), 24'b0});
+    write_meter(300, 1234, 5, 1, 1'b0, 1'b0);
+    expect_register(ECC_INJECT, {5'b0, bank_of(300), 24'h3});
+    check_meter(300);
+    write_register(ECC_INJECT, 32'h8001_0A03 | {5'b0, bank_of(301), 24'b0});
+    write_meter(301, 1234, 5, 1, 1'b0, 1'b0);
+    check_meter(301);
+    expect_register(ECC_CORRECTED, 1);
+    expect_register(ECC_UNCORR, 1);
+    expect_register(ECC_LAST_METER, 32'h8000_0000 | 301);
+    write_register(ECC_CORRECTED, 0);
+    write_register(ECC_UNCORR, 0);
+    write_register(ECC_LAST_METER, 0);
+    expect_register(ECC_CORRECTED, 0);
+    expect_register(ECC_UNCORR, 0);
+    expect_register(ECC_LAST_METER, 0);
+  endtask
+
+  task automatic arm_injection(input int bank, input int bit_a, input int bit_b, input bit both);
+    write_register(ECC_INJECT, {1'b1, 4'b0, 3'(bank), 7'b0, both, 2'b0, 6'(bit_b), 2'b0, 6'(bit_a)});
+  endtask
+
+  task automatic test_ecc();
+    // bit A, bit B and flip both; the last two flip one bit
+    int          injections [16][3] = '{'{0, 0, 0}, '{26, 0, 0}, '{49, 0, 0}, '{52, 0, 0}, '{55, 0, 0},
+                                        '{56, 0, 0}, '{57, 0, 0}, '{63, 0, 0}, '{3, 40, 1}, '{26, 49, 1},
+                                        '{50, 51, 1}, '{55, 56, 1}, '{10, 62, 1}, '{57, 63, 1},
+                                        '{20, 20, 1}, '{33, 7, 0}};
+    int          meter;
+    int          pairs [$];
+    logic [31:0] data;
+    int          bytes;
+    int          packets;
+    logic [31:0] state;
+    start_up();
+    write_profile(0, 500 << 8, 100000, 0, 3 << 8, 100, 0);
+    write_profile(3, 20000 << 8, 200000, 100, 50 << 8, 500, 1);
+    for (int p = 1; p < PROFILES; p++) if (p != 3) write_random_profile(p);
+    wait_init();
+
+    // SINGLE AND DOUBLE FLIPS CAUGHT BY REGISTER READS
+    foreach (injections[i]) begin
+      meter = $urandom_range(0, 1023);
+      arm_injection(bank_of(meter), injections[i][0], injections[i][1], injections[i][2] != 0);
+      write_meter(meter, $urandom_range(0, 100000) - 50000, $urandom_range(0, 1000) - 500,
+                  $urandom_range(0, PROFILES - 1), 1'($urandom), 1'($urandom));
+      read_meter(meter, bytes, packets, state);
+      read_meter(meter, bytes, packets, state);
+      read_register(ECC_CORRECTED, data);
+      read_register(ECC_UNCORR, data);
+      read_register(ECC_LAST_METER, data);
+    end
+    expect_register(ECC_CORRECTED, 10);
+    expect_register(ECC_UNCORR, 6);
+    write_register(ECC_CORRECTED, 0);
+    write_register(ECC_UNCORR, 0);
+
+    // DOUBLE FLIPS IN THE PROFILE INDEX AND CREDIT SIGNS, FOUND BY REFILLS AND CHARGES
+    pairs = '{51, 53, 26, 49, 52, 26, 49, 58};
+    pool.delete();
+    for (int i = 0; i < pairs.size(); i += 2) begin
+      meter = meter_of(i, $urandom_range(0, 127));
+      pool.push_back(meter);
+      write_meter(meter, -2000, -20, 3, 1'b1, 1'b1);
+      arm_injection(bank_of(meter), pairs[i], pairs[i + 1], 1'b1);
+      write_meter(meter, (i == 2) ? 500 : -2000, (i == 2) ? 5 : -20, 3, i != 2, i != 2);
+    end
+    for (int i = 0; i < 4; i++) begin
+      meter = meter_of(4 + i, $urandom_range(0, 127));
+      pool.push_back(meter);
+      arm_injection(bank_of(meter), pairs[2 * i], pairs[2 * i + 1], 1'b1);
+      write_meter(meter, 5000, 50, 3, 1'b0, 1'b0);
+    end
+    write_register(CONTROL, 1);
+    density = 4;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(2200);
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    foreach (pool[i]) check_meter(pool[i]);
+    read_register(ECC_UNCORR, data);
+    if (data != 8) fail($sformatf("ECC_UNCORRECTABLE %0d after eight double flips", data));
+
+    // INJECTION UNDER TRAFFIC
+    for (int i = 0; i < 6; i++) begin
+      aggregate_a = $urandom_range(0, 1023);
+      aggregate_b = aggregate_a;
+      aggregate_pattern = 0;
+      aggregate_length = 64;
+      traffic = (i % 2) ? TRAFFIC_AGGREGATE : TRAFFIC_BALANCED;
+      wait_cycles(50);
+      arm_injection(i % 2 ? bank_of(aggregate_a) : $urandom_range(0, 7), $urandom_range(0, 63),
+                    $urandom_range(0, 63), i >= 3);
+      wait_cycles(50);
+      traffic = TRAFFIC_IDLE;
+      wait_cycles(1300);
+      read_register(ECC_CORRECTED, data);
+      read_register(ECC_UNCORR, data);
+      read_register(ECC_LAST_METER, data);
+    end
+    wait_quiet();
+    write_register(CONTROL, 0);
+    for (int i = 0; i < 8; i++) check_meter(meter_of(i, $urandom_range(0, 127)));
+  endtask
+
+  int race_first = 1000;
+  int race_last = -1000;
+
+  // Read EVENT while a new event is collected delta cycles after the read's decode cycle.
+  task automatic event_race(input int queued, input int delta);
+    int ahead;
+    int start;
+    int meter;
+    int count;
+    int events;
+    int collected;
+    logic [31:0] data;
+    int meters [4];
+    for (int i = 0; i < queued; i++) meters[i] = fresh_in_bank(i);
+    for (int i = 0; i < queued; i++) begin
+      desc_valid[i] = 1'b1;
+      desc_meter[10 * i +: 10] = 10'(meters[i]);
+      desc_length[14 * i +: 14] = 64;
+    end
+    @(negedge clk);
+    desc_valid = '0;
+    wait_quiet();
+    wait_port_idle();
+    ahead = 8;
+    start = model.cycle + 4 * ahead + decode_delay + delta - 11;
+    meter = fresh_in_bank(4 + $urandom_range(0, 3));
+    fork
+      begin
+        wait_until_cycle(start);
+        events = model.total_events;
+        send(0, meter, 64);
+        while (model.total_events == events) @(negedge clk);
+        collected = model.cycle;
+      end
+      begin
+        repeat (ahead) @(negedge reg_clk);
+        port_mark = $realtime;
+        read_register(EVENT, data);
+      end
+    join
+    collected -= model.last_decode_cycle;
+    if (collected < race_first) race_first = collected;
+    if (collected > race_last) race_last = collected;
+    wait_quiet();
+    drain_events(count);
+  endtask
+
+  task automatic test_events();
+    logic [31:0] data;
+    int          meter;
+    int          count;
+    start_up();
+    write_profile(0, 0, 0, 0, 0, 0, 0);
+    write_profile(1, 100 << 8, 1000, 0, 1 << 8, 10, 0);
+    for (int p = 2; p < PROFILES; p++) write_random_profile(p);
+    wait_init();
+    calibrate_decode();
+    write_register(CONTROL, 3);
+    shuffle_fresh();
+    traffic = TRAFFIC_MANUAL;
+
+    // ONE EVENT ALONE
+    meter = fresh_meter();
+    send(2, meter, 64);
+    wait_quiet();
+    wait_cycles(20);
+    if (event_irq !== 1'b1) fail("event_irq low with one event queued");
+    read_register(EVENT, data);
+    if (data[31:17] != {1'b1, 10'(meter), 4'b1111}) fail($sformatf("event %08h for meter %03h", data, meter));
+    wait_cycles(16);
+    if (event_irq !== 1'b0) fail("event_irq high after the only event was read");
+
+    // BOTH BUCKETS RELEASED BY ONE REFILL
+    meter = fresh_meter();
+    write_meter(meter, -64, -1, 1, 1'b1, 1'b1);
+    wait_refill(meter);
+    wait_cycles(20);
+    read_register(EVENT, data);
+    if (data[31:17] != {1'b1, 10'(meter), 4'b1010}) fail($sformatf("release event %08h for meter %03h", data, meter));
+    expect_register(EVENT, 0);
+
+    // EVENTS AGAINST THE HEAD WORD PREFETCH
+    for (int parity = 0; parity < 2; parity++) begin
+      if (model.read_slot[0] != 1'(parity)) begin
+        send(0, fresh_meter(), 64);
+        wait_quiet();
+        drain_events(count);
+      end
+      for (int queued = 0; queued < 4; queued++) begin
+        for (int delta = -8; delta <= 6; delta++) event_race(queued, delta);
+      end
+    end
+    $display("event races: new events collected from %0d to %0d cycles after the read", race_first, race_last);
+
+    // FILL, OVERFLOW AND DRAIN
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_init();
+    write_register(CONTROL, 3);
+    shuffle_fresh();
+    fork
+      begin
+        for (int i = 0; i < 100; i++) begin
+          desc_valid = 4'hF;
+          for (int p = 0; p < 4; p++) begin
+            desc_meter[10 * p +: 10] = 10'(fresh_in_bank(4 * (i % 2) + p));
+            desc_length[14 * p +: 14] = 14'($urandom_range(1, 16383));
+          end
+          @(negedge clk);
+        end
+        desc_valid = '0;
+      end
+      begin
+        wait_cycles(30);
+        write_register(LOST_EVENTS, 0);
+      end
+    join
+    wait_quiet();
+    read_register(STATUS, data);
+    if (data[15:8] != 128) fail($sformatf("%0d events queued", data[15:8]));
+    read_register(LOST_EVENTS, data);
+    drain_events(count);
+    $display("drained %0d events, %0d lost", count, model.lost_events);
+    wait_cycles(20);
+    if (event_irq !== 1'b0) fail("event_irq high after draining");
+    expect_register(STATUS, 32'h3);
+
+    // INTERRUPT ENABLE
+    write_register(CONTROL, 1);
+    send(1, fresh_meter(), 64);
+    wait_cycles(40);
+    if (event_irq !== 1'b0) fail("event_irq high with the interrupt disabled");
+    write_register(CONTROL, 3);
+    wait_cycles(20);
+    drain_events(count);
+  endtask
+
+  task automatic test_bypass();
+    int          meter;
+    int          bytes;
+    int          packets;
+    logic [31:0] state;
+    int          target;
+    start_up();
+    write_profile(0, 10 << 8, 1000000, 0, 1 << 8, 10000, 0);
+    write_profile(1, 1000 << 8, 1000000, 0, 30 << 8, 10000, 0);
+    write_profile(2, 7 << 8, 1000000, 0, 2 << 8, 10000, 0);
+    for (int p = 3; p < PROFILES; p++) write_random_profile(p);
+    wait_init();
+    calibrate_decode();
+    write_register(CONTROL, 1);
+
+    // METER WRITES BEFORE A REFILL
+    for (int offset = 1; offset <= 7; offset++) begin
+      reachable_meter(offset, meter);
+      write_meter(meter, 100, 1, 0, 1'b0, 1'b0);
+      write_register(METER_BYTES, 2000);
+      write_register(METER_PACKETS, 20);
+      write_register(METER_STATE, 1);
+      timed_command(meter, 2, offset);
+      wait_cycles(10);
+      check_meter(meter);
+    end
+
+    // METER READS BEFORE A REFILL
+    for (int offset = 1; offset <= 5; offset++) begin
+      reachable_meter(offset, meter);
+      write_meter(meter, 100, 1, 2, 1'b1, 1'b0);
+      write_register(METER_INDEX, meter);
+      timed_command(meter, 1, offset);
+      read_register(METER_BYTES, state);
+      read_register(METER_STATE, state);
+    end
+
+    // PROFILE WRITES AROUND THE REFILL'S P1 CYCLE
+    for (int offset = -2; offset <= 3; offset++) begin
+      reachable_meter(offset - 3, meter);
+      write_meter(meter, 0, 0, 2, 1'b0, 1'b0);
+      write_register(PROFILE_BASE + 12'(8 * 2), 7 << 8);
+      wait_port_idle();
+      target = sweep_index(meter);
+      while (((target - (offset - 2) - decode_delay - int'(model.sweep)) & 1023) != 0) begin
+        @(negedge reg_clk);
+        port_mark = $realtime;
+      end
+      write_register(PROFILE_BASE + 12'(8 * 2), 900 << 8);
+      if (model.refill_cycle[meter] + 2 - model.last_decode_cycle != offset)
+        fail($sformatf("profile write %0d cycles before P1, wanted %0d",
+                       model.refill_cycle[meter] + 2 - model.last_decode_cycle, offset));
+      wait_cycles(10);
+      check_meter(meter);
+    end
+    write_register(PROFILE_BASE + 12'(8 * 2), 7 << 8);
+
+    // ONE ENTRY UNDER CHARGES, REFILLS AND REGISTER ACCESSES
+    aggregate_a = $urandom_range(0, 1023);
+    aggregate_b = aggregate_a ^ 10'h008;
+    aggregate_length = 0;
+    for (int pattern = 0; pattern < 5; pattern += 2) begin
+      aggregate_pattern = pattern;
+      traffic = TRAFFIC_AGGREGATE;
+      for (int i = 0; i < 6; i++) begin
+        write_meter(aggregate_a, $urandom_range(0, 200000), $urandom_range(0, 100), $urandom_range(0, 2),
+                    1'b0, 1'b0);
+        check_meter(aggregate_a);
+        check_meter(aggregate_b);
+      end
+      traffic = TRAFFIC_IDLE;
+      wait_quiet();
+    end
+
+    // CREDIT LIMITS
+    write_register(CONTROL, 0);
+    wait_cycles(10);
+    meter = $urandom_range(0, 1023);
+    write_meter(meter, (1 << 26) - 1, (1 << 22) - 1, 1, 1'b0, 1'b0);
+    write_meter(meter ^ 1, -(1 << 26) + 10, -(1 << 22) + 1, 1, 1'b0, 1'b0);
+    write_register(CONTROL, 1);
+    traffic = TRAFFIC_MANUAL;
+    for (int i = 0; i < 20; i++) send(i % 4, meter ^ 1, 16383);
+    wait_cycles(1100);
+    write_register(CONTROL, 0);
+    check_meter(meter);
+    check_meter(meter ^ 1);
+  endtask
+
+  int served [3];   // transfers decoded never, once and twice around a reset
+
+  // A transfer that runs while the core reset is asserted after delay clk cycles.
+  task automatic core_reset_during(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int delay);
+    logic [31:0] rdata;
+    bit          aborted;
+    int          decodes;
+    wait_port_idle();
+    decodes = model.decode_count;
+    fork
+      reg_access(write, address, data, rdata, aborted);
+      begin
+        wait_cycles(delay);
+        rst_n = 1'b0;
+        wait_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+      end
+    join
+    if (aborted) fail("transfer aborted by a core reset");
+    decodes = model.decode_count - decodes;
+    if (decodes >= 0 && decodes < 3) served[decodes]++;
+  endtask
+
+  task automatic test_reset_core();
+    logic [11:0] held [4] = '{CONTROL, METER_COMMAND, METER_COMMAND, EVENT};
+    logic [31:0] data;
+    int          count;
+    start_up();
+    for (int p = 0; p < PROFILES; p++) write_random_profile(p);
+    write_profile(0, 3000 << 8, 20000, 2000, 3 << 8, 10, 2);
+    wait_init();
+    write_register(CONTROL, 3);
+    pool.delete();
+    for (int i = 0; i < 40; i++) pool.push_back($urandom_range(0, 1023));
+    density = 10;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+
+    // RESET IN TRAFFIC, ACCESSES IN THE FIRST CYCLES AFTER IT
+    for (int lag = 0; lag < 3; lag++) begin
+      pulse_core_reset(CORE_RESET_CYCLES + lag);
+      repeat (lag) @(negedge reg_clk);
+      port_mark = $realtime;
+      case (lag)
+        0: write_register(METER_COMMAND, 2);
+        1: write_register(METER_COMMAND, 1);
+        default: read_register(STATUS, data);
+      endcase
+      write_register(METER_INDEX, pool[lag]);
+      write_register(METER_COMMAND, 1);
+      write_register(CONTROL, 3);
+      wait_cycles(600);
+    end
+
+    // REQUESTS HELD ACROSS A CORE RESET
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = held[i];
+      write_register(METER_INDEX, pool[i]);
+      wait_port_idle();
+      fork
+        begin
+          logic [31:0] rdata;
+          bit          aborted;
+          reg_access(address != EVENT, address, address == CONTROL ? 32'd3 : 32'(i), rdata, aborted);
+        end
+        begin
+          rst_n = 1'b0;
+          wait_cycles(CORE_RESET_CYCLES);
+          rst_n = 1'b1;
+        end
+      join
+      if (address != CONTROL) write_register(CONTROL, 3);
+      wait_cycles(400);
+      foreach (pool[j]) if (j < 6) check_meter(pool[j]);
+    end
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    expect_no_drops();
+
+    // RESET IN EVERY CLK CYCLE OF A TRANSFER
+    traffic = TRAFFIC_RANDOM;
+    served = '{0, 0, 0};
+    for (int delay = 0; delay < 34; delay++) begin
+      core_reset_during(1'b1, CONTROL, 3, delay);
+      core_reset_during(1'b0, STATUS, 0, delay);
+    end
+    wait_init();
+    for (int delay = 0; delay < 44; delay++) begin
+      write_register(METER_INDEX, pool[delay % 40]);
+      write_register(METER_BYTES, delay);
+      wait_init();
+      core_reset_during(1'b1, METER_COMMAND, 2, delay);
+      write_register(CONTROL, 3);
+      check_meter(pool[delay % 40]);
+    end
+    $display("core reset sweep: %0d transfers served once, %0d served again after the reset", served[1], served[2]);
+    if (served[1] == 0 || served[2] == 0) fail("core reset sweep missed an outcome");
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    drain_events(count);
+  endtask
+
+  int port_outcome [2][2];   // aborted or acknowledged, by decoded or not
+
+  // A transfer that runs while the register port reset is asserted after delay clk cycles.
+  task automatic port_reset_during(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int delay, input bit after_core_reset);
+    logic [31:0] rdata;
+    bit          aborted;
+    int          decodes;
+    wait_port_idle();
+    decodes = model.decode_count;
+    fork
+      begin
+        if (after_core_reset) wait_cycles(CORE_RESET_CYCLES + 2);
+        reg_access(write, address, data, rdata, aborted);
+      end
+      begin
+        if (after_core_reset) begin
+          rst_n = 1'b0;
+          wait_cycles(CORE_RESET_CYCLES);
+          rst_n = 1'b1;
+        end
+        wait_cycles(delay);
+        reg_rst_n = 1'b0;
+        repeat (PORT_RESET_CYCLES) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    port_outcome[aborted][model.decode_count != decodes]++;
+    port_mark = $realtime;
+    read_register(ID, rdata);
+    if (rdata != {24'h534301, 8'(PROFILES)}) fail($sformatf("ID reads %08h after a port reset", rdata));
+  endtask
+
+  task automatic test_reset_port();
+    logic [31:0] data;
+    int          count;
+    start_up();
+    for (int p = 0; p < PROFILES; p++) write_random_profile(p);
+    write_profile(0, 3000 << 8, 20000, 2000, 3 << 8, 10, 2);
+    wait_init();
+    write_register(CONTROL, 3);
+    pool.delete();
+    for (int i = 0; i < 40; i++) pool.push_back($urandom_range(0, 1023));
+    density = 10;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(1000);
+
+    // RESET IN TRAFFIC, ACCESS IN THE FIRST CYCLE AFTER IT
+    pulse_port_reset(PORT_RESET_CYCLES);
+    port_mark = $realtime;
+    read_register(CONTROL, data);
+    pulse_port_reset(PORT_RESET_CYCLES + 3);
+    port_mark = $realtime;
+    write_register(METER_INDEX, pool[0]);
+    write_register(METER_COMMAND, 1);
+
+    // RESET IN EVERY CYCLE OF A TRANSFER
+    port_outcome = '{'{0, 0}, '{0, 0}};
+    for (int delay = 0; delay < 40; delay++) begin
+      port_reset_during(1'b1, CONTROL, delay % 2 ? 3 : 1, delay, 1'b0);
+      write_register(CONTROL, 3);
+    end
+    for (int delay = 0; delay < 48; delay += 4) begin
+      write_register(METER_INDEX, pool[delay / 4]);
+      port_reset_during(1'b0, EVENT, 0, delay, 1'b0);
+      port_reset_during(1'b1, METER_COMMAND, 1 + delay % 8 / 4, delay, 1'b0);
+      write_register(CONTROL, 3);
+      check_meter(pool[delay / 4]);
+    end
+
+    // RESET WHILE A METER ACCESS WAITS FOR THE INITIALIZATION SWEEP
+    for (int delay = 0; delay < 180; delay += 4) begin
+      write_register(METER_INDEX, pool[delay % 40]);
+      port_reset_during(1'b1, METER_COMMAND, 1, delay, 1'b1);
+      write_register(METER_INDEX, pool[(delay + 1) % 40]);
+      write_register(METER_COMMAND, 1);
+      read_register(METER_BYTES, data);
+      write_register(CONTROL, 3);
+    end
+    $display("port reset sweep: %0d aborted before the decode, %0d aborted after it, %0d acknowledged",
+             port_outcome[1][0], port_outcome[1][1], port_outcome[0][1]);
+    if (port_outcome[1][0] == 0 || port_outcome[1][1] == 0 || port_outcome[0][1] == 0)
+      fail("port reset sweep missed an outcome");
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    drain_events(count);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    int          count;
+    start_up();
+    for (int p = 0; p < PROFILES; p++) write_random_profile(p);
+    write_profile(0, 3000 << 8, 20000, 2000, 3 << 8, 10, 2);
+    wait_init();
+    write_register(CONTROL, 3);
+    pool.delete();
+    for (int i = 0; i < 60; i++) pool.push_back($urandom_range(0, 1023));
+    density = 12;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(800);
+
+    // BOTH RESETS AT THEIR MINIMUM LENGTHS
+    for (int order = 0; order < 4; order++) begin
+      fork
+        begin
+          logic [31:0] rdata;
+          bit          aborted;
+          write_register(METER_INDEX, pool[order]);
+          reg_access(1'b1, METER_COMMAND, 1, rdata, aborted);
+        end
+        begin
+          wait_cycles(10 + 3 * order);
+          fork
+            begin
+              if (order == 1) wait_cycles(17);
+              pulse_core_reset(CORE_RESET_CYCLES);
+            end
+            begin
+              if (order == 2) wait_cycles(20);
+              if (order == 3) wait_cycles(250);
+              pulse_port_reset(PORT_RESET_CYCLES);
+            end
+          join
+        end
+      join
+      port_mark = -1.0;
+      read_register(STATUS, data);
+      write_register(CONTROL, 3);
+      write_register(METER_INDEX, pool[order + 1]);
+      write_register(METER_COMMAND, 1);
+      wait_cycles(300);
+    end
+
+    // RANDOM START STATES
+    for (int i = 0; i < 24; i++) begin
+      traffic = traffic_t'($urandom_range(TRAFFIC_IDLE, TRAFFIC_STORM));
+      aggregate_a = pool[i];
+      wait_cycles($urandom_range(100, 1500));
+      fork
+        begin
+          logic [31:0] rdata;
+          bit          aborted;
+          case ($urandom_range(0, 4))
+            0: reg_access(1'b0, EVENT, 0, rdata, aborted);
+            1: reg_access(1'b1, CONTROL, 3, rdata, aborted);
+            2: reg_access(1'b1, METER_COMMAND, $urandom_range(1, 2), rdata, aborted);
+            3: reg_access(1'b0, STATUS, 0, rdata, aborted);
+            default: reg_access(1'b1, METER_BYTES, $urandom, rdata, aborted);
+          endcase
+        end
+        begin
+          wait_cycles($urandom_range(0, 60));
+          case (i % 3)
+            0: pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
+            1: pulse_port_reset($urandom_range(PORT_RESET_CYCLES, PORT_RESET_CYCLES + 20));
+            default: begin
+              fork
+                pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
+                begin
+                  wait_cycles($urandom_range(0, 40));
+                  pulse_port_reset($urandom_range(PORT_RESET_CYCLES, PORT_RESET_CYCLES + 20));
+                end
+              join
+            end
+          endcase
+        end
+      join
+      port_mark = -1.0;
+      write_register(CONTROL, 3);
+      write_register(METER_INDEX, pool[i]);
+      write_register(METER_COMMAND, 1);
+      read_register(METER_PACKETS, data);
+    end
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    drain_events(count);
+  endtask
+
+  task automatic random_register_operation();
+    logic [31:0] data;
+    case ($urandom_range(0, 13))
+      0: write_meter(pool[$urandom_range(0, pool.size() - 1)], $urandom_range(0, 1 << 27) - (1 << 26),
+                     $urandom_range(0, 1 << 23) - (1 << 22), $urandom_range(0, PROFILES - 1),
+                     1'($urandom), 1'($urandom));
+      1: write_meter(pool[$urandom_range(0, pool.size() - 1)], $urandom_range(0, 60000),
+                     $urandom_range(0, 60), $urandom_range(0, PROFILES - 1), 1'b0, 1'b0);
+      2, 3: check_meter(pool[$urandom_range(0, pool.size() - 1)]);
+      4, 5: read_register(EVENT, data);
+      6: write_register(CONTROL, $urandom_range(0, 3) | 1);
+      7: read_register(12'($urandom_range(0, 8)), data);
+      8: write_register(12'($urandom_range(4, 7)), 0);
+      9: read_register(DROP_COUNT + 12'($urandom_range(0, 7)), data);
+      10: write_random_profile($urandom_range(0, PROFILES - 1));
+      11: read_register(PROFILE_BASE + 12'($urandom_range(0, 8 * PROFILES - 1)), data);
+      12: read_register(12'($urandom_range(0, 12'hFFF)), data);
+      default: write_register(METER_COMMAND, $urandom_range(0, 2));
+    endcase
+  endtask
+
+  task automatic test_random();
+    int count;
+    int stop;
+    start_up();
+    for (int p = 0; p < PROFILES; p++) write_random_profile(p);
+    write_profile(0, 2500 << 8 | 8'h33, 12000, 3000, 3 << 8 | 8'h80, 8, 3);
+    wait_init();
+    write_register(CONTROL, 3);
+    pool.delete();
+    for (int i = 0; i < 48; i++) pool.push_back($urandom_range(0, 1023));
+    for (int i = 0; i < 4; i++) write_meter(pool[i], 0, 0, $urandom_range(0, PROFILES - 1), 1'b0, 1'b0);
+    stop = clock_count + 40000;
+    while (clock_count < stop) begin
+      case ($urandom_range(0, 9))
+        0: begin
+          traffic = traffic_t'($urandom_range(TRAFFIC_IDLE, TRAFFIC_AGGREGATE));
+          density = $urandom_range(1, 16);
+          storm_class = $urandom_range(0, 3);
+          aggregate_a = pool[$urandom_range(0, pool.size() - 1)];
+          aggregate_b = pool[$urandom_range(0, pool.size() - 1)];
+          aggregate_pattern = $urandom_range(0, 4);
+          aggregate_length = $urandom_range(0, 1) ? 0 : $urandom_range(0, 16383);
+        end
+        1: begin
+          if ($urandom_range(0, 7) == 0) begin
+            fork
+              random_register_operation();
+              begin
+                wait_cycles($urandom_range(0, 40));
+                case ($urandom_range(0, 2))
+                  0: pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 60));
+                  1: pulse_port_reset($urandom_range(PORT_RESET_CYCLES, 80));
+                  default: fork
+                    pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 60));
+                    pulse_port_reset($urandom_range(PORT_RESET_CYCLES, 80));
+                  join
+                endcase
+              end
+            join
+            port_mark = -1.0;
+            write_register(CONTROL, 3);
+          end
+        end
+        2: wait_cycles($urandom_range(1, 300));
+        default: random_register_operation();
+      endcase
+    end
+    traffic = TRAFFIC_IDLE;
+    wait_quiet();
+    drain_events(count);
+  endtask
+
+  // MAIN
+  // Each test has its own process, which keeps the simulator's generated code small.
+  string test_names [11] = '{"workload", "refill", "storm", "registers", "ecc", "events", "bypass",
+                             "reset_core", "reset_port", "reset_both", "random"};
+
+  function automatic bit chosen(input string name);
+    string selected;
+    int    seed;
+    if (!$value$plusargs("test=%s", selected)) selected = "workload";
+    if (selected != name) return 1'b0;
+    test_name = name;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    return 1'b1;
+  endfunction
+
+  task automatic end_test();
+    wait_cycles(20);
+    finish_bench();
+  endtask
+
+  initial begin
+    string selected;
+    bit    known;
+    if (!$value$plusargs("test=%s", selected)) selected = "workload";
+    known = 1'b0;
+    foreach (test_names[i]) if (test_names[i] == selected) known = 1'b1;
+    if (!known) begin
+      test_name = selected;
+      fail({"unknown test ", selected});
+      finish_bench();
+    end
+  end
+
+  initial if (chosen("workload")) begin test_workload(); end_test(); end
+  initial if (chosen("refill")) begin test_refill(); end_test(); end
+  initial if (chosen("storm")) begin test_storm(); end_test(); end
+  initial if (chosen("registers")) begin test_registers(); end_test(); end
+  initial if (chosen("ecc")) begin test_ecc(); end_test(); end
+  initial if (chosen("events")) begin test_events(); end_test(); end
+  initial if (chosen("bypass")) begin test_bypass(); end_test(); end
+  initial if (chosen("reset_core")) begin test_reset_core(); end_test(); end
+  initial if (chosen("reset_port")) begin test_reset_port(); end_test(); end
+  initial if (chosen("reset_both")) begin test_reset_both(); end_test(); end
+  initial if (chosen("random")) begin test_random(); end_test(); end
+
+  // WATCHDOG
+  initial begin
+    #2ms;
+    fail("watchdog: the test did not finish");
+    finish_bench();
+  end
+
+endmodule
