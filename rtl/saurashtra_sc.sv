@@ -2,7 +2,7 @@
 module saurashtra_sc
   import sc_pkg::*;
 #(
-  parameter int PROFILES = 16
+  parameter int PROFILES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 module saurashtra_sc_tb;
 
-  localparam int PROFILES = 16;
+  localparam int PROFILES = 8;
 
   localparam logic [11:0] ID             = 12'h000;
   localparam logic [11:0] CONTROL        = 12'h001;

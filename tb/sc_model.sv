@@ -1,5 +1,5 @@
 module sc_model #(
-  parameter int PROFILES = 16
+  parameter int PROFILES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
