@@ -1,0 +1,157 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+THREADS ?= 4
+OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
+AUDIT = $(PYTHON) scripts/audit_netlist.py --router $(LAYPNR) --approved $(APPROVED_CELLS)
+
+BUILD ?= build
+PROFILES ?= 8
+
+# DESIGN
+design_list = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+TOP := $(call design_list,[d['top']])
+RTL_FILES := $(call design_list,d['files'])
+RTL_INCLUDES := $(call design_list,d['inc'])
+BENCH_TOP := $(call design_list,[d['bench']['top']])
+BENCH_FILES := $(call design_list,d['bench']['files'])
+CLOCK_PERIOD_NS := $(call design_list,[str(d['clocks'][0]['period_ns'])])
+BENCH_TIMESCALE := $(call design_list,[d['bench'].get('timescale') or '1ns/1ps'])
+FUNC_SDC := constraints/saurashtra_sc_func.sdc
+SHIFT_SDC := constraints/saurashtra_sc_shift.sdc
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# REDUCED LIBRARY
+LIB_DIR := $(BUILD)/lib
+-include $(LIB_DIR)/lib.mk
+
+.PHONY: lib
+lib: $(LIB_DIR)/lib.mk
+
+$(LIB_DIR)/lib.mk: scripts/reduce_library.py
+	$(PYTHON) scripts/reduce_library.py --jobs $(THREADS) --out $(LIB_DIR)
+
+# SYNTHESIS
+# Vt flavours for synthesis. gatesyn picks each cell by cost from all libraries it reads, so
+# their order does not matter, and the flops came out RVT in every mix (RVT must be read:
+# the RTL instantiates the RVT clock gate). On the RTL at PROFILES=16, RVT+LVT met the 1 ns
+# estimate with 2 ps to spare at 1.2% more area than with SLVT added (4 ps, 6.9% SLVT) and
+# 45% of its leakage at SS. SLVT is left to timing repair in layout, where LIB_SS offers it
+# and the 35% cap leaves room (Tools, Synthesis).
+SYNTH_VT ?= RVT LVT
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach file,$(LIB_SS),$(if $(findstring _$(vt)_SS_,$(file)),$(file))))
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/saurashtra_sc.v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(LIB_DIR)/lib.mk
+	rm -rf $(SYNTH_STAGES) $(SYNTH_DIR)/unchecked.v
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_PARAMETERS="PROFILES=$(PROFILES)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(KIT_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_STAGES) \
+	SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_NETLIST=$(SYNTH_DIR)/unchecked.v \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'SDC-0|FLOW-04|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	$(AUDIT) --report $(SYNTH_DIR)/audit.txt $(SYNTH_DIR)/unchecked.v
+	mv $(SYNTH_DIR)/unchecked.v $@
+
+# EQUIVALENCE
+# eqcheck refuses links and inputs in its own folder: it runs in the real folder, inputs one below.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_STAGES ?= $(SYNTH_STAGES)
+EQ_DIR := $(BUILD)/eqcheck
+EQ_WALL_S ?= 3600
+EQ_CLOCKS := clk reg_clk
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/inputs
+	$(GATESYN) ref --top $(TOP) -G PROFILES=$(PROFILES) $(addprefix -I ,$(RTL_INCLUDES)) \
+	    $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) \
+	    > $(EQ_DIR)/reference.log 2>&1 || { tail -n 30 $(EQ_DIR)/reference.log; exit 1; }
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    text, ports = re.subn(r'\boutput\s+(wire\s+)?\[15:0\]\s+scan_out\b', 'wire [15:0] scan_out', text); \
+	    text, names = re.subn(r'(\bmodule\s+$(TOP)\s*\([^;]*?),\s*scan_out\b', r'\1', text); \
+	    sys.exit('scan_out port not found in ' + sys.argv[1]) if ports != 1 or names != 1 else None; \
+	    open(sys.argv[2], 'w').write(text)" $(EQ_NETLIST) $(EQ_DIR)/inputs/netlist.v
+	cp -r $(EQ_STAGES) $(EQ_DIR)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(SYNTH_CELL_LIBS) $(MACRO_LIBS),'$(file)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQ_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	status=0; cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	    tail -n 20 run.log; exit $$status
+
+comma := ,
+
+# SIMULATION
+POPPY_DIR := $(BUILD)/poppy
+
+.PHONY: poppy-bench
+poppy-bench:
+	mkdir -p $(POPPY_DIR)
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	    > $(POPPY_DIR)/plusargs.txt
+	status=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	    echo "bench run $$name"; \
+	    $(POPPY) sim --top $(BENCH_TOP) --seed 1 --timescale $(BENCH_TIMESCALE) $(addprefix -I ,$(RTL_INCLUDES)) \
+	        -v $(KIT_SEQ_MODEL) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(CLOCK_PERIOD_NS) \
+	        > $(POPPY_DIR)/bench_$$name.log 2>&1 || status=1; \
+	    tail -n 3 $(POPPY_DIR)/bench_$$name.log; \
+	    tail -n 1 $(POPPY_DIR)/bench_$$name.log | grep -qx 'BENCH PASS' || status=1; \
+	done < $(POPPY_DIR)/plusargs.txt; \
+	exit $$status
+
+# Four-state reset check on the RTL, or on a netlist given as RESET_NETLIST
+RESET_NETLIST ?=
+RESET_CELL_MODELS := $(POPPY_DIR)/cell_models.v
+
+$(RESET_CELL_MODELS): $(LIB_DIR)/lib.mk
+	mkdir -p $(POPPY_DIR)
+	$(GATESYN) models $(addprefix --lib ,$(LIB_SS)) -o $@ > $(POPPY_DIR)/cell_models.log 2>&1 \
+	    || { tail -n 20 $(POPPY_DIR)/cell_models.log; exit 1; }
+
+.PHONY: poppy-reset
+poppy-reset: $(if $(RESET_NETLIST),$(RESET_CELL_MODELS) $(RESET_NETLIST))
+	mkdir -p $(POPPY_DIR)
+	$(POPPY) sim --top reset_check_tb --seed 1 --timescale $(BENCH_TIMESCALE) \
+	    $(if $(RESET_NETLIST),-nospecify $(RESET_CELL_MODELS) $(RESET_NETLIST),$(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES)) \
+	    -v $(KIT_SEQ_MODEL) $(filter models/%,$(BENCH_FILES)) tests/reset_check_tb.sv \
+	    > $(POPPY_DIR)/reset_check.log 2>&1 || status=$$?; \
+	    tail -n 15 $(POPPY_DIR)/reset_check.log; \
+	    tail -n 1 $(POPPY_DIR)/reset_check.log | grep -qx 'BENCH PASS' && exit $${status:-0}; exit 1
