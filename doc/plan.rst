@@ -427,9 +427,10 @@ hold registers and the core's read data have no reset and are taken only
 while the synchronized level that qualifies them is 1.
 
 Register counters saturate at their width. The counts reach the register
-block late in their cycle, so they are registered first: an event counted
-in cycle x is added at the end of x+1, and ECC_LAST_METER is loaded then as
-well. A write to a counter clears it at the end of the decode cycle k, and
+block late in their cycle, so they are registered first. Drops are counted
+in their queue cycle, lost events and ECC results in the W cycle, and
+out-of-range profile indices in the P2 cycle. A count of cycle x is added
+at the end of x+1, and ECC_LAST_METER is loaded then as well. A write to a counter clears it at the end of the decode cycle k, and
 the counts added at that edge (those of cycle k-1) are kept in the new
 value.
 
