@@ -1,0 +1,138 @@
+BUILD ?= build
+NUM_CORES = 4
+
+include tools/tools.mk
+-include $(LIB_DIR)/lib.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# LAYOUT FLOW
+# The flow's make is called one stage at a time with its do- targets, so that
+# a stage reruns only when the content stamp of its inputs changes.
+FLOW_WORK = $(abspath $(BUILD))/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_CONFIG = flow/config.mk
+FLOW_SDC = constraints/saurashtra_sc_func.sdc
+SHIFT_SDC = constraints/saurashtra_sc_shift.sdc
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7
+
+unexport LIB_DIR
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(OPENROAD_EXE) SC_LIB_MK=$(abspath $(LIB_DIR))/lib.mk \
+  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so make sees a new date exactly when the content is new.
+define stamp
+$(FLOW_STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(LIB_SS) $(LIB_FF) \
+  flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  $(wildcard flow/taps.tcl)
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) \
+  flow/scan_stitch.tcl
+
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+
+.PHONY: floorplan place FORCE
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
+	@test -n "$(OPENROAD_EXE)" || { echo "tools/tools.mk sets no OPENROAD_EXE"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
+	$(FLOW) do-place
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$< DEF_FILE=$@
+
+# CHECKS
+# CI holds the placed design to its constraints, macros and supplies, and to
+# the floorplan and scan targets. The early sign-off run reads the same DEF.
+CHECK_LEFS = $(SRAM_VIEWS)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(SRAM_VIEWS)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(SRAM_VIEWS)/lef/fakeregfile_128x64.lef $(SRAM_VIEWS)/lef/fakeregfile_64x64.lef
+CHECK_LIBS = $(LIB_SS) $(SRAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib \
+  $(SRAM_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+
+CHECK_SESSION = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
+  CHECK_DEF=$(FLOW_RESULTS)/3_place.def
+
+.PHONY: ci-flow check-floorplan check-floorplan-bad early picture
+ci-flow: place
+	$(CHECK_SESSION) CHECK_SDC=$(FLOW_SDC) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_check.tcl
+	$(CHECK_SESSION) CHECK_SDC=$(SHIFT_SDC) CHECK_CONSTRAINTS_ONLY=1 \
+	  openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_check.tcl
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
+	  --lef $(CHECK_LEFS)
+
+# The check must fail on a placed design whose bank 0 faces away from its
+# logic (tests/cases/floorplan_bank0_reversed.sed).
+check-floorplan-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+	sed -f tests/cases/floorplan_bank0_reversed.sed $(FLOW_RESULTS)/3_place.def > $(FLOW_WORK)/bank0_reversed.def
+	cmp -s $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/bank0_reversed.def && { echo "bad input not made"; exit 1; } || true
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_WORK)/bank0_reversed.def \
+	  --lef $(CHECK_LEFS) > $(FLOW_WORK)/bank0_reversed.log && status=0 || status=$$?; \
+	  cat $(FLOW_WORK)/bank0_reversed.log; \
+	  test $$status -eq 1 && grep -q "g_bank\[0\].*faces west" $(FLOW_WORK)/bank0_reversed.log
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/saurashtra_sc.toml --early $<
+
+# PICTURE
+# The image is cut to 16 colours to keep it small for the README.
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW_RESULTS)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$< PICTURE=$(FLOW_WORK)/layout.png \
+	  openroad -exit -no_splash flow/picture.tcl
+	convert $(FLOW_WORK)/layout.png -colors 16 -set comment "generated by flow/picture.tcl (make picture)" PNG8:$@
+
+# NETLISTS FROM LAYOUT
+$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
+	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl ODB_FILE=$< VERILOG_FILE=$@
+
+# CONTINUOUS INTEGRATION
+# Function checks first, then the flow through global placement, its netlist
+# proved equal to the RTL, the early sign-off run on the placed layout, and
+# the project's own checkers on their good and bad inputs.
+SIGNOFF_CORES ?= 8
+CI_OUT = $(BUILD)/signoff/ci
+
+.PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
+ci: ci-self-tests ci-function poppy-bench poppy-reset ci-flow ci-audit ci-equivalence early
+
+ci-function:
+	signoff run signoff/saurashtra_sc.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+
+ci-audit: $(FLOW_RESULTS)/3_place.def
+	$(AUDIT) --report $(FLOW_WORK)/3_place.audit.txt $<
+
+ci-equivalence: $(FLOW_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$<
+
+ci-self-tests:
+	python3 scripts/reduce_library.py --self-test tests/cases/reduce_library
+	python3 scripts/audit_netlist.py --self-test tests/cases/audit_netlist

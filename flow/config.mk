@@ -1,0 +1,60 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# DESIGN
+export DESIGN_NAME = saurashtra_sc
+export DESIGN_NICKNAME = saurashtra_sc
+export PLATFORM = asap7
+
+# LIBRARIES
+# The reduced library replaces the kit's Liberty at every corner. The
+# platform appends the kit's files for each extra Vt, which override keeps
+# out. The SRAMs have a typical view only, read at both corners.
+include $(SC_LIB_MK)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+override export WC_NLDM_LIB_FILES = $(abspath $(LIB_SS))
+
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/fakeregfile_128x64.lef $(SRAM_VIEWS)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(SRAM_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(abspath $(LIB_SS)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(abspath $(LIB_FF)) $(ADDITIONAL_LIBS)
+export SC_APPROVED_CELLS = $(if $(wildcard $(APPROVED_CELLS)),$(abspath $(APPROVED_CELLS)),$(APPROVED_CELLS))
+
+# The platform sets its own list, which override keeps whole. DFFHQx4 and
+# DFFLQx4 have no scan twin, and no flop may arrive that the scan swap can't
+# convert. SLVT flops, latches and clock gates are off the approved list.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
+  DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# scan_en stays free in the flow, so that shift paths get hold repair too.
+export SCAN_EN_FREE = 1
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACE
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ROUTE
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export GDS_ALLOW_EMPTY = fake.*

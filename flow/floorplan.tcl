@@ -1,0 +1,59 @@
+# Die and core from the synthesized netlist, sourced before the floorplan is
+# initialized. The plan asks for 52% starting utilization, standard cells and
+# macros over the core, in a 2:1 outline with the long side east-west:
+#
+#   area   = standard cells (plain flops at their scan twin's area) + macros
+#   margin = 2.16 um on every side for the pins (8 rows, 40 sites)
+#   die    = 2H by H, so the core is (2H - 2 margin) by (H - 2 margin) and
+#            area / 0.52 = (2H - 4.32) (H - 4.32), solved for H
+#   H      = rounded to 1.08 um (four rows), which puts the die width on
+#            2.16 um and the core width on 0.432 um (8 sites, 12 M1 and M3
+#            tracks, 9 M5 tracks)
+#
+# Flops are counted at their scan twin's area because the swap follows the
+# floorplan and would otherwise add about a tenth to the cell area after the
+# core is sized.
+
+set target_utilization 0.52
+set height_grid 1.08
+set margin 2.16
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CELL AND MACRO AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^DFF([HL])QNx(\d)(_ASAP7_75t_\w+)$} $name -> edge drive flavour]} {
+    set twin [$db findMaster "SDF${edge}x${drive}${flavour}"]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
+set die_height [expr {round($die_height / $height_grid) * $height_grid}]
+set die_width [expr {2.0 * $die_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# MACROS BY QUERY
+# Names in the database escape the brackets (g_bank\[0\]).
+set banks {}
+set event_macro ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_128x64"} {
+    if {![regexp {^g_bank\\?\[(\d+)\\?\]\.} [$inst getName] -> bank]} {
+      utl::error FLW 911 "Bank macro [$inst getName] has no bank index in its name."
+    }
+    dict set banks $bank $inst
+  } elseif {$master eq "fakeregfile_64x64"} {
+    set event_macro $inst
+  }
+}
+if {[dict size $banks] != 8 || $event_macro eq ""} {
+  utl::error FLW 912 "Expected 8 bank macros and 1 event macro, found [dict size $banks] and [llength $event_macro]."
+}
+
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set event_width [expr {double([[$event_macro getMaster] getWidth]) / $dbu}]
+
+# CELL AREA BY UNIT
+# The bank row sits so that the core above it matches the share of the
+# decision and combining logic, which lie north of the banks. The centre
+# column takes its share of the row's free width from the sweeper, event
+# queue and register block against the eight banks' own logic.
+set area [dict create north 0.0 banks 0.0 centre 0.0 south 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    continue
+  }
+  set unit [lindex [split [$inst getName] .] 0]
+  switch -glob -- $unit {
+    u_decide - u_combine {set group north}
+    g_bank* {set group banks}
+    u_sweep - u_events - u_regs {set group centre}
+    u_bridge {set group south}
+    default {continue}
+  }
+  dict set area $group [expr {[dict get $area $group] + \
+    double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set area_total [expr {[dict get $area north] + [dict get $area banks] + \
+  [dict get $area centre] + [dict get $area south]}]
+if {$area_total <= 0.0} {
+  utl::error FLW 913 "No cells found under u_decide, u_combine, g_bank, u_sweep, u_events, u_regs or u_bridge."
+}
+puts "Macro placement: unit areas $area (um2)"
+
+# BANK ROW
+# The row sits on a multiple of 2.16 um in y, so that the macro pins (0.144
+# um pitch from 0.06 um) fall on M4 tracks and rows start at its edges. Bank
+# offsets are multiples of 0.432 um (sites and vertical tracks) from the core
+# edges.
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+set core_height [expr {$core_top - $core_bottom}]
+set row_top [expr {$core_top - $core_height * [dict get $area north] / $area_total}]
+set row_bottom [snap [expr {$row_top - $bank_height}] 2.16]
+
+set free_width [expr {$core_right - $core_left - 8 * $bank_width - $event_width}]
+set centre_share [expr {[dict get $area centre] / ([dict get $area centre] + [dict get $area banks])}]
+set channel_width [expr {max(14.0, $free_width * (1.0 - $centre_share) / 8.0)}]
+set centre_width [expr {$free_width - 8 * $channel_width}]
+puts [format "Macro placement: row at y %.2f um, channels %.2f um, centre column %.2f um" \
+  $row_bottom $channel_width [expr {$centre_width + $event_width}]]
+
+# A row shorter than 14 um beside a macro gets no tap cell, so no channel is
+# made narrower than that.
+if {$centre_width < 14.0 + 18.36 + 4.32} {
+  utl::error FLW 914 "The centre column of the bank row is too narrow for the event macro."
+}
+
+# Banks 0 to 3 fill the west half and 4 to 7 the east half in mirror image.
+# Each bank's pipeline is drawn towards the centre column (profile lookup,
+# event collector), so banks 0 to 2 face east (MY) with their channel behind
+# them on that side. Bank 3 faces west (R0) into a double channel shared with
+# bank 2, because a centre-facing bank 3 had its pipeline pushed behind it by
+# the centre column's logic. Bank 0 and bank 7 stand on the core edge.
+set pitch [snap [expr {$bank_width + $channel_width}] 0.432]
+set offsets [list 0.0 $pitch [expr {2 * $pitch}] [expr {3 * $pitch + $channel_width}]]
+set orients {MY MY MY R0}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set offset [lindex $offsets $bank]
+  set orient [lindex $orients $bank]
+  place_macro -macro_name [[dict get $banks $bank] getName] \
+    -location [list [expr {$core_left + $offset}] $row_bottom] -orientation $orient
+  place_macro -macro_name [[dict get $banks [expr {7 - $bank}]] getName] \
+    -location [list [expr {$core_right - $offset - $bank_width}] $row_bottom] \
+    -orientation [expr {$orient eq "MY" ? "R0" : "MY"}]
+}
+
+# EVENT MACRO
+# At the foot of the row in the east part of the centre column, pins facing
+# west into the column where the event queue and register logic sits. Its
+# back stands 18.36 um from bank 4, so the rows between the two halos are
+# 14 um long and keep their taps.
+set bank4_left [expr {$core_right - 3 * $pitch - $channel_width - $bank_width}]
+set event_left [expr {floor(($bank4_left - 18.36 - $event_width) / 0.432) * 0.432}]
+place_macro -macro_name [$event_macro getName] -location [list $event_left $row_bottom] -orientation R0
+
+# HALOS
+# The tap cell step cuts the rows within the halo (MACRO_ROWS_HALO_X and _Y),
+# which keeps cells 2.16 um off the pin edges for the M4 and M5 escape of the
+# 212 pins of a bank. The same halo is stored on each macro.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst [concat [dict values $banks] $event_macro] {
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+}
