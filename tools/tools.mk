@@ -74,6 +74,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(LIB_DIR)/lib.mk
 	mv $(SYNTH_DIR)/unchecked.v $@
 
 # EQUIVALENCE
+# The netlist side reads every approved flavour, since timing repair in layout
+# may place SLVT cells that synthesis did not use.
 # eqcheck refuses links and inputs in its own folder: it runs in the real folder, inputs one below.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_STAGES)
@@ -100,7 +102,7 @@ eqcheck: $(EQ_NETLIST)
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(SYNTH_CELL_LIBS) $(MACRO_LIBS),'$(file)'))]"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(LIB_SS) $(MACRO_LIBS),'$(file)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
