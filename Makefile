@@ -13,6 +13,7 @@ SHELL := /bin/bash
 # a stage reruns only when the content stamp of its inputs changes.
 FLOW_WORK = $(abspath $(BUILD))/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/saurashtra_sc/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_CONFIG = flow/config.mk
 FLOW_SDC = constraints/saurashtra_sc_func.sdc
@@ -59,8 +60,102 @@ $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
 	$(FLOW) do-place
 
-$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
-	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl ODB_FILE=$< DEF_FILE=$@
+# CLOCK TREE, ROUTE AND FINISH
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC) \
+  flow/cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) \
+  flow/global_route.tcl flow/antennas.tcl
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) \
+  flow/final_report.tcl
+
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
+
+.PHONY: cts route final
+cts: $(FLOW_RESULTS)/4_cts.def
+route: $(FLOW_RESULTS)/5_route.def
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha256
+	$(FLOW) do-cts
+
+$(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_cts.odb ;
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha256
+	$(FLOW) do-route
+
+$(FLOW_RESULTS)/5_route.sdc: $(FLOW_RESULTS)/5_route.odb ;
+
+# The final report writes the DEF (without routing obstructions), the
+# netlist and the SPEF itself.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha256
+	$(FLOW) do-finish
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.odb ;
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW) do-gds
+
+# ECO
+# A round of repair on the extracted, routed database. It writes the fill
+# stage of its own flow variant, whose final report and GDS are the stock
+# ones.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/eco
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_SDC) flow/eco.tcl \
+  $(FLOW_REPORTS)/5_route_drc.rpt
+
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_STAMPS)/eco.sha256
+	rm -rf $(ECO_RESULTS)
+	$(FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  SC_ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb SC_ECO_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
+	$(FLOW) FLOW_VARIANT=eco do-6_report
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb ;
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(FLOW) FLOW_VARIANT=eco do-gds
+
+# STAGE VIEWS
+# DEF and netlist of a stage's database, for sign-off and the audit.
+$(FLOW_RESULTS)/%.def $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$* \
+	  ODB_FILE=$< DEF_FILE=$(FLOW_RESULTS)/$*.def VERILOG_FILE=$(FLOW_RESULTS)/$*.v
+
+# HANDOFF
+# GDS, abstract, netlist, parasitics and constraints of the ECO database, and
+# a timing view for each corner. Each view is written in a session of its own
+# from constraints without set_driving_cell, which would otherwise be counted
+# into every arc from the clock port.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SESSION = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF))/work \
+  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SDC=$(abspath $(HANDOFF))/work/views.sdc \
+  PLATFORM_DIR=$(SRAM_VIEWS) RCX_RULES=$(SRAM_VIEWS)/rcx_patterns.rules
+
+define handoff_view
+	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(LIB_$(1)) $(MACRO_LIBS)" HANDOFF_ABSTRACT=$(2) $(HANDOFF_SESSION) \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF)/work/$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/work/$(1).log; exit 1; }
+
+endef
+
+.PHONY: handoff
+handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF)/work/views.sdc
+	$(call handoff_view,SS,1)
+	$(call handoff_view,TT,0)
+	$(call handoff_view,FF,0)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/saurashtra_sc.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/saurashtra_sc.v
+	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # CHECKS
 # CI holds the placed design to its constraints, macros and supplies, and to
@@ -74,7 +169,7 @@ CHECK_LIBS = $(LIB_SS) $(SRAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib \
 CHECK_SESSION = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
   CHECK_DEF=$(FLOW_RESULTS)/3_place.def
 
-.PHONY: ci-flow check-floorplan check-floorplan-bad early picture
+.PHONY: ci-flow check-floorplan check-floorplan-bad early picture audit signoff
 ci-flow: place
 	$(CHECK_SESSION) CHECK_SDC=$(FLOW_SDC) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_check.tcl
 	$(CHECK_SESSION) CHECK_SDC=$(SHIFT_SDC) CHECK_CONSTRAINTS_ONLY=1 \
@@ -100,6 +195,32 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/saurashtra_sc.toml --early $<
 
+# Every stage's DEF against the approved cells and the SLVT share.
+AUDIT_STAGES = $(foreach stage,3_place 4_cts 5_route 6_final,$(FLOW_RESULTS)/$(stage).def) $(ECO_RESULTS)/6_final.def
+
+audit: $(AUDIT_STAGES)
+	mkdir -p $(FLOW_WORK)/audit
+	status=0; \
+	for def in $(AUDIT_STAGES); do \
+	  name=$$(basename $$(dirname $$def))_$$(basename $$def .def); \
+	  $(AUDIT) --report $(FLOW_WORK)/audit/$$name.txt $$def > /dev/null || status=1; \
+	  echo "$$name: $$(tail -n 1 $(FLOW_WORK)/audit/$$name.txt)"; \
+	done; \
+	exit $$status
+
+# SIGN-OFF
+# Builds whatever is out of date through the ECO and the handoff, then runs
+# the whole sign-off and the project's own checks. Each runs even when an
+# earlier one failed, and the target fails if any did.
+SIGNOFF_CORES = 4
+
+signoff: handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+	status=0; \
+	signoff run -j $(SIGNOFF_CORES) signoff/saurashtra_sc.toml || status=1; \
+	$(MAKE) --no-print-directory audit || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad || status=1; \
+	exit $$status
+
 # PICTURE
 # The image is cut to 16 colours to keep it small for the README.
 picture: doc/layout.png
@@ -109,15 +230,11 @@ doc/layout.png: $(FLOW_RESULTS)/3_place.def flow/picture.tcl
 	  openroad -exit -no_splash flow/picture.tcl
 	convert $(FLOW_WORK)/layout.png -colors 16 -set comment "generated by flow/picture.tcl (make picture)" PNG8:$@
 
-# NETLISTS FROM LAYOUT
-$(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
-	$(FLOW) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl ODB_FILE=$< VERILOG_FILE=$@
-
 # CONTINUOUS INTEGRATION
 # Function checks first, then the flow through global placement, its netlist
 # proved equal to the RTL, the early sign-off run on the placed layout, and
 # the project's own checkers on their good and bad inputs.
-SIGNOFF_CORES ?= 8
+CI_CORES ?= 8
 CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
@@ -125,7 +242,7 @@ ci: ci-self-tests ci-function poppy-bench poppy-reset ci-flow ci-audit ci-equiva
 
 ci-function:
 	signoff run signoff/saurashtra_sc.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+	  -j $(CI_CORES) --out $(CI_OUT)/function
 
 ci-audit: $(FLOW_RESULTS)/3_place.def
 	$(AUDIT) --report $(FLOW_WORK)/3_place.audit.txt $<
