@@ -203,7 +203,7 @@ module saurashtra_sc_tb;
   // TRAFFIC
   typedef enum int {
     TRAFFIC_MANUAL, TRAFFIC_IDLE, TRAFFIC_BALANCED, TRAFFIC_RANDOM, TRAFFIC_STORM,
-    TRAFFIC_AGGREGATE, TRAFFIC_OVERLOAD
+    TRAFFIC_AGGREGATE, TRAFFIC_OVERLOAD, TRAFFIC_BURSTS
   } traffic_t;
 
   traffic_t traffic = TRAFFIC_IDLE;
@@ -217,6 +217,8 @@ module saurashtra_sc_tb;
   int       aggregate_pattern = 0;
   int       aggregate_length = 0;  // 0 for random lengths
   int       overload_bank = 0;
+  int       burst_left = 0;
+  int       gap_left = 0;
   bit       counting = 1'b0;
   longint   descriptors_sent = 0;
   longint   counted_cycles = 0;
@@ -279,6 +281,22 @@ module saurashtra_sc_tb;
         for (int p = 0; p < 4; p++) begin
           desc_valid[p] = 1'b1;
           desc_meter[10 * p +: 10] = 10'(meter_of(overload_bank, (entries[0] + 29 * p) % 128));
+        end
+      end
+      // bursts from the pool with gaps, so a queue fills from every depth and drains again
+      TRAFFIC_BURSTS: begin
+        if (burst_left == 0 && gap_left == 0) begin
+          burst_left = $urandom_range(1, 24);
+          gap_left = $urandom_range(0, 12);
+        end
+        if (burst_left != 0) begin
+          burst_left--;
+          for (int p = 0; p < 4; p++) begin
+            desc_valid[p] = ($urandom_range(0, 7) != 0);
+            desc_meter[10 * p +: 10] = 10'(pool[$urandom_range(0, pool.size() - 1)]);
+          end
+        end else begin
+          gap_left--;
         end
       end
       default: ;
@@ -708,6 +726,69 @@ module saurashtra_sc_tb;
     meter = meter_at_sweep(index);
   endtask
 
+  task automatic write_field(input int profile, input int field, input int value);
+    profile_field[profile][field] = value;
+    write_register(PROFILE_BASE + 12'(8 * profile + field), value);
+  endtask
+
+  // Refills that bring a suppressed bucket to its burst, with the resume level one above the burst or
+  // equal to it. Every bank has a meter of each kind, and the kinds are spread over all profiles.
+  // Credits start at the burst, so the refill clamps whatever the rate, and rates are left alone.
+  task automatic resume_levels(input int avoid [$]);
+    int          kind_profiles [4][2] = '{'{1, 5}, '{2, 6}, '{3, 7}, '{4, 0}};
+    int          limit [2] = '{24'hFFFFFF, 20'hFFFFF};
+    int          meters [8][4];
+    int          profiles [8][4];
+    int          burst;
+    int          resume;
+    int          profile;
+    int          bytes;
+    int          packets;
+    logic [31:0] state;
+    int          count;
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        profiles[b][k] = kind_profiles[k][b % 2];
+        do meters[b][k] = meter_of(b, 32 * k + $urandom_range(0, 31));
+        while (meters[b][k] inside {avoid});
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      // Profile 0 keeps a zero burst and resume level, so that fresh meters stay at zero credits.
+      for (int p = 1; p < PROFILES; p++) begin
+        for (int bucket = 0; bucket < 2; bucket++) begin
+          if (round == 0) begin
+            case ((p + 3) % 4)
+              0: burst = limit[bucket] - 1;
+              2: burst = limit[bucket];
+              default: burst = 0;
+            endcase
+            resume = ((p + 3) % 4 < 2) ? burst + 1 : burst;
+          end else begin
+            burst = $urandom_range(0, limit[bucket]);
+            resume = (burst < limit[bucket] && $urandom_range(0, 2) != 0) ? burst + 1 : burst;
+          end
+          write_field(p, 3 * bucket + 1, burst);
+          write_field(p, 3 * bucket + 2, resume);
+        end
+      end
+      foreach (meters[b, k]) begin
+        profile = profiles[b][k];
+        write_meter(meters[b][k], profile_field[profile][1], profile_field[profile][4], profile, 1'b1, 1'b1);
+      end
+      wait_cycles(1100);
+      foreach (meters[b, k]) begin
+        profile = profiles[b][k];
+        read_meter(meters[b][k], bytes, packets, state);
+        if (state[8] != (profile_field[profile][2] > profile_field[profile][1])
+            || state[9] != (profile_field[profile][5] > profile_field[profile][4]))
+          fail($sformatf("meter %03h on profile %0d reads state %03h after a refill", meters[b][k], profile, state));
+      end
+    end
+    foreach (meters[b, k]) write_meter(meters[b][k], 0, 0, 0, 1'b0, 1'b0);
+    drain_events(count);
+  endtask
+
   task automatic test_refill();
     int          meter;
     int          bytes [2];
@@ -719,6 +800,11 @@ module saurashtra_sc_tb;
     int          interval;
     int          count;
     int          fraction_meter [2];
+    int          target;
+    int          interval_meter;
+    int          rate_profiles [6] = '{0, 1, 4, 5, 6, 7};
+    int          rate_meter [12];
+    int          avoid [$];
     start_up();
     write_profile(0, 0, 0, 0, 0, 0, 0);
     write_profile(1, 1000 << 8, 100, 0, 1 << 8, 0, 0);
@@ -730,6 +816,7 @@ module saurashtra_sc_tb;
 
     // RELEASE INTERVAL
     meter = $urandom_range(0, 1023);
+    interval_meter = meter;
     write_meter(meter, 100, 0, 1, 1'b0, 1'b0);
     write_register(CONTROL, 3);
     traffic = TRAFFIC_MANUAL;
@@ -768,7 +855,37 @@ module saurashtra_sc_tb;
     bytes[0] = int'(data);
     read_register(METER_PACKETS, data);
     packets[0] = int'(data);
-    wait_until_cycle(model.cycle + 256 * 1024 - 200);
+    target = model.cycle + 256 * 1024 - 200;
+
+    // RATES AND LIMITS OF EVERY PROFILE
+    // Profiles 0, 1 and 4 to 7 take a random rate and, from a pass count that is a multiple of 128
+    // on, its complement. Their meters start far below zero, so that no refill reaches a burst.
+    avoid = '{fraction_meter[0], fraction_meter[1], interval_meter};
+    foreach (rate_meter[i]) begin
+      do rate_meter[i] = meter_of(i % 8, $urandom_range(0, 127));
+      while (rate_meter[i] inside {avoid});
+      avoid.push_back(rate_meter[i]);
+      write_meter(rate_meter[i], -30000000, -3000000, rate_profiles[i % 6], 1'b0, 1'b0);
+    end
+    foreach (rate_profiles[i]) begin
+      write_field(rate_profiles[i], 0, $urandom_range(0, 24'hFFFFFF));
+      write_field(rate_profiles[i], 3, $urandom_range(0, 20'hFFFFF));
+    end
+    resume_levels(avoid);
+
+    // The event goes to a rate meter, which has negative credits and can't be released.
+    while (!model.cycle[16]) @(negedge clk);
+    send(1, rate_meter[0], 64);
+    wait_quiet();
+    drain_events(count);
+    if (count != 1) fail($sformatf("%0d events from a single charge", count));
+
+    while (model.pass[6:0] != 0) @(negedge clk);
+    foreach (rate_profiles[i]) begin
+      write_field(rate_profiles[i], 0, ~profile_field[rate_profiles[i]][0] & 24'hFFFFFF);
+      write_field(rate_profiles[i], 3, ~profile_field[rate_profiles[i]][3] & 20'hFFFFF);
+    end
+    wait_until_cycle(target);
     write_register(METER_INDEX, meter);
     timed_command(meter, 1, -37);
     read_register(METER_BYTES, data);
@@ -782,6 +899,13 @@ module saurashtra_sc_tb;
     if (bytes[1] - bytes[0] != 256 * 3 + 8'h5B) fail("byte credit after 256 sweeps");
     if (packets[1] - packets[0] != 8'hA7) fail("packet credit after 256 sweeps");
     check_meter(fraction_meter[1]);
+    foreach (rate_meter[i]) check_meter(rate_meter[i]);
+
+    // Fresh meters must stay at zero credits for the next step.
+    write_field(0, 0, 0);
+    write_field(0, 3, 0);
+    foreach (rate_meter[i]) write_meter(rate_meter[i], 0, 0, 0, 1'b0, 1'b0);
+    write_meter(interval_meter, 0, 0, 0, 1'b0, 1'b0);
 
     // TIME STAMPS PAST THE 17-BIT WRAP
     shuffle_fresh();
@@ -866,6 +990,37 @@ module saurashtra_sc_tb;
     wait_quiet();
     for (int i = 0; i < 8; i++) read_register(DROP_COUNT + 12'(i), data);
     if (model.total_drops == 0) fail("overload made no drops");
+
+    // QUEUE BACKLOG IN EVERY BANK
+    // Credits stay far from the burst and the floor, so a charge that is off by one byte stays in
+    // the meter until it is read back. Each bank's meters are read while the next bank is loaded.
+    write_profile(0, 24'hFFFFFF, 24'hFFFFFF, 0, 20'hFFFFF, 20'hFFFFF, 0);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_init();
+    write_register(CONTROL, 3);
+    wait_cycles(4 * 1024);
+    for (int b = 0; b <= 8; b++) begin
+      int previous [$];
+      previous = pool;
+      pool.delete();
+      if (b < 8) begin
+        for (int i = $urandom_range(10, 20); i > 0; i--) pool.push_back(meter_of(b, $urandom_range(0, 127)));
+        burst_left = 0;
+        gap_left = 0;
+        traffic = TRAFFIC_BURSTS;
+      end else begin
+        traffic = TRAFFIC_IDLE;
+      end
+      fork
+        if (b < 8) wait_cycles(1500);
+        if (b > 0) begin
+          foreach (previous[i]) check_meter(previous[i]);
+          read_register(DROP_COUNT + 12'(b - 1), data);
+          if (data == 0) fail($sformatf("no drops in bank %0d", b - 1));
+        end
+      join
+    end
+    wait_quiet();
   endtask
 
   task automatic test_registers();
@@ -1033,6 +1188,69 @@ module saurashtra_sc_tb;
     expect_register(ECC_CORRECTED, 0);
     expect_register(ECC_UNCORR, 0);
     expect_register(ECC_LAST_METER, 0);
+
+    // RESET VALUES
+    // Every counter and read-write register holds a nonzero value when the core reset comes. The
+    // second round leaves metering off, so that the armed injection survives until the reset.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) pulse_core_reset(CORE_RESET_CYCLES);
+      wait_init();
+      write_meter(302, -100, -1, 31, 1'b1, 1'b1);
+      write_register(ECC_INJECT, 32'h8000_0011 | {5'b0, bank_of(303), 24'b0});
+      write_meter(303, 777, 7, 2, 1'b0, 1'b0);
+      check_meter(303);
+      write_register(ECC_INJECT, 32'h8001_1411 | {5'b0, bank_of(304), 24'b0});
+      write_meter(304, 777, 7, 2, 1'b0, 1'b0);
+      check_meter(304);
+      write_register(CONTROL, 3);
+      shuffle_fresh();
+      traffic = TRAFFIC_MANUAL;
+      for (int i = 0; i < 64; i++) begin
+        desc_valid = 4'hF;
+        for (int p = 0; p < 4; p++) begin
+          desc_meter[10 * p +: 10] = 10'(fresh_in_bank(4 * (i % 2) + p));
+          desc_length[14 * p +: 14] = 100;
+        end
+        @(negedge clk);
+      end
+      traffic = TRAFFIC_OVERLOAD;
+      for (int b = 0; b < 8; b++) begin
+        overload_bank = b;
+        wait_cycles(24);
+      end
+      traffic = TRAFFIC_IDLE;
+      wait_quiet();
+      wait_refill(302);
+      wait_cycles(10);
+      for (int a = 4; a < 9; a++) begin
+        read_register(12'(a), data);
+        if (data == 0) fail($sformatf("register %03h is 0 before the reset", a));
+      end
+      for (int b = 0; b < 8; b++) begin
+        read_register(DROP_COUNT + 12'(b), data);
+        if (data == 0) fail($sformatf("bank %0d has no drops before the reset", b));
+      end
+      read_register(STATUS, data);
+      if (data[15:8] == 0) fail("no events queued before the reset");
+
+      write_register(CONTROL, round == 0 ? 3 : 2);
+      write_register(ECC_INJECT, round == 0 ? 32'h0701_3F2A : 32'h8601_2A3F);
+      write_register(METER_INDEX, round == 0 ? 32'h2AB : 32'h154);
+      write_register(METER_BYTES, round == 0 ? 32'h05A5_A5A5 : 32'h025A_5A5A);
+      write_register(METER_PACKETS, round == 0 ? 32'h0055_AA55 : 32'h002A_55AA);
+      write_register(METER_STATE, round == 0 ? 32'h31F : 32'h215);
+      for (int a = 1; a < 12'h014; a++) read_register(12'(a), data);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      expect_register(ID, {24'h534301, 8'(PROFILES)});
+      for (int a = 1; a < 12'h015; a++) begin
+        if (a == STATUS) read_register(STATUS, data);
+        else expect_register(12'(a), 0);
+      end
+      for (int b = 0; b < 8; b++) expect_register(DROP_COUNT + 12'(b), 0);
+      for (int p = 0; p < PROFILES; p++) begin
+        for (int f = 0; f < 6; f++) expect_register(PROFILE_BASE + 12'(8 * p + f), profile_field[p][f]);
+      end
+    end
   endtask
 
   task automatic arm_injection(input int bank, input int bit_a, input int bit_b, input bit both);
@@ -1073,6 +1291,28 @@ module saurashtra_sc_tb;
     expect_register(ECC_UNCORR, 6);
     write_register(ECC_CORRECTED, 0);
     write_register(ECC_UNCORR, 0);
+
+    // EVERY CODEWORD BIT OF EVERY BANK
+    // Each read corrects the last flip and writes the word back with the next one, so a bit that is
+    // not corrected stays wrong in the word until the final reads.
+    for (int b = 0; b < 8; b++) begin
+      meter = meter_of(b, $urandom_range(0, 127));
+      bytes = $urandom_range(0, 1 << 27) - (1 << 26);
+      packets = $urandom_range(0, 1 << 23) - (1 << 22);
+      state = {22'b0, 2'($urandom), 3'b0, 5'($urandom)};
+      write_meter(meter, bytes, packets, int'(state[4:0]), state[8], state[9]);
+      for (int position = 0; position < 64; position++) begin
+        arm_injection(b, position, position, 1'b0);
+        write_register(METER_COMMAND, 1);
+      end
+      write_register(METER_COMMAND, 1);
+      expect_register(METER_BYTES, bytes);
+      expect_register(METER_PACKETS, packets);
+      expect_register(METER_STATE, state);
+      expect_register(ECC_CORRECTED, 64 * (b + 1));
+    end
+    expect_register(ECC_UNCORR, 0);
+    write_register(ECC_CORRECTED, 0);
 
     // DOUBLE FLIPS IN THE PROFILE INDEX AND CREDIT SIGNS, FOUND BY REFILLS AND CHARGES
     pairs = '{51, 53, 26, 49, 52, 26, 49, 58};
