@@ -523,3 +523,54 @@ power. The grid is M1 and M2 rails, sparse M5 and M6 straps (M5 dense over
 the macros, M6 sparse there for the bus) and an M8 and M9 mesh, with the
 block's supply pins on M9. Static drop must stay within 3% of 0.63 V at
 SS with 3 mW per bank macro and 2 mW for the event macro.
+
+Sizes and margins
+-----------------
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis counted 75,050 standard cells at 16 profiles and
+71,733 at 8, so a profile costs about 415 cells. Eight is the accepted
+count nearest the planned 53,000 cells, and the planned size is corrected
+to about 72,000. About 15,500 of the cells are inverters behind the kit's
+flops, whose only output is inverted.
+
+Outline
+~~~~~~~
+
+The floorplan script sizes the die from the synthesized netlist, with
+every plain flop counted at its scan flop's area since the swap follows
+the floorplan:
+
+* cells 11,278 um2 and macros 2,481 um2, so the core must hold
+  13,759 um2 / 0.52 = 26,459 um2;
+* the die is 2H by H with a 2.16 um margin for the pins on every side, and
+  ``(2H - 4.32)(H - 4.32) = 26,459`` gives H = 118.6 um, rounded to the
+  1.08 um grid of four rows;
+* the die is therefore 237.6 by 118.8 um and the core 233.28 by 114.48 um,
+  a starting utilization of 51.5%.
+
+The bank row spans y = 43.2 to 76.8 um. Its height is the macros' 33.6 um,
+and its position leaves the area above it in proportion to the north
+units' cells. The eight channels beside the banks are 14.5 um wide, so
+every row beside a macro is long enough for a tap, and the centre column is
+50.2 um wide.
+
+Header bus
+~~~~~~~~~~
+
+The 576 bus pins take the middle 70% of each 118.8 um side edge, 83.2 um,
+a step of 0.144 um between bits, alternating between M4 and M6. The bus
+crosses the bank row on M6 over the macros and on M4 in the channels, so
+the M6 straps over the bank row stay sparse.
+
+Timing
+~~~~~~
+
+At placement, with ideal clocks, scan flops, OCV and uncertainty, the
+worst setup path at SS has 33 ps of slack. It runs from the arrival flags
+of a bank queue through the join adders into the queue's byte count. The
+ten worst endpoints lie in the combining queues and bank 7, so every other
+path, the decision lookup, the recurrence of stage C and the profile trip
+included, has at least that margin at placement.
