@@ -142,8 +142,9 @@ Budgets count from the mean clock arrival at the port registers. Minimum
 input and output delays are 0. Every port is driven by
 ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF. In scan shift mode
 both clocks run at 10 ns and every port has 40% of the period. The
-``scan_out`` ports are tied low in the RTL, and the flow connects the
-chains.
+``scan_out`` ports are tied low in the RTL. The flow connects each chain's
+last flop to its port through an AND with ``scan_en``, so ``scan_out`` is 0
+in functional mode in the netlist too.
 
 Descriptors and decisions
 -------------------------

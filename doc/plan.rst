@@ -499,7 +499,9 @@ with the register tree. ``reg_clk`` has its own small tree. In scan shift
 mode both clocks run at 10 ns with ``scan_en`` = 1. Scan uses 16 chains, 15
 on ``clk`` balanced and stitched by location and one on ``reg_clk``.
 Synchronizer flops stay out of the chains, and clock gates take
-``scan_en`` as their test enable.
+``scan_en`` as their test enable. Each chain reaches its ``scan_out`` port
+through an AND with ``scan_en``, so the port stays 0 in functional mode as
+the RTL has it.
 
 The outline is 2:1 with the long side east-west, sized for 52% starting
 utilization (cells and macros over the core). The data flows from north to

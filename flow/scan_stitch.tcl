@@ -104,6 +104,8 @@ lappend chains [list reg_clk [u_shape [dict get $domains reg_clk]]]
 
 # STITCH
 set scan_enable [inner_net [$block findBTerm scan_en]]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -126,8 +128,9 @@ foreach chain $chains {
     puts $report "  [$inst getName]"
   }
 
-  # The RTL ties scan_out low. Its tie cell is removed and the port, or the
-  # port's buffer, joins the last flop's output net.
+  # The RTL ties scan_out low. Its tie cell is removed, and the port, or the
+  # port's buffer, is driven by an AND of the last flop's output and scan_en,
+  # so the port stays low in functional mode as the RTL has it.
   set port [$block findBTerm "scan_out\[$index\]"]
   set sink $port
   foreach iterm [[$port getNet] getITerms] {
@@ -142,7 +145,17 @@ foreach chain $chains {
   if {$old_net ne "NULL"} {
     $sink disconnect
   }
-  $sink connect $previous
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gate_net
+  $sink connect $gate_net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set ties {}
     foreach iterm [$old_net getITerms] {

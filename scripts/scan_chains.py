@@ -14,6 +14,7 @@ SYNCHRONIZER = "sync_q"
 # Cell roles by master name
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+OUTPUT_GATE = re.compile(r"^AND2x")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -430,6 +431,23 @@ def trace(design, index, clocks, enables):
     if design.netlist.find(f"scan_out[{index}]") not in design.drivers:
         return None, [f"chain {index} is missing: scan_out[{index}] has no driver"]
     net = design.netlist.find(f"scan_out[{index}]")
+
+    # Output gate: the port is the AND of the last flop and scan_en.
+    driver, stages = design.source(net)
+    if driver[0] == "cell" and OUTPUT_GATE.match(design.master(driver[1])) and driver[2] == "Y":
+        gate = driver[1]
+        chain_net = None
+        for enable_pin, chain_pin in (("B", "A"), ("A", "B")):
+            enable, enable_inversions = design.source(design.pin_net(gate, enable_pin))
+            if enable[0] == "port" and enable[1] == "scan_en" and enable_inversions % 2 == 0:
+                chain_net = design.pin_net(gate, chain_pin)
+                break
+        if chain_net is None:
+            return None, [f"chain {index}: scan_out[{index}] is gated by {display(gate)} without scan_en"]
+        inversions += stages
+        net = chain_net
+    else:
+        errors.append(f"chain {index}: scan_out[{index}] is not gated by scan_en, so it moves in functional mode")
 
     while True:
         driver, stages = design.source(net)
