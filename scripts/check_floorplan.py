@@ -326,6 +326,20 @@ def trace_clock(layout, net, cache):
     return cache[start]
 
 
+def gated_ends(layout, net, chain, is_scan_input):
+    # The stitch drives each scan_out port through an AND with scan_en, which
+    # repair may have put behind buffers.
+    is_gate_input = lambda master, pin: master.startswith("AND2x") and pin in ("A", "B")
+    ends = []
+    for inst, pin in trace_forward(layout, net, is_gate_input):
+        if inst == "PIN":
+            continue
+        output = layout["pin_nets"].get((inst, "Y"))
+        if ("PIN", f"scan_out[{chain}]") in trace_forward(layout, output, is_scan_input):
+            ends.append((inst, "Y"))
+    return ends
+
+
 def check_chains(check, layout):
     layout["pin_nets"] = {(inst, pin): net for net, terms in layout["nets"].items() for inst, pin in terms}
     pins = layout["pins"]
@@ -340,6 +354,7 @@ def check_chains(check, layout):
             sinks = trace_forward(layout, net, is_scan_input)
             scan_sinks = [sink for sink in sinks if sink[0] != "PIN"]
             ends = [sink for sink in sinks if sink == ("PIN", f"scan_out[{chain}]")]
+            ends += gated_ends(layout, net, chain, is_scan_input)
             if ends and not scan_sinks:
                 break
             if not check.expect(len(scan_sinks) == 1 and not ends,
