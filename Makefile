@@ -61,12 +61,14 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
 	$(FLOW) do-place
 
 # CLOCK TREE, ROUTE AND FINISH
+# The router's own hooks and options count as inputs too (tools/tools.mk).
+TOOL_HOOKS = tools/tools.mk $(SC_CLOCK_TREE_TCL) $(SC_EXTRACTION_TCL)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC) \
-  flow/cts.tcl flow/post_cts.tcl
+  flow/cts.tcl flow/post_cts.tcl $(TOOL_HOOKS)
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) \
   flow/global_route.tcl flow/antennas.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) \
-  flow/final_report.tcl
+  flow/final_report.tcl $(TOOL_HOOKS)
 
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
@@ -103,7 +105,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # ones.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/eco
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_SDC) flow/eco.tcl \
-  $(FLOW_REPORTS)/5_route_drc.rpt
+  $(FLOW_REPORTS)/5_route_drc.rpt $(TOOL_HOOKS)
 
 $(eval $(call stamp,eco,$(ECO_INPUTS)))
 

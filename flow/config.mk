@@ -52,9 +52,33 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# CLOCK TREE
+# cts.tcl takes the SRAM clock pins off before the stock tree step and
+# post_cts.tcl hangs them on the register tree. Repair waits for
+# post_cts.tcl, where the port budgets are read again against the tree.
+# SC_CTS_OPTIONS holds the router's own tree options (tools/tools.mk).
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SC_CLOCK_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(SC_CLOCK_CELLS)} \
+  -root_buf BUFx16f_ASAP7_75t_L $(SC_CTS_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SC_SDC = $(FLOW_SDC)
+
+# Sign-off reads hold a few ps worse than the flow's estimate, so hold is
+# repaired to 20 ps.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
 # ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export GDS_ALLOW_EMPTY = fake.*

@@ -2,3 +2,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,date,record
 grid-vss,floorplan (power grid),,,,,,,none,2026-12-23,2026-12-23-grid-vss.rst
 bank-row-centre,place,-0.082,-0.972,-0.010,0 (932 over adjusted),,15098,none,2026-12-23,2026-12-23-bank-orientation.rst
 bank-row-paired,place,0.033,0.000,-0.010,0 (359 over adjusted),,14451,none,2026-12-23,2026-12-23-bank-orientation.rst
+first-route,eco (GDS),0.020,0.000,0.018,0 (258 over adjusted),320,15136,none,2026-12-23,2026-12-24-first-full-pass.rst
+bank4-snapped-both,route,,,,,315,,none,2026-12-23,2026-12-23-bank4-pin-access.rst
+bank4-snapped-east,route,0.015,0.000,0.020,0 (264 over adjusted),0,,none,2026-12-23,2026-12-23-bank4-pin-access.rst
+second-route,eco (GDS) and sign-off,0.020,0.000,0.014,0 (272 over adjusted),322,15108,none,2026-12-24,2026-12-24-first-full-pass.rst

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/saurashtra_sc.v"
-def = "build/flow/results/asap7/saurashtra_sc/base/6_final.def"
-gds = "build/flow/results/asap7/saurashtra_sc/base/6_final.gds"
+def = "build/flow/results/asap7/saurashtra_sc/eco/6_final.def"
+gds = "build/flow/results/asap7/saurashtra_sc/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -35,6 +35,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "core reset, asserted at any time and released through its own two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_bridge.u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "register port reset, asserted at any time and released through its own two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift, and no chain passes a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.state[0]"]
+to = ["u_regs.u_request_sync.sync_q"]
+reason = "request level of the four-phase handshake, driven straight from the bridge's state flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_level", "u_regs.irq_level"]
+to = ["u_bridge.u_acknowledge_sync.sync_q", "u_bridge.u_irq_sync.sync_q"]
+reason = "acknowledge and interrupt levels from the register block, each from one flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address", "u_bridge.hold_write", "u_bridge.hold_wdata"]
+reason = "held from the request until the acknowledge falls, and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_bridge.reg_rdata"]
+reason = "held by the core while the acknowledge is high, and loaded by the bridge on the synchronized acknowledge"
 
 # POWER
 [power]

@@ -1,0 +1,201 @@
+set block [ord::get_db_block]
+
+# PORT NET NAMES
+# The scan stitch moves scan_out[0] to its chain but leaves the tie net that
+# still feeds other loads under the port's name. A netlist then reads it as
+# the port's own net, with two drivers, so such a net is renamed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set new_name "[string map {[ _ ] {}} $name]_inner"
+    $net rename $new_name
+    puts "Net $name renamed $new_name: it does not carry port $name"
+  }
+}
+
+# OUTPUT PORT BUFFERS
+# A scan_out port that the stitch joined straight to its last flop shares the
+# net with that flop's other loads. Every output port gets a driver of its
+# own, placed at the core edge next to it and legalized after the repair.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Port [$port getName] buffered: its net had $loads other loads"
+}
+global_connect
+
+# CLOCK WIRE ESTIMATE
+# The platform estimates clock wires at 51 ohm/um. The trunk is routed on M5
+# and above, at about 19, so the tree is sized against M5.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS OFF
+# Left on clk, the tree builder puts the nine macros on a tree of their own,
+# clocked well ahead of the registers. Their pins are taken off here and hung
+# on the register tree after it is built (post_cts.tcl), so that they land at
+# the registers' latency.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      utl::error FLW 941 "[$inst getName]/$pin has no clock net."
+    }
+    lappend ::sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off"
+
+# Nets below a clock net that reach register clock pins through tree buffers
+# alone. Branches behind clock gates are left out, since the SRAMs run on the
+# free clock.
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# SRAM CLOCK PINS ON
+# Each pin joins the register leaf whose driver stands nearest to it.
+proc hang_sram_clock_pins {} {
+  set block [ord::get_db_block]
+  set leaves [register_leaves [[$block findBTerm clk] getNet]]
+  if {[llength $leaves] == 0} {
+    utl::error FLW 942 "No register leaf found below clk."
+  }
+  foreach iterm $::sram_clock_pins {
+    set macro [$iterm getInst]
+    set box [$macro getBBox]
+
+    # The pins lie on the macro's pin edge, west in R0 and east in MY, and
+    # neither orientation flips them in y.
+    set pin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set pin_y [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[string match "*MY*" [$macro getOrient]]} {
+      set pin_x [$box xMax]
+    } else {
+      set pin_x [$box xMin]
+    }
+
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    $iterm connect $best
+    puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [$macro getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+
+# A clock with only a few registers can be left with no buffer at all, which
+# sign-off counts as no tree. Each clock port must drive its tree through at
+# least one buffer.
+proc buffer_bare_clocks {} {
+  set block [ord::get_db_block]
+  foreach port {clk reg_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr direct
+      }
+    }
+    if {$direct > 0} {
+      puts "Clock tree: $port drives $direct sinks directly, buffered"
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name ${port}_root_buffer -net_name ${port}_root
+    }
+  }
+}
+
+# SCAN ENABLE
+# scan_en reaches every scan flop and clock gate. Placement repair normally
+# buffers it; if one net still drives over 64 pins, it gets a tree of its own
+# ahead of the clock trees.
+set scan_net [[$block findBTerm scan_en] getNet]
+set widest 0
+set pending [list $scan_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "Scan enable: widest net drives $widest pins"
+if {$widest > 64} {
+  clock_tree_synthesis -clk_nets [$scan_net getName] -buf_list $::env(SC_CLOCK_CELLS)
+}
