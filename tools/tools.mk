@@ -8,6 +8,14 @@ THREADS ?= 4
 OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 AUDIT = $(PYTHON) scripts/audit_netlist.py --router $(LAYPNR) --approved $(APPROVED_CELLS)
 
+# LAYOUT HOOKS
+# laypnr's own options and steps, which the layout scripts in flow/ pick up
+# through these variables. The tree builder gets a skew bound, since it
+# otherwise spends skew on timing.
+export SC_CTS_OPTIONS = -max_skew 40
+export SC_CLOCK_TREE_TCL = $(abspath tools/clock_tree.tcl)
+export SC_EXTRACTION_TCL = $(abspath tools/extraction.tcl)
+
 BUILD ?= build
 PROFILES ?= 8
 
@@ -157,3 +165,70 @@ poppy-reset: $(if $(RESET_NETLIST),$(RESET_CELL_MODELS) $(RESET_NETLIST))
 	    > $(POPPY_DIR)/reset_check.log 2>&1 || status=$$?; \
 	    tail -n 15 $(POPPY_DIR)/reset_check.log; \
 	    tail -n 1 $(POPPY_DIR)/reset_check.log | grep -qx 'BENCH PASS' && exit $${status:-0}; exit 1
+
+# SCAN
+# Shift check of a layout netlist: the chains are traced from scan_in to
+# scan_out, and the simulator shifts a random stream through all of them with
+# the traced lengths and inversions. The kit's sequential models supply the
+# clock gates, which the generated models leave out, and its empty models the
+# tap cells.
+SCAN_NETLIST ?=
+SCAN_DIR := $(BUILD)/scan
+SCAN_TRACE = $(PYTHON) scripts/scan_chains.py $(addprefix --lef ,$(KIT_LEFS))
+scan_bench = $(POPPY) sim --top scan_shift_tb --seed 1 --threads $(THREADS) --timescale $(BENCH_TIMESCALE) \
+    -I $(SCAN_DIR) -nospecify $(RESET_CELL_MODELS) $(1) -v $(KIT_SEQ_MODEL) \
+    -v $(PLATFORM_DIR)/verilog/stdcell/empty.v $(filter models/%,$(BENCH_FILES)) tests/scan_shift_tb.sv
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(RESET_CELL_MODELS) $(SCAN_NETLIST)
+	@test -n "$(SCAN_NETLIST)" || { echo "scan-shift needs SCAN_NETLIST=<netlist of the layout>"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	$(SCAN_TRACE) --table $(SCAN_DIR)/chains.txt --include $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
+	status=0; $(call scan_bench,$(SCAN_NETLIST)) > $(SCAN_DIR)/scan_shift.log 2>&1 || status=$$?; \
+	    tail -n 17 $(SCAN_DIR)/scan_shift.log; \
+	    tail -n 1 $(SCAN_DIR)/scan_shift.log | grep -qx 'BENCH PASS' && exit $$status; exit 1
+
+# The first scan flop of the netlist has its scan input opened
+# (tests/cases/scan_shift/broken_link.sed). The trace must name a broken
+# chain, and the bench, given the table of the good netlist, must end in
+# BENCH FAIL with mismatches.
+SCAN_BROKEN := $(SCAN_DIR)/broken_link
+
+scan-shift-bad: $(RESET_CELL_MODELS) $(SCAN_NETLIST)
+	@test -n "$(SCAN_NETLIST)" || { echo "scan-shift-bad needs SCAN_NETLIST=<netlist of the layout>"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	sed -f tests/cases/scan_shift/broken_link.sed $(SCAN_NETLIST) > $(SCAN_BROKEN).v
+	cmp -s $(SCAN_NETLIST) $(SCAN_BROKEN).v && { echo "bad input not made"; exit 1; } || true
+	$(SCAN_TRACE) $(SCAN_BROKEN).v > $(SCAN_BROKEN)_trace.log && status=0 || status=$$?; \
+	    grep -E '^(FAIL|PASS)' $(SCAN_BROKEN)_trace.log; \
+	    test $$status -eq 1 && grep -q '^FAIL chain [0-9]* is broken' $(SCAN_BROKEN)_trace.log
+	$(SCAN_TRACE) --include $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST) > /dev/null
+	$(call scan_bench,$(SCAN_BROKEN).v) > $(SCAN_BROKEN)_bench.log 2>&1 && status=0 || status=$$?; \
+	    grep -E 'mismatches [1-9]|BENCH' $(SCAN_BROKEN)_bench.log; \
+	    test $$status -ne 0 && grep -q 'mismatches [1-9]' $(SCAN_BROKEN)_bench.log && \
+	    tail -n 1 $(SCAN_BROKEN)_bench.log | grep -qx 'BENCH FAIL'
+
+# CLOCK REPORT
+# Skew, insertion delay and SLVT share of a database after the clock tree, in
+# one session a corner. The SDC is the one beside the database unless given.
+ODB ?=
+CLOCK_SDC ?= $(basename $(ODB)).sdc
+CLOCK_SPEF ?=
+CLOCK_DIR := $(BUILD)/clock
+
+.PHONY: clock-report
+clock-report:
+	@test -f "$(ODB)" || { echo "clock-report needs ODB=<database after the clock tree>"; exit 1; }
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	    if [ $$corner = SS ]; then libs="$(LIB_SS) $(MACRO_LIBS)"; else libs="$(LIB_FF) $(MACRO_LIBS)"; fi; \
+	    log=$(CLOCK_DIR)/$(notdir $(basename $(ODB)))_$$corner.log; \
+	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	        CLOCK_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
+	        > $$log 2>&1 || status=1; \
+	    grep '^FAIL' $$log || true; \
+	    sed -n '/^Clock report at/,/^SLVT share/p' $$log; \
+	    tail -n 1 $$log | grep -qx 'clock report: PASS' || status=1; \
+	done; \
+	exit $$status
