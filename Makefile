@@ -240,7 +240,7 @@ CI_CORES ?= 8
 CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
-ci: ci-self-tests ci-function poppy-bench poppy-reset ci-flow ci-audit ci-equivalence early
+ci: ci-self-tests ci-function sim-bench reset-check ci-flow ci-audit ci-equivalence early
 
 ci-function:
 	signoff run signoff/saurashtra_sc.toml --only lock,design,bench,coverage,mutants \
@@ -250,7 +250,7 @@ ci-audit: $(FLOW_RESULTS)/3_place.def
 	$(AUDIT) --report $(FLOW_WORK)/3_place.audit.txt $<
 
 ci-equivalence: $(FLOW_RESULTS)/3_place.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$<
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$<
 
 ci-self-tests:
 	python3 scripts/reduce_library.py --self-test tests/cases/reduce_library
