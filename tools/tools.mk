@@ -87,12 +87,12 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(LIB_DIR)/lib.mk
 # eqcheck refuses links and inputs in its own folder: it runs in the real folder, inputs one below.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_STAGES)
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equivalence
 EQ_WALL_S ?= 3600
 EQ_CLOCKS := clk reg_clk
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
 	$(GATESYN) ref --top $(TOP) -G PROFILES=$(PROFILES) $(addprefix -I ,$(RTL_INCLUDES)) \
@@ -130,8 +130,8 @@ comma := ,
 # SIMULATION
 POPPY_DIR := $(BUILD)/poppy
 
-.PHONY: poppy-bench
-poppy-bench:
+.PHONY: sim-bench
+sim-bench:
 	mkdir -p $(POPPY_DIR)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
 	    > $(POPPY_DIR)/plusargs.txt
@@ -156,8 +156,8 @@ $(RESET_CELL_MODELS): $(LIB_DIR)/lib.mk
 	$(GATESYN) models $(addprefix --lib ,$(LIB_SS)) -o $@ > $(POPPY_DIR)/cell_models.log 2>&1 \
 	    || { tail -n 20 $(POPPY_DIR)/cell_models.log; exit 1; }
 
-.PHONY: poppy-reset
-poppy-reset: $(if $(RESET_NETLIST),$(RESET_CELL_MODELS) $(RESET_NETLIST))
+.PHONY: reset-check
+reset-check: $(if $(RESET_NETLIST),$(RESET_CELL_MODELS) $(RESET_NETLIST))
 	mkdir -p $(POPPY_DIR)
 	$(POPPY) sim --top reset_check_tb --seed 1 --timescale $(BENCH_TIMESCALE) \
 	    $(if $(RESET_NETLIST),-nospecify $(RESET_CELL_MODELS) $(RESET_NETLIST),$(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES)) \
