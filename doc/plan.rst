@@ -576,3 +576,12 @@ of a bank queue through the join adders into the queue's byte count. The
 ten worst endpoints lie in the combining queues and bank 7, so every other
 path, the decision lookup, the recurrence of stage C and the profile trip
 included, has at least that margin at placement.
+
+RTL freeze
+----------
+
+The RTL is frozen at the profile count of 8, with the outline above: a die
+of 237.6 by 118.8 um (28,226.9 um2) and a core of 233.28 by 114.48 um, from
+the first full pass through sign-off. Coverage (100% of lines, 98.6% of
+branches) and the mutant bars pass. A later RTL change needs a reason from a
+report, a review or a failing test.

@@ -11,48 +11,70 @@ list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
 
 ![Placed layout: bank row across the middle, event SRAM in the centre column](doc/layout.png)
 
-**The design is not signed off.** The layout has been taken through
-placement; clock tree, routing and the whole sign-off run are open.
+**The design is not signed off.** The first whole sign-off run gave
+SIGNOFF FAIL: 22 checks passed and 7 failed, each listed with its figure in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `31e2975` and the runs named in the last column
-(`runs/runs.csv` lists every run). Timing figures rest on the typical-only
-SRAM views and are estimates until the routed run.
+Layout and sign-off figures come from the first full pass (layout scripts
+as in commit `9e82b1f`, recorded in `runs/2026-12-24-first-full-pass.rst`),
+bench figures from the same run, and the size from
+`runs/first-synthesis.rst`. Timing rests on the typical-only SRAM views and
+is an estimate for paths through the macros.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.0 GHz, SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | placed, ideal clocks: WNS +33 ps, TNS 0 | `bank-row-paired` (placement) |
-| Hold (SS and FF) | 8 ps uncertainty | open: -10 ps on shift inputs before the clock tree | `bank-row-paired` |
-| Throughput | 4 descriptors per cycle | 4.000, no update dropped | bench `workload` |
-| Decision latency | at most 4 cycles pin to pin | 4 | bench `workload` |
-| Refill interval | every meter every 1,024 cycles | 1,024 | bench `refill` |
-| Size | about 53,000 cells, `PROFILES` 8 to 24 | 71,733 cells at `PROFILES` = 8 (planned size corrected) | `runs/first-synthesis.rst` |
-| Starting utilization | 52% | 51.5% | floorplan check |
-| Outline | 2:1, long side east-west | 237.6 x 118.8 um die, 233.28 x 114.48 um core | floorplan check |
-| SLVT share | at most 35% of instances | 0% at synthesis | synthesis audit |
-| Cell list | no cell outside the approved list | audit passes at synthesis and placement | `make ci` |
-| Static IR drop | 3% per rail | not measured yet | |
-| Port budgets, skew | 400/450/500/1,600 ps | constraints pass the early sign-off run; not timed on a tree | `make early` |
-| Scan | at most 16 chains, 100 MHz shift | 16 chains: 15 of 959 or 960 flops on `clk`, 1 of 81 on `reg_clk` | floorplan check |
+| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +24.7 ps (TT +214.7, FF +283.3) | met |
+| Hold, func | 8 ps uncertainty, SS and FF | +8.1 ps at FF, +37.8 ps at SS | met |
+| Shift mode | 100 MHz, 40% port budgets | setup +5.55 ns, hold +8.1 ps | met |
+| Throughput | 4 descriptors per cycle | 4.0, no update dropped | met |
+| Decision latency | at most 4 cycles pin to pin | 4 | met |
+| Refill interval | every meter every 1,024 cycles | 1,024 | met |
+| Size | about 53,000 cells, `PROFILES` 8 to 24 | 71,733 synthesized at `PROFILES` = 8, 87,122 placed | planned size corrected |
+| Starting utilization | 52% | 51.5% (56.6% final) | met |
+| Outline | 2:1, long side east-west | 237.6 x 118.8 um die (28,226.9 um2) | met |
+| SLVT share | at most 35% of instances | 4.7% final | met |
+| Cell list | approved cells only | audit passes at every stage | met |
+| Clock skew, port skew | signoff's bars | 61.9 ps, port skew 40.3 ps | met |
+| Clock-pin slew | 60 ps at TT | 112.8 ps, 201 pins | open |
+| Routing, DRC | no marker | 323 router markers and 5 DRC markers at bank 4's pin edge, 132 grid markers | open |
+| Static IR drop | 3% per rail | not measured at sign-off (flow estimate 2.16% VDD, 2.80% VSS) | open |
+| Gate simulation, power | bench passes on every netlist | synthesized netlist passes; final netlist failed on scan_out | open, fix landed |
+| Coverage, mutants | 90% lines and branches; signoff's bars | 100% lines, 98.6% branches; 28/30 and 18/20 | met |
+| Scan | at most 16 chains | 16: 15 of 959 or 960 flops on `clk`, one of 81 on `reg_clk`; shift simulation passes | met |
 
 ## What is closed and what is open
 
+The RTL is frozen as of commit `084aaf6`, with a die of 237.6 x 118.8 um
+(28,226.9 um2) from 52% starting utilization. A later RTL change needs a
+reason from a report, a review or a failing test.
+
 Closed:
 
-* Specification (`doc/plan.rst`), interface note (`doc/interface.rst`) and
-  review table (`doc/design_review.rst`), with a bench run for every
-  finding.
+* Specification (`doc/plan.rst`), interface note (`doc/interface.rst`),
+  review table (`doc/design_review.rst`) and integration notes.
 * RTL of every unit at full size, with the reference model and a
   self-checking bench of twelve runs that passes in both simulators.
 * Library reduction, netlist audit, constraints for both modes, synthesis,
-  floorplan, power grid, pins, scan and placement. The placed netlist is
-  proved equal to the RTL.
+  floorplan, power grid, pins, scan, placement, clock trees, routing, the
+  ECO stage and the handoff views. The placed netlist is proved equal to
+  the RTL, and sign-off's equivalence and RTL checks pass on the final one.
 
-Open (each has a row in `signoff/pending` once a whole run has been made):
+Open (rows in `signoff/pending`):
 
-* Clock trees, routing, GDS, the ECO stage and the whole sign-off run.
-* Static IR drop, power, DRC and LVS, which need the routed layout.
+* Router and DRC markers at bank 4's pin edge, whose east-half offset is
+  not snapped to the track grid. A snapped offset routed clean in a trial
+  and is not yet in the scripts.
+* 132 DRC markers (M6 width, V7 enclosure) on the power grid's strap
+  columns, not yet diagnosed.
+* Clock-pin slew at TT on leaves that also drive SRAM clock pins.
+* Gate simulation, power and drop on the final netlist: the scan outputs
+  are now gated with `scan_en`, which a whole run has still to confirm.
+* `make signoff` has been run on built stages, not yet from a clean
+  checkout.
+* The locked planned size (106,000 cells) is twice the requirements'; the
+  row `locked_planned_cells` says so.
 
 ## Building and testing
 
