@@ -178,3 +178,6 @@ foreach chain $chains {
   lappend lengths [llength [lindex $chain 1]]
 }
 puts "Scan stitch: [llength $chains] chains, lengths $lengths"
+
+# The output gates arrive after the supplies were connected.
+global_connect
