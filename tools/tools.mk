@@ -232,3 +232,16 @@ clock-report:
 	    tail -n 1 $$log | grep -qx 'clock report: PASS' || status=1; \
 	done; \
 	exit $$status
+
+# A database before the clock tree must fail the report: its clock pins hang
+# on the port nets with no buffer.
+.PHONY: clock-report-bad
+clock-report-bad:
+	@test -f "$(ODB)" || { echo "clock-report-bad needs ODB=<database before the clock tree>"; exit 1; }
+	mkdir -p $(CLOCK_DIR)
+	log=$(CLOCK_DIR)/bad_$(notdir $(basename $(ODB))).log; \
+	CLOCK_CORNER=SS CLOCK_LIBS="$(LIB_SS) $(MACRO_LIBS)" CLOCK_ODB=$(ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF= \
+	    CLOCK_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
+	    > $$log 2>&1 && status=0 || status=$$?; \
+	grep '^FAIL' $$log || true; \
+	test $$status -ne 0 && grep -q '^FAIL: clock clk: tree not built' $$log
