@@ -86,6 +86,11 @@ if {$centre_width < 14.0 + 18.36 + 4.32} {
 }
 
 # Banks 0 to 3 fill the west half and 4 to 7 the east half in mirror image.
+# The east half counts its offsets in whole multiples of 0.432 um from the
+# core's east edge. Bank 4's pin edge, at three pitches plus an unsnapped
+# channel, otherwise lies 14 nm off the 48 nm M5 track grid, and the router
+# found no clean way into its pins (bank 4 pin access run record). Bank 3
+# keeps its unsnapped place, where its west-facing pins route clean.
 # Each bank's pipeline is drawn towards the centre column (profile lookup,
 # event collector), so banks 0 to 2 face east (MY) with their channel behind
 # them on that side. Bank 3 faces west (R0) into a double channel shared with
@@ -100,7 +105,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_macro -macro_name [[dict get $banks $bank] getName] \
     -location [list [expr {$core_left + $offset}] $row_bottom] -orientation $orient
   place_macro -macro_name [[dict get $banks [expr {7 - $bank}]] getName] \
-    -location [list [expr {$core_right - $offset - $bank_width}] $row_bottom] \
+    -location [list [expr {$core_right - [snap $offset 0.432] - $bank_width}] $row_bottom] \
     -orientation [expr {$orient eq "MY" ? "R0" : "MY"}]
 }
 
@@ -109,7 +114,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # west into the column where the event queue and register logic sits. Its
 # back stands 18.36 um from bank 4, so the rows between the two halos are
 # 14 um long and keep their taps.
-set bank4_left [expr {$core_right - 3 * $pitch - $channel_width - $bank_width}]
+set bank4_left [expr {$core_right - [snap [expr {3 * $pitch + $channel_width}] 0.432] - $bank_width}]
 set event_left [expr {floor(($bank4_left - 18.36 - $event_width) / 0.432) * 0.432}]
 place_macro -macro_name [$event_macro getName] -location [list $event_left $row_bottom] -orientation R0
 
