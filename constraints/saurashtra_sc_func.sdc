@@ -67,6 +67,15 @@ set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_output_delay {*}$reg_clk_edge -max 1600 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_clk_edge -min 0 [get_ports {scan_out[15]}]
 
+# Each scan output leaves through an AND gate with scan_en. While the layout flow leaves
+# scan_en free (SCAN_EN_FREE), those gates make paths from scan_en, through its buffer
+# tree, to every scan_out port (to scan_out[15] from clk to reg_clk), paths that no mode
+# has: scan_en is constant in both (0 in func, 1 in shift). The flow therefore does not
+# time them; sign-off never reads this line.
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) == 1} {
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}
+
 # CLOCK CROSSINGS
 # clk and reg_clk are asynchronous. Each crossing enters a two-flop synchronizer or is held
 # data qualified by one, so it is bounded to one core period and has no hold check.
