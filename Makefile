@@ -212,15 +212,28 @@ audit: $(AUDIT_STAGES)
 
 # SIGN-OFF
 # Builds whatever is out of date through the ECO and the handoff, then runs
-# the whole sign-off and the project's own checks. Each runs even when an
-# earlier one failed, and the target fails if any did.
+# the whole sign-off and the project's own checks: the cell audit and SLVT
+# share at every stage, floorplan, utilization and outline, scan shift through
+# every chain of the final netlist, the four-state reset check on the RTL and
+# on the final netlist, and skew and insertion delay of the final database.
+# Each check whose bad input is at hand is also run on it and must fail. Each
+# runs even when an earlier one failed, and the target fails if any did.
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record.
 SIGNOFF_CORES = 4
+SIGNOFF_ARGS ?=
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 
-signoff: handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+signoff: handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.odb
 	status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/saurashtra_sc.toml || status=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc.toml || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory clock-report-bad ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FLOW_SDC) || status=1; \
 	exit $$status
 
 # PICTURE
