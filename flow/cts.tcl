@@ -15,9 +15,12 @@ foreach net [$block getNets] {
 }
 
 # OUTPUT PORT BUFFERS
-# A scan_out port that the stitch joined straight to its last flop shares the
-# net with that flop's other loads. Every output port gets a driver of its
-# own, placed at the core edge next to it and legalized after the repair.
+# Every output port must be driven by a buffer of its own. Placement buffers
+# the functional outputs, but not the scan outputs, which the stitch drives
+# from the AND gates with scan_en (or, before those gates, straight from a
+# last flop whose net also fed logic). Each output whose net has other loads
+# or whose driver is not a buffer gets a buffer, placed at the core edge next
+# to the port and legalized after the repair.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
 foreach port [$block getBTerms] {
@@ -26,12 +29,15 @@ foreach port [$block getBTerms] {
     continue
   }
   set loads 0
+  set driver_master ""
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       incr loads
+    } else {
+      set driver_master [[[$iterm getInst] getMaster] getName]
     }
   }
-  if {$loads == 0} {
+  if {$loads == 0 && [regexp {^BUF} $driver_master]} {
     continue
   }
   set name [string map {[ _ ] {}} [$port getName]]
@@ -46,7 +52,7 @@ foreach port [$block getBTerms] {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "Port [$port getName] buffered: its net had $loads other loads"
+  puts "Port [$port getName] buffered: its net had $loads other loads, driver $driver_master"
 }
 global_connect
 
@@ -109,7 +115,13 @@ proc register_leaves {root} {
 }
 
 # SRAM CLOCK PINS ON
-# Each pin joins the register leaf whose driver stands nearest to it.
+# An SRAM clock pin loads 25 fF, as much as some fifty register clock pins, so
+# a leaf that took it on as well broke the 60 ps clock slew limit at TT. Each
+# pin gets a buffer of its own instead, of the same cell as the nearest
+# register leaf's driver and fed from that driver's input net. The pin thus
+# sits as many buffers deep as the leaf's registers. The buffer stands just
+# outside the macro's halo, in front of the pin, and is legalized with the
+# rest after the repair.
 proc hang_sram_clock_pins {} {
   set block [ord::get_db_block]
   set leaves [register_leaves [[$block findBTerm clk] getNet]]
@@ -119,12 +131,18 @@ proc hang_sram_clock_pins {} {
   foreach iterm $::sram_clock_pins {
     set macro [$iterm getInst]
     set box [$macro getBBox]
+    set halo [$macro getHalo]
+    if {$halo eq "NULL"} {
+      utl::error FLW 944 "[$macro getName] has no halo."
+    }
+    set halo_x [$halo xMin]
 
     # The pins lie on the macro's pin edge, west in R0 and east in MY, and
     # neither orientation flips them in y.
     set pin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
     set pin_y [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {[string match "*MY*" [$macro getOrient]]} {
+    set facing_east [string match "*MY*" [$macro getOrient]]
+    if {$facing_east} {
       set pin_x [$box xMax]
     } else {
       set pin_x [$box xMin]
@@ -140,14 +158,35 @@ proc hang_sram_clock_pins {} {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
+          set best $driver
           set best_distance $distance
         }
       }
     }
-    $iterm connect $best
-    puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" [$macro getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    set leaf_driver [$best getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    if {$parent eq "NULL"} {
+      utl::error FLW 943 "Leaf driver [$leaf_driver getName] has no input net."
+    }
+
+    set name "[string map {[ _ ] {} . _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]"
+    set master [$leaf_driver getMaster]
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    if {$facing_east} {
+      set x [expr {$pin_x + $halo_x}]
+    } else {
+      set x [expr {$pin_x - $halo_x - [$master getWidth]}]
+    }
+    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock tree: %s/%s on %s through %s (%s), leaf driver %.1f um away" \
+      [$macro getName] [[$iterm getMTerm] getName] [$parent getName] [$buffer getName] \
+      [$master getName] [expr {$best_distance / 1000.0}]]
   }
 }
 
