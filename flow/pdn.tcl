@@ -32,10 +32,19 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The SRAM supply pins are M4 rows across the whole macro. Dense M5 straps
-# pick them up and join the core grid's M6 straps and M8 mesh above.
+# The SRAM supply pins are M4 rows across the whole macro. Each macro draws
+# 3 mW from rows that only the M5 straps above it reach, so the macro grid
+# carries its own dense M5, M6 and M7 straps up to the core grid's M8 mesh.
+# With the core grid's sparse M6 and M7 alone, the edge banks, which no M7
+# strap crossed, dropped 4.7% and the others 2.4% (sign-off IR check). M5
+# takes the next width up from 0.12 um (3.9 ohm/um), and M6 doubles the core
+# grid's density, which leaves most M6 tracks over the bank row to the bus.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 4.32 -offset 1.08 -snap_to_grid
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.078
