@@ -6,3 +6,6 @@ first-route,eco (GDS),0.020,0.000,0.018,0 (258 over adjusted),320,15136,none,202
 bank4-snapped-both,route,,,,,315,,none,2026-12-23,2026-12-23-bank4-pin-access.rst
 bank4-snapped-east,route,0.015,0.000,0.020,0 (264 over adjusted),0,,none,2026-12-23,2026-12-23-bank4-pin-access.rst
 second-route,eco (GDS) and sign-off,0.020,0.000,0.014,0 (272 over adjusted),322,15108,none,2026-12-24,2026-12-24-first-full-pass.rst
+trial-1,eco (GDS) and partial sign-off,,,,0 (46 over adjusted),0,,none,2026-12-24,2026-12-24-second-pass.rst
+trial-2,eco (GDS) and partial sign-off,0.039,0.000,0.017,0 (45 over adjusted),0,15084,1fa2734,2026-12-24,2026-12-24-second-pass.rst
+release,make signoff from a clean checkout,0.039,0.000,0.017,0 (45 over adjusted),0,15084,a88680b,2026-12-24,2026-12-24-second-pass.rst
