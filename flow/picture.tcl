@@ -3,12 +3,14 @@ foreach lef $::env(CHECK_LEFS) {
 }
 read_def $::env(CHECK_DEF)
 
-# Cells, macros and pins. The supply grid would hide the placement, and the
-# cells are drawn only in the detailed view.
+# Cells, macros, pins and the clock nets' wires. The supply grid and the
+# signal wires would hide the placement, and the cells are drawn only in the
+# detailed view.
 set options {}
 foreach {control value} {
   "Nets/Power" false
   "Nets/Ground" false
+  "Nets/Signal" false
   "Misc/Detailed view" true
   "Misc/Instances/Pins" false
   "Instances/Physical/*" false
