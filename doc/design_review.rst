@@ -99,10 +99,12 @@ covers it. Bench runs are named by their ``+test`` argument.
      - About 260 bus bits cross the bank row on M6, half its tracks there,
        while the plan had dense M6 straps over the macros.
      - low
-     - M6 straps stay sparse over the bank row and M5 carries the macro
-       supply.
+     - M6 straps stay sparse over the bank row: the macro grid's M6
+       straps stand every 5.4 um, about 12% of the M6 tracks there, and
+       dense M5 with two M7 pairs carry the macro supply.
      - Global-route congestion of the bus band and the bank row, recorded
-       in the run table
+       in the run table; M6 at 58.5% of its capacity after global routing of
+       the second pass, no overflow (second pass run record)
    * - 11
      - The 128:1 lookup and the profile trip were budgeted at half of what
        the SS Liberty gives.

@@ -495,7 +495,11 @@ Clocks, scan and floorplan
 
 ``clk`` is one tree from the north pin, with clock gates for each profile,
 the register block and idle bank stages. The SRAM clock pins are balanced
-with the register tree. ``reg_clk`` has its own small tree. In scan shift
+with the register tree: each of the 18 pins has a buffer of its own, fed
+from the net above the nearest register leaf, so it sits as many buffers
+deep as that leaf's flops. A pin loads about as much as fifty register clock
+pins, and on a shared leaf it broke the clock-pin slew limit. ``reg_clk``
+has its own small tree. In scan shift
 mode both clocks run at 10 ns with ``scan_en`` = 1. Scan uses 16 chains, 15
 on ``clk`` balanced and stitched by location and one on ``reg_clk``.
 Synchronizer flops stay out of the chains, and clock gates take
@@ -519,11 +523,16 @@ south:
 
 The bus pins spread in bit order (bit 0 southmost) over the middle of the
 west and east edges on M4 and M6. The bus runs straight across on M4 and
-M6 and takes M6 over the macros, which block M1 to M4. M5 and M7 stay free
-for the north-south traffic. Signals use M1 to M7, and M8 and M9 carry
-power. The grid is M1 and M2 rails, sparse M5 and M6 straps (M5 dense over
-the macros, M6 sparse there for the bus) and an M8 and M9 mesh, with the
-block's supply pins on M9. Static drop must stay within 3% of 0.63 V at
+M6 and takes M6 over the macros, which block M1 to M4. M5 and M7 carry the
+north-south traffic between sparse straps. Signals use M1 to M7, and M8 and
+M9 carry power. The grid is M1 and M2 rails, sparse M5 and M6 straps, sparse
+0.544 um M7 strap pairs every 10.8 um, and an M8 and M9 mesh, with the
+block's supply pins on M9. Over each macro a grid of its own picks up the
+M4 supply rows with 0.216 um M5 straps every 2.16 um, M6 straps every
+5.4 um (leaving most M6 tracks to the bus) and two M7 pairs, and joins the
+M8 mesh. Each via layer joins only the two layers beside it: a stack from
+M8 straight onto M5 leaves M6 and M7 landings that break the deck's M6
+width and V7 enclosure rules. Static drop must stay within 3% of 0.63 V at
 SS with 3 mW per bank macro and 2 mW for the event macro.
 
 Sizes and margins
@@ -557,7 +566,10 @@ The bank row spans y = 43.2 to 76.8 um. Its height is the macros' 33.6 um,
 and its position leaves the area above it in proportion to the north
 units' cells. The eight channels beside the banks are 14.5 um wide, so
 every row beside a macro is long enough for a tap, and the centre column is
-50.2 um wide.
+50.2 um wide. The east half's bank offsets are whole multiples of 0.432 um
+from the east core edge, so that bank 4's pin edge (x = 152.064 um) falls
+on the 48 nm M5 track grid, and the event macro stands 18.36 um or more west
+of bank 4, which leaves its rows 14 um long.
 
 Header bus
 ~~~~~~~~~~
