@@ -74,10 +74,27 @@ Known weaknesses, none of which fails a check:
   the bank queues (`sc_combine.sv`), which 8-deep queues cannot reach,
   since an entry waits about 9 cycles at most. The third is the saturation
   of a 32-bit register counter (`sc_regs.sv`), which no bench run reaches.
-* Mutants that survive the recorded run: the queue's overflow arm (above),
-  the register bridge's `state == IDLE` stuck at 1, which a host that obeys
-  the interface cannot observe, two faults in the queues' latest-entry
-  flags and one in the register block's access decode.
+* Five mutants survive the recorded run, and each changes behaviour only
+  in a state that legal stimulus cannot reach:
+  * the queue's overflow arm (above);
+  * two faults in the queues' latest-entry flags, which a slot loses only
+    when a join is refused for overflow;
+  * the register block's reload of the suppression flags when a meter
+    write completes, which puts back the value it already holds, since the
+    core decodes nothing while the command is in flight;
+  * the register bridge's `state == IDLE` stuck at 1, which a host that
+    obeys the interface cannot observe.
+
+  Applied by hand to a copy of the RTL, the first three fault cases each
+  passed all twelve bench runs. A probe run of every bench run saw no
+  refused join and no completed meter write (549 of them) whose result
+  differed from the registers. A stress bench that aimed four pipes at one
+  meter of a full queue for 6,000 cycles reached 36 packets in a slot,
+  against the 64 that overflow needs. Neither the hand mutations, the probe
+  nor the stress bench is kept in the repository. Another draw of mutants had bank 3's
+  SECDED correction with syndrome bit 1 stuck at 1 survive. Its comparison
+  can then match only an even-weight syndrome, that is a double error,
+  whose data the bank replaces with the reset word.
 * The RTL check of the final netlist is not a full proof: 518 of 45,375
   compare points, all SRAM write-data pins, rest on 20,000 random cycles.
   The project's equivalence run pairs registers freely and holds
