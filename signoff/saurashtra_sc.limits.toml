@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 106000
+cells = 53000
 
 [limits]
 ir_drop_pct = 3
@@ -86,3 +86,8 @@ max = 4
 [[goal]]
 figure = "bench_refill_interval_cycles"
 max = 1024
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 28227
