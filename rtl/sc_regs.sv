@@ -91,20 +91,37 @@ module sc_regs
     .q   (request_q)
   );
 
+  // COMMAND CAPTURE
   // The hold registers cross unsynchronized. They are loaded with the request
-  // level, so they have settled for a full cycle once request_q is 1.
-  assign decode       = ~rst & request_q & ~acknowledge_level & ~busy;
-  assign write_decode = decode & hold_write;
-  assign read_decode  = decode & ~hold_write;
+  // level, so they have settled for a full cycle once request_q is 1. They
+  // are copied here once, and the core decodes from the copy a cycle later,
+  // so the crossing ends at these flops.
+  logic        command_valid;
+  logic [11:0] command_address;
+  logic        command_write;
+  logic [31:0] command_wdata;
+
+  always_ff @(posedge clk) begin
+    command_valid <= request_q;
+    if (request_q) begin
+      command_address <= hold_address;
+      command_write   <= hold_write;
+      command_wdata   <= hold_wdata;
+    end
+  end
+
+  assign decode       = ~rst & command_valid & ~acknowledge_level & ~busy;
+  assign write_decode = decode & command_write;
+  assign read_decode  = decode & ~command_write;
 
   logic       low_page;
   logic       profile_page;
   logic [7:0] offset;
   logic       profile_exists;
 
-  assign low_page       = hold_address[11:8] == 4'h0;
-  assign profile_page   = hold_address[11:8] == 4'h1;
-  assign offset         = hold_address[7:0];
+  assign low_page       = command_address[11:8] == 4'h0;
+  assign profile_page   = command_address[11:8] == 4'h1;
+  assign offset         = command_address[7:0];
   assign profile_exists = profile_page & (32'(offset[7:3]) < PROFILES) & (offset[2:0] < 3'd6);
 
   logic select_control;
@@ -137,13 +154,13 @@ module sc_regs
 
   logic meter_start;
 
-  assign meter_start = write_decode & select_command & ((hold_wdata == 32'd1) | (hold_wdata == 32'd2));
+  assign meter_start = write_decode & select_command & ((command_wdata == 32'd1) | (command_wdata == 32'd2));
 
   // PROFILE AND EVENT PORTS
   assign profile_write       = write_decode & profile_exists;
   assign profile_select      = offset[7:3];
   assign profile_field       = offset[2:0];
-  assign profile_wdata       = hold_wdata[23:0];
+  assign profile_wdata       = command_wdata[23:0];
   assign profile_read_select = offset[7:3];
   assign profile_read_field  = offset[2:0];
 
@@ -234,41 +251,41 @@ module sc_regs
       meter_packet_supp <= 1'b0;
     end else begin
       if (write_decode & select_control) begin
-        control_enable <= hold_wdata[0];
-        irq_enable     <= hold_wdata[1];
+        control_enable <= command_wdata[0];
+        irq_enable     <= command_wdata[1];
       end
 
       // A new arming write wins over an injection taken in its decode cycle.
       if (write_decode & select_inject) begin
-        inject_bit_a   <= hold_wdata[5:0];
-        inject_bit_b   <= hold_wdata[13:8];
-        inject_both    <= hold_wdata[16];
-        inject_bank    <= hold_wdata[26:24];
-        inject_armed_q <= hold_wdata[31];
+        inject_bit_a   <= command_wdata[5:0];
+        inject_bit_b   <= command_wdata[13:8];
+        inject_both    <= command_wdata[16];
+        inject_bank    <= command_wdata[26:24];
+        inject_armed_q <= command_wdata[31];
       end else if (|inject_taken) begin
         inject_armed_q <= 1'b0;
       end
 
       if (write_decode & select_index) begin
-        meter_index <= hold_wdata[9:0];
+        meter_index <= command_wdata[9:0];
       end
 
       if (write_decode & select_bytes) begin
-        meter_bytes <= hold_wdata[26:0];
+        meter_bytes <= command_wdata[26:0];
       end else if (done_any & ~access_write) begin
         meter_bytes <= result[BYTES_MSB:BYTES_LSB];
       end
 
       if (write_decode & select_packets) begin
-        meter_packets <= hold_wdata[22:0];
+        meter_packets <= command_wdata[22:0];
       end else if (done_any & ~access_write) begin
         meter_packets <= result[PACKETS_MSB:PACKETS_LSB];
       end
 
       if (write_decode & select_state) begin
-        meter_profile     <= hold_wdata[4:0];
-        meter_byte_supp   <= hold_wdata[8];
-        meter_packet_supp <= hold_wdata[9];
+        meter_profile     <= command_wdata[4:0];
+        meter_byte_supp   <= command_wdata[8];
+        meter_packet_supp <= command_wdata[9];
       end else if (done_any & ~access_write) begin
         meter_profile     <= result[PROFILE_MSB:PROFILE_LSB];
         meter_byte_supp   <= result[BYTE_SUPP];
@@ -280,7 +297,7 @@ module sc_regs
   // Command type and read data have no reset.
   always_ff @(posedge config_clk) begin
     if (meter_start) begin
-      access_write <= hold_wdata[1];
+      access_write <= command_wdata[1];
     end
     if (read_decode) begin
       read_data <= read_value;
