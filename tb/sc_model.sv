@@ -71,6 +71,10 @@ module sc_model #(
   // CORE STATE
   logic [1:0]   rst_sync;
   logic [1:0]   req_sync;
+  logic         command_valid;
+  logic [11:0]  command_addr;
+  logic         command_write;
+  logic [31:0]  command_wdata;
   logic         in_reset;
   int           cycle;
   logic         init_done;
@@ -448,11 +452,11 @@ module sc_model #(
     logic [7:0]  take;
     int          offset;
     int          index;
-    int          events_at_start;
+    logic        irq_next;
     logic [6:0]  entry;
 
     active = enable & init_done;
-    events_at_start = event_count;
+    irq_next = irq_enable & (event_count != 0);
     for (int b = 0; b < 8; b++) drops[b] = 0;
     lost = 0;
     range_count = 0;
@@ -464,10 +468,10 @@ module sc_model #(
     started_access = 1'b0;
 
     // REGISTER DECODE, READ SIDE
-    decode = !ack_level && !access_busy && req_sync[1] === 1'b1;
-    address = hold_addr;
-    write = hold_write;
-    wdata = hold_wdata;
+    decode = !ack_level && !access_busy && command_valid === 1'b1;
+    address = command_addr;
+    write = command_write;
+    wdata = command_wdata;
     pop = 1'b0;
     if (decode) begin
       decode_count++;
@@ -787,7 +791,7 @@ module sc_model #(
     end
 
     // SWEEP, INTERRUPT AND CYCLE COUNT
-    irq_core = irq_enable & (events_at_start != 0);
+    irq_core = irq_next;
     if (active) begin
       if (sweep == 10'd1023) pass += 8'd1;
       sweep += 10'd1;
@@ -800,6 +804,15 @@ module sc_model #(
     in_reset = rst_sync[1] !== 1'b1;
     if (in_reset) reset_core();
     else step_core();
+
+    // Command registers load through a core reset too, which lets a held request be served after it.
+    if (req_sync[1] === 1'b1) begin
+      command_addr = hold_addr;
+      command_write = hold_write;
+      command_wdata = hold_wdata;
+    end
+    command_valid = req_sync[1];
+
     rst_sync = {rst_sync[0], rst_n};
     req_sync = {req_sync[0], req_level};
   end
