@@ -72,7 +72,8 @@ reason = "acknowledge and interrupt levels from the register block, each from on
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_address", "u_bridge.hold_write", "u_bridge.hold_wdata"]
-reason = "held from the request until the acknowledge falls, and read by the core only after the synchronized request"
+to = ["u_regs.command_address", "u_regs.command_write", "u_regs.command_wdata"]
+reason = "held from the request until the acknowledge falls, and copied into the core's command registers only while the synchronized request is 1"
 
 [[crossing]]
 scheme = "qualified"
