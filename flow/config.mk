@@ -63,6 +63,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(SC_CLO
   -root_buf BUFx16f_ASAP7_75t_L $(SC_CTS_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SC_SCAN_RESTITCH_TCL = $(FLOW_DIR)/scan_restitch.tcl
 export SC_SDC = $(FLOW_SDC)
 
 # Sign-off reads hold a few ps worse than the flow's estimate, so hold is

@@ -4,6 +4,7 @@ if {[info exists ::env(SC_CLOCK_TREE_TCL)] && $::env(SC_CLOCK_TREE_TCL) ne ""} {
   source $::env(SC_CLOCK_TREE_TCL)
 }
 buffer_bare_clocks
+source $::env(SC_SCAN_RESTITCH_TCL)
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival, which exists only now,
