@@ -90,7 +90,10 @@ if {$centre_width < 14.0 + 18.36 + 4.32} {
 # core's east edge. Bank 4's pin edge, at three pitches plus an unsnapped
 # channel, otherwise lies 14 nm off the 48 nm M5 track grid, and the router
 # found no clean way into its pins (bank 4 pin access run record). Bank 3
-# keeps its unsnapped place, where its west-facing pins route clean.
+# faces west like banks 5 to 7, and its far edge is snapped as theirs is, so
+# that its pin edge has their phase against the tracks. Left unsnapped, it
+# routed clean at one channel width and left 352 markers at its pins at the
+# next, and 313 with its pin edge on the grid (scan hold run record).
 # Each bank's pipeline is drawn towards the centre column (profile lookup,
 # event collector), so banks 0 to 2 face east (MY) with their channel behind
 # them on that side. Bank 3 faces west (R0) into a double channel shared with
@@ -102,8 +105,12 @@ set orients {MY MY MY R0}
 for {set bank 0} {$bank < 4} {incr bank} {
   set offset [lindex $offsets $bank]
   set orient [lindex $orients $bank]
+  set left [expr {$core_left + $offset}]
+  if {$orient eq "R0"} {
+    set left [expr {$core_left + [snap [expr {$offset + $bank_width}] 0.432] - $bank_width}]
+  }
   place_macro -macro_name [[dict get $banks $bank] getName] \
-    -location [list [expr {$core_left + $offset}] $row_bottom] -orientation $orient
+    -location [list $left $row_bottom] -orientation $orient
   place_macro -macro_name [[dict get $banks [expr {7 - $bank}]] getName] \
     -location [list [expr {$core_right - [snap $offset 0.432] - $bank_width}] $row_bottom] \
     -orientation [expr {$orient eq "MY" ? "R0" : "MY"}]
