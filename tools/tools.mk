@@ -209,27 +209,38 @@ scan-shift-bad: $(RESET_CELL_MODELS) $(SCAN_NETLIST)
 	    tail -n 1 $(SCAN_BROKEN)_bench.log | grep -qx 'BENCH FAIL'
 
 # CLOCK REPORT
-# Skew, insertion delay and SLVT share of a database after the clock tree, in
-# one session a corner. The SDC is the one beside the database unless given.
+# Skew, insertion delay, SLVT share and the slew at every pin of the clock
+# network of a database after the clock tree, in one session for each corner
+# and mode. The slew limit is the one that each mode's SDC sets. The
+# functional SDC is the one beside the database unless given.
 ODB ?=
 CLOCK_SDC ?= $(basename $(ODB)).sdc
+CLOCK_SHIFT_SDC ?= $(SHIFT_SDC)
 CLOCK_SPEF ?=
 CLOCK_DIR := $(BUILD)/clock
+CLOCK_CORNERS := SS TT FF
+
+clock_libs = case $(1) in SS) libs="$(LIB_SS) $(MACRO_LIBS)" ;; TT) libs="$(LIB_TT) $(MACRO_LIBS)" ;; \
+    FF) libs="$(LIB_FF) $(MACRO_LIBS)" ;; *) echo "no libraries for corner $(1)"; exit 1 ;; esac
 
 .PHONY: clock-report
 clock-report:
 	@test -f "$(ODB)" || { echo "clock-report needs ODB=<database after the clock tree>"; exit 1; }
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
-	for corner in SS FF; do \
-	    if [ $$corner = SS ]; then libs="$(LIB_SS) $(MACRO_LIBS)"; else libs="$(LIB_FF) $(MACRO_LIBS)"; fi; \
-	    log=$(CLOCK_DIR)/$(notdir $(basename $(ODB)))_$$corner.log; \
-	    CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_ODB=$(ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
-	        CLOCK_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
-	        > $$log 2>&1 || status=1; \
-	    grep '^FAIL' $$log || true; \
-	    sed -n '/^Clock report at/,/^SLVT share/p' $$log; \
-	    tail -n 1 $$log | grep -qx 'clock report: PASS' || status=1; \
+	for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(CLOCK_SDC); else sdc=$(CLOCK_SHIFT_SDC); fi; \
+	    for corner in $(CLOCK_CORNERS); do \
+	        $(call clock_libs,$$corner); \
+	        log=$(CLOCK_DIR)/$(notdir $(basename $(ODB)))_$${mode}_$$corner.log; \
+	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_LIBS="$$libs" CLOCK_ODB=$(ODB) CLOCK_SDC=$$sdc \
+	            CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_PLATFORM=$(PLATFORM_DIR) \
+	            $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	        grep '^FAIL' $$log || true; \
+	        sed -n '/^Clock report at/,/^SLVT share/p' $$log; \
+	        sed -n '/^Clock slew at/,/^clock slew:/p' $$log; \
+	        tail -n 1 $$log | grep -qx 'clock report: PASS' || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
@@ -240,8 +251,31 @@ clock-report-bad:
 	@test -f "$(ODB)" || { echo "clock-report-bad needs ODB=<database before the clock tree>"; exit 1; }
 	mkdir -p $(CLOCK_DIR)
 	log=$(CLOCK_DIR)/bad_$(notdir $(basename $(ODB))).log; \
-	CLOCK_CORNER=SS CLOCK_LIBS="$(LIB_SS) $(MACRO_LIBS)" CLOCK_ODB=$(ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF= \
+	CLOCK_CORNER=SS CLOCK_MODE=func CLOCK_LIBS="$(LIB_SS) $(MACRO_LIBS)" CLOCK_ODB=$(ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF= \
 	    CLOCK_PLATFORM=$(PLATFORM_DIR) $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl \
 	    > $$log 2>&1 && status=0 || status=$$?; \
 	grep '^FAIL' $$log || true; \
 	test $$status -ne 0 && grep -q '^FAIL: clock clk: tree not built' $$log
+
+# A copy of a database after the clock tree, whose most loaded register leaf
+# is driven by a BUFx2 (tests/cases/clock_report/weak_buffer.tcl), must fail
+# the slew check at SS, with its worst pin on that leaf. The SPEF of the
+# database serves the copy too, since no net changes.
+CLOCK_WEAK = $(CLOCK_DIR)/weak_buffer
+
+.PHONY: clock-report-slew-bad
+clock-report-slew-bad:
+	@test -f "$(ODB)" || { echo "clock-report-slew-bad needs ODB=<database after the clock tree>"; exit 1; }
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_ODB=$(ODB) CLOCK_WEAK_ODB=$(CLOCK_WEAK).odb CLOCK_WEAK_PINS=$(CLOCK_WEAK)_pins.txt \
+	    $(LAYPNR) -exit -no_splash -threads $(THREADS) tests/cases/clock_report/weak_buffer.tcl \
+	    > $(CLOCK_WEAK).log 2>&1 || { tail -n 20 $(CLOCK_WEAK).log; exit 1; }
+	grep '^Weakened' $(CLOCK_WEAK).log
+	log=$(CLOCK_WEAK)_report.log; \
+	CLOCK_CORNER=SS CLOCK_MODE=func CLOCK_LIBS="$(LIB_SS) $(MACRO_LIBS)" CLOCK_ODB=$(CLOCK_WEAK).odb \
+	    CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_PLATFORM=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	sed -n '/^Clock slew at/,/^clock slew:/p' $$log; \
+	worst=$$(sed -n 's/^worst [0-9.]* ps at //p' $$log); \
+	test $$status -ne 0 && grep -q '^FAIL: clock slew at SS in func: [0-9]* pins over' $$log && \
+	    test -n "$$worst" && grep -qxF "$$worst" $(CLOCK_WEAK)_pins.txt
