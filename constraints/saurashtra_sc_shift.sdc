@@ -4,6 +4,11 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK TRANSITION
+# Every pin of both trees is held to 60 ps at SS, which keeps it under 50 ps at TT,
+# inside sign-off's 60 ps clock slew bar there.
+set_max_transition -clock_path 60 [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

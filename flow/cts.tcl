@@ -44,6 +44,12 @@ foreach port [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
   set port_net [odb::dbNet_create $block ${name}_port]
   $port disconnect
+
+  # The net left inside keeps the port's name unless renamed, and a reader
+  # that joins nets to ports by name then sees the buffer drive its own input.
+  if {[$net getName] eq [$port getName]} {
+    $net rename ${name}_inner
+  }
   $port connect $port_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
@@ -117,11 +123,15 @@ proc register_leaves {root} {
 # SRAM CLOCK PINS ON
 # An SRAM clock pin loads 25 fF, as much as some fifty register clock pins, so
 # a leaf that took it on as well broke the 60 ps clock slew limit at TT. Each
-# pin gets a buffer of its own instead, of the same cell as the nearest
-# register leaf's driver and fed from that driver's input net. The pin thus
-# sits as many buffers deep as the leaf's registers. The buffer stands just
-# outside the macro's halo, in front of the pin, and is legalized with the
-# rest after the repair.
+# pin gets a buffer of its own instead, fed from the input net of the nearest
+# register leaf's driver, so that the pin sits as many buffers deep as the
+# leaf's registers. The buffer takes the leaf driver's cell, but at least a
+# BUFx8: at SS the pin took a BUFx6f to 59 ps and a BUFx4 to 86 ps, over the
+# SDC's clock slew limit, while a BUFx8 stays under 50 ps with about the delay
+# of a BUFx4 leaf. The buffer stands just outside the macro's halo, in front
+# of the pin, and is legalized with the rest after the repair.
+set ::sram_clock_floor BUFx8_ASAP7_75t_L
+
 proc hang_sram_clock_pins {} {
   set block [ord::get_db_block]
   set leaves [register_leaves [[$block findBTerm clk] getNet]]
@@ -171,6 +181,10 @@ proc hang_sram_clock_pins {} {
 
     set name "[string map {[ _ ] {} . _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]"
     set master [$leaf_driver getMaster]
+    set cells $::env(SC_CLOCK_CELLS)
+    if {[lsearch -exact $cells [$master getName]] < [lsearch -exact $cells $::sram_clock_floor]} {
+      set master [[ord::get_db] findMaster $::sram_clock_floor]
+    }
     set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK

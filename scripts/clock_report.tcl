@@ -6,6 +6,10 @@ proc fail {message} {
 
 set slvt_limit 35.0
 set corner $::env(CLOCK_CORNER)
+set mode [file rootname [file tail $::env(CLOCK_SDC)]]
+if {[info exists ::env(CLOCK_MODE)] && $::env(CLOCK_MODE) ne ""} {
+  set mode $::env(CLOCK_MODE)
+}
 
 # DESIGN
 foreach lib $::env(CLOCK_LIBS) {
@@ -26,6 +30,31 @@ file delete $sdc_name
 set_propagated_clock [all_clocks]
 source $::env(CLOCK_PLATFORM)/setRC.tcl
 set block [ord::get_db_block]
+
+# CLOCK SLEW LIMIT
+# Taken from the SDC's set_max_transition -clock_path, the tightest if there
+# are several.
+set slew_limit ""
+foreach line [split $constraints "\n"] {
+  if {![regexp {^\s*set_max_transition\s+(.*)$} $line -> arguments]} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $arguments]
+  if {[lsearch -exact $words -clock_path] < 0} {
+    continue
+  }
+  set value [lsearch -inline -not -regexp $words {^(-|\[)}]
+  if {![string is double -strict $value] || $value <= 0} {
+    fail "clock slew limit can't be read from: $line"
+    continue
+  }
+  if {$slew_limit eq "" || $value < $slew_limit} {
+    set slew_limit $value
+  }
+}
+if {$slew_limit eq ""} {
+  fail "the SDC sets no set_max_transition -clock_path"
+}
 
 # PARASITICS
 # Extracted after routing, estimated from the placement before it, unless a
@@ -88,6 +117,35 @@ proc walk_tree {port_name} {
     }
   }
   return [list $tree $bare]
+}
+
+# Every pin on the nets of the tree below a clock port: the port, buffer,
+# inverter and clock gate pins, and the register and SRAM clock pins.
+proc network_pins {port_name} {
+  set pins [dict create]
+  set visited [dict create]
+  set queue [list [[$::block findBTerm $port_name] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+      if {![$iterm isInputSignal] || ![is_tree_cell [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $pins]
 }
 
 proc slvt_share {masters} {
@@ -172,7 +230,7 @@ foreach clock [all_clocks] {
 }
 
 puts ""
-puts "Clock report at $corner, $parasitics, [file tail $::env(CLOCK_ODB)]"
+puts "Clock report at $corner in $mode, $parasitics, [file tail $::env(CLOCK_ODB)]"
 puts [format "%-8s %-7s %6s %8s %8s %8s %8s %6s %6s" \
   clock group pins min_ps mean_ps max_ps skew_ps tree slvt]
 puts [join $rows "\n"]
@@ -187,6 +245,99 @@ set share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
 puts [format "SLVT share %.1f%% (%d of %d standard cells, at most %.0f%%)" $share $slvt $standard $slvt_limit]
 if {$share > $slvt_limit} {
   fail [format "SLVT share %.1f%% is over %.0f%%" $share $slvt_limit]
+}
+
+# CLOCK SLEW
+# Late slew, the worse of rise and fall, at every pin of both trees. A pin
+# whose slew can't be read, or whose driver has no parasitics where a SPEF was
+# read, counts as a failure.
+set unannotated {}
+if {[string match "SPEF*" $parasitics]} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      dict set unannotated $name 1
+    }
+  }
+}
+
+set pins_total 0
+set pins_read 0
+set unread {}
+set over {}
+set unannotated_drivers {}
+set worst_slew ""
+set worst_pin ""
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set port_name [get_name $port]
+    set pin_list [list [list $port_name [get_ports $port_name]]]
+    foreach iterm [network_pins $port_name] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::db_to_sta_pin $iterm]
+      lappend pin_list [list $name $pin]
+      if {[$iterm isOutputSignal] && [dict exists $unannotated [get_full_name $pin]]} {
+        lappend unannotated_drivers $name
+      }
+    }
+    foreach entry $pin_list {
+      lassign $entry name pin
+      incr pins_total
+      set slew ""
+      catch {set slew [get_property $pin slew_max]}
+      if {![string is double -strict $slew] || $slew <= 0 || $slew > 1e20} {
+        lappend unread $name
+        continue
+      }
+      incr pins_read
+      if {$worst_slew eq "" || $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+      }
+      if {$slew_limit ne "" && $slew > $slew_limit} {
+        lappend over [list $slew $name]
+      }
+    }
+  }
+}
+
+puts ""
+if {$slew_limit eq ""} {
+  puts "Clock slew at $corner in $mode, no limit in the SDC"
+} else {
+  puts [format "Clock slew at %s in %s, limit %.1f ps" $corner $mode $slew_limit]
+}
+puts "pins read $pins_read of $pins_total"
+if {$worst_pin ne ""} {
+  puts [format "worst %.1f ps at %s" $worst_slew $worst_pin]
+}
+foreach name [lrange $unread 0 9] {
+  puts "unread $name"
+}
+foreach name [lrange $unannotated_drivers 0 9] {
+  puts "no parasitics $name"
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+  puts [format "over %.1f ps at %s" {*}$entry]
+}
+set slew_failures [expr {[llength $unread] + [llength $unannotated_drivers] + [llength $over]}]
+if {$pins_read == 0} {
+  fail "clock slew at $corner in $mode: no clock pin read"
+}
+if {[llength $unread] > 0} {
+  fail "clock slew at $corner in $mode: [llength $unread] of $pins_total pins can't be read"
+}
+if {[llength $unannotated_drivers] > 0} {
+  fail "clock slew at $corner in $mode: [llength $unannotated_drivers] clock drivers have no parasitics"
+}
+if {[llength $over] > 0} {
+  fail [format "clock slew at %s in %s: %d pins over %.1f ps, worst %.1f ps at %s" \
+    $corner $mode [llength $over] $slew_limit $worst_slew $worst_pin]
+}
+if {$slew_failures == 0 && $pins_read > 0 && $slew_limit ne ""} {
+  puts "clock slew: PASS"
+} else {
+  puts "clock slew: FAIL"
 }
 
 puts ""
