@@ -64,7 +64,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
 # The router's own hooks and options count as inputs too (tools/tools.mk).
 TOOL_HOOKS = tools/tools.mk $(SC_CLOCK_TREE_TCL) $(SC_EXTRACTION_TCL)
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(FLOW_SDC) \
-  flow/cts.tcl flow/post_cts.tcl $(TOOL_HOOKS)
+  flow/cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl $(TOOL_HOOKS)
 ROUTE_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) \
   flow/global_route.tcl flow/antennas.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) \
@@ -130,34 +130,154 @@ $(FLOW_RESULTS)/%.def $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 	  ODB_FILE=$< DEF_FILE=$(FLOW_RESULTS)/$*.def VERILOG_FILE=$(FLOW_RESULTS)/$*.v
 
 # HANDOFF
-# GDS, abstract, netlist, parasitics and constraints of the ECO database, and
-# a timing view for each corner. Each view is written in a session of its own
-# from constraints without set_driving_cell, which would otherwise be counted
-# into every arc from the clock port.
+# The package for chip integration, all of the database after the ECO: GDS
+# with a note on its macros, abstract, a timing view for each corner, netlist,
+# parasitics, the constraints of each mode resolved to stand alone, the
+# library reduction, the audit reports and the scan chains. Each view is
+# written in a session of its own from constraints without set_driving_cell,
+# which would otherwise be counted into every arc from the clock port. The
+# constraints are resolved with all three corners loaded, so that their port
+# budgets name one reference register for every corner.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SESSION = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF))/work \
-  HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SDC=$(abspath $(HANDOFF))/work/views.sdc \
-  PLATFORM_DIR=$(SRAM_VIEWS) RCX_RULES=$(SRAM_VIEWS)/rcx_patterns.rules
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+HANDOFF_DATABASE = HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef
+HANDOFF_SESSION = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/views.sdc $(HANDOFF_DATABASE)
+HANDOFF_MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_FILES = saurashtra_sc.gds saurashtra_sc_macros.txt saurashtra_sc.lef \
+  saurashtra_sc_SS.lib saurashtra_sc_TT.lib saurashtra_sc_FF.lib saurashtra_sc.v saurashtra_sc.spef \
+  saurashtra_sc_func.sdc saurashtra_sc_shift.sdc saurashtra_sc_scan_chains.txt \
+  library/reduce_library.py library/approved_cells.txt library/removed_cells.tsv audit/summary.txt
 
 define handoff_view
 	HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(LIB_$(1)) $(MACRO_LIBS)" HANDOFF_ABSTRACT=$(2) $(HANDOFF_SESSION) \
-	  $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF)/work/$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/work/$(1).log; exit 1; }
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
 endef
 
-.PHONY: handoff
-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/work
-	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF)/work/views.sdc
+define handoff_sdc
+	HANDOFF_LIBS_SS="$(LIB_SS) $(MACRO_LIBS)" HANDOFF_LIBS_TT="$(LIB_TT) $(MACRO_LIBS)" \
+	  HANDOFF_LIBS_FF="$(LIB_FF) $(MACRO_LIBS)" $(HANDOFF_DATABASE) HANDOFF_MODE_SDC=$(abspath $(2)) \
+	  HANDOFF_SDC_OUT=$(abspath $(HANDOFF_WORK))/$(1)_written.sdc \
+	  $(OPENROAD_EXE) -exit -no_splash -threads $(NUM_CORES) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/sdc_$(1).log; exit 1; }
+	$(PYTHON) scripts/handoff.py sdc $(HANDOFF_WORK)/$(1)_written.sdc --mode $(1) --source $(2) \
+	  --out $(HANDOFF)/saurashtra_sc_$(1).sdc
+
+endef
+
+# The audit reports of the last audit run, with a summary. The sign-off run
+# audits after the handoff, so handoff-manifest copies them again.
+HANDOFF_AUDIT = rm -rf $(HANDOFF)/audit && mkdir -p $(HANDOFF)/audit && cp $(FLOW_WORK)/audit/*.txt $(HANDOFF)/audit/ \
+  && $(PYTHON) scripts/handoff.py audit $(HANDOFF)/audit --out $(HANDOFF)/audit/summary.txt
+
+$(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
+
+.PHONY: handoff handoff-check handoff-manifest
+handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/library $(HANDOFF_WORK)
+	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_WORK)/views.sdc
 	$(call handoff_view,SS,1)
 	$(call handoff_view,TT,0)
 	$(call handoff_view,FF,0)
+	$(call handoff_sdc,func,$(FLOW_SDC))
+	$(call handoff_sdc,shift,$(SHIFT_SDC))
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/saurashtra_sc.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/saurashtra_sc.v
-	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/saurashtra_sc.spef
+	$(HANDOFF_PYTHON) scripts/handoff.py gds-note $(HANDOFF)/saurashtra_sc.gds --def $(ECO_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(HANDOFF_MACRO_LEFS)) --out $(HANDOFF)/saurashtra_sc_macros.txt
+	$(SCAN_TRACE) --table $(HANDOFF_WORK)/chains.txt $(HANDOFF)/saurashtra_sc.v > $(HANDOFF_WORK)/scan_chains.log \
+	  || { tail -n 20 $(HANDOFF_WORK)/scan_chains.log; exit 1; }
+	$(PYTHON) scripts/handoff.py scan $(HANDOFF_WORK)/chains.txt --out $(HANDOFF)/saurashtra_sc_scan_chains.txt
+	cp scripts/reduce_library.py $(LIB_DIR)/approved_cells.txt $(LIB_DIR)/removed_cells.tsv $(HANDOFF)/library/
+	if compgen -G "$(FLOW_WORK)/audit/*.txt" > /dev/null; then \
+	  $(HANDOFF_AUDIT); \
+	else \
+	  echo "no audit reports yet: handoff-manifest copies them after the sign-off run"; \
+	fi
 	ls -l $(HANDOFF)
+
+# HANDOFF CHECKS
+# The abstract against the final DEF, the timing views against the final
+# database at each corner, and each mode's constraints on the package's
+# netlist alone. Each check is also run on a bad input made from the package
+# by a script in tests/cases/handoff, and must fail on it with the message
+# named below. Every check runs even when an earlier one failed.
+HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_KIT_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+  $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))) $(MACRO_LIBS)
+HANDOFF_ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --def $(ECO_RESULTS)/6_final.def
+HANDOFF_MODEL_CHECK = $(PYTHON) scripts/check_timing_model.py --router "$(OPENROAD_EXE)" --threads $(NUM_CORES) \
+  --odb $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef --sdc $(HANDOFF)/saurashtra_sc_func.sdc \
+  --netlist $(HANDOFF)/saurashtra_sc.v --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(HANDOFF)/saurashtra_sc.lef
+HANDOFF_SDC_CHECK = $(PYTHON) scripts/check_sdc.py --router "$(OPENROAD_EXE)" --threads $(NUM_CORES) \
+  --netlist $(HANDOFF)/saurashtra_sc.v --spef $(HANDOFF)/saurashtra_sc.spef \
+  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --liberty ,$(HANDOFF_KIT_LIBS))
+
+# A bad input must be made (it differs from the package), fail with status 1
+# and name its fault.
+define handoff_bad
+	sed -f tests/cases/handoff/$(1).sed $(2) > $(HANDOFF_CHECK)/$(1)$(suffix $(2))
+	cmp -s $(2) $(HANDOFF_CHECK)/$(1)$(suffix $(2)) && { echo "bad input $(1) not made"; exit 1; } || true
+	$(3) > $(HANDOFF_CHECK)/$(1).log && status=0 || status=$$?; \
+	  grep -E '^FAIL|^handoff ' $(HANDOFF_CHECK)/$(1).log; \
+	  test $$status -eq 1 && grep -qE '$(4)' $(HANDOFF_CHECK)/$(1).log \
+	  || { echo "handoff check passed the bad input $(1) or failed it for another reason"; exit 1; }
+	@echo "bad input $(1): failed as it must"
+
+endef
+
+.PHONY: handoff-check-abstract handoff-check-timing-model handoff-check-sdc handoff-check-bad
+handoff-check:
+	status=0; \
+	for check in abstract timing-model sdc bad; do \
+	  $(MAKE) --no-print-directory handoff-check-$$check || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff check: PASS"; else echo "handoff check: FAIL"; fi; \
+	exit $$status
+
+handoff-check-abstract:
+	$(HANDOFF_ABSTRACT_CHECK) --lef $(HANDOFF)/saurashtra_sc.lef
+
+handoff-check-timing-model:
+	$(HANDOFF_MODEL_CHECK) --work $(HANDOFF_CHECK)/timing_model \
+	  $(foreach corner,SS TT FF,--view $(corner) $(HANDOFF)/saurashtra_sc_$(corner).lib $(LIB_$(corner)) $(MACRO_LIBS))
+
+handoff-check-sdc:
+	mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	for mode in func shift; do \
+	  $(HANDOFF_SDC_CHECK) --sdc $(HANDOFF)/saurashtra_sc_$$mode.sdc --log $(HANDOFF_CHECK)/sdc_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+HANDOFF_BAD_ABSTRACT = $(HANDOFF_ABSTRACT_CHECK) --lef $(HANDOFF_CHECK)/abstract_clk_moved.lef
+HANDOFF_BAD_MODEL = $(HANDOFF_MODEL_CHECK) --work $(HANDOFF_CHECK)/model_falling_edge \
+  --view SS $(HANDOFF_CHECK)/model_falling_edge.lib $(LIB_SS) $(MACRO_LIBS)
+HANDOFF_BAD_SDC = $(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_CHECK)/sdc_port_renamed.sdc
+
+handoff-check-bad:
+	mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_bad,abstract_clk_moved,$(HANDOFF)/saurashtra_sc.lef,$(HANDOFF_BAD_ABSTRACT),^FAIL pin clk: abstract M4)
+	$(call handoff_bad,model_falling_edge,$(HANDOFF)/saurashtra_sc_SS.lib,$(HANDOFF_BAD_MODEL),^FAIL SS port dec_forward\[3\] clock-to-output)
+	$(call handoff_bad,sdc_port_renamed,$(HANDOFF)/saurashtra_sc_func.sdc,$(HANDOFF_BAD_SDC),^FAIL read_sdc: .*hdr_in\[576\])
+
+# HANDOFF MANIFEST
+# Written after the sign-off run: the commit, the run's verdict from its
+# report, which must be of the package's GDS, and a hash of every file.
+# SIGNOFF_LOG, the run's saved output, makes its last line the verdict.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/saurashtra_sc/report.json
+SIGNOFF_LOG ?=
+
+handoff-manifest:
+	@test -d $(HANDOFF) || { echo "no package in $(HANDOFF): make handoff first"; exit 1; }
+	@test -f $(SIGNOFF_REPORT) || { echo "no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
+	$(HANDOFF_AUDIT)
+	$(PYTHON) scripts/handoff.py manifest $(HANDOFF) --report $(SIGNOFF_REPORT) \
+	  $(if $(SIGNOFF_LOG),--signoff-log $(SIGNOFF_LOG)) --require $(HANDOFF_FILES)
 
 # CHECKS
 # CI holds the placed design to its constraints, macros and supplies, and to
@@ -197,36 +317,48 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/saurashtra_sc.toml --early $<
 
-# Every stage's DEF against the approved cells and the SLVT share.
-AUDIT_STAGES = $(foreach stage,3_place 4_cts 5_route 6_final,$(FLOW_RESULTS)/$(stage).def) $(ECO_RESULTS)/6_final.def
+# Every netlist the flow writes, from synthesis through the ECO, against the
+# approved cells and the SLVT share. The floorplan stage is where the scan
+# flops are swapped in.
+AUDIT_STAGES = $(SYNTH_NETLIST) \
+  $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(FLOW_RESULTS)/$(stage).def) $(ECO_RESULTS)/6_final.def
 
 audit: $(AUDIT_STAGES)
 	mkdir -p $(FLOW_WORK)/audit
 	status=0; \
-	for def in $(AUDIT_STAGES); do \
-	  name=$$(basename $$(dirname $$def))_$$(basename $$def .def); \
-	  $(AUDIT) --report $(FLOW_WORK)/audit/$$name.txt $$def > /dev/null || status=1; \
+	for design in $(AUDIT_STAGES); do \
+	  case $$design in \
+	    $(SYNTH_NETLIST)) name=synth ;; \
+	    *) name=$$(basename $$(dirname $$design))_$$(basename $$design .def) ;; \
+	  esac; \
+	  $(AUDIT) --report $(FLOW_WORK)/audit/$$name.txt $$design > /dev/null || status=1; \
 	  echo "$$name: $$(tail -n 1 $(FLOW_WORK)/audit/$$name.txt)"; \
 	done; \
 	exit $$status
 
 # SIGN-OFF
-# Builds whatever is out of date through the ECO and the handoff, then runs
-# the whole sign-off and the project's own checks: the cell audit and SLVT
-# share at every stage, floorplan, utilization and outline, scan shift through
-# every chain of the final netlist, the four-state reset check on the RTL and
-# on the final netlist, and skew and insertion delay of the final database.
-# Each check whose bad input is at hand is also run on it and must fail. Each
-# runs even when an earlier one failed, and the target fails if any did.
-# SIGNOFF_ARGS passes options to the sign-off command, such as --record.
+# Builds whatever is out of date through the ECO, audits every netlist and
+# writes the package, then runs the whole sign-off, the checks on the
+# package's views and the project's own checks: floorplan, utilization and
+# outline, scan shift through every chain of the final netlist, the
+# four-state reset check on the RTL and on the final netlist, and skew,
+# insertion delay and the slew at every clock pin of the final database at
+# each corner and in both modes. Each check whose bad
+# input is at hand is also run on it and must fail. Each runs even when an
+# earlier one failed, and the target fails if any did. The manifest comes
+# last, with the verdict line of this run. SIGNOFF_ARGS passes options to the
+# sign-off command, such as --record.
 SIGNOFF_CORES = 4
 SIGNOFF_ARGS ?=
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+SIGNOFF_OUTPUT = $(BUILD)/signoff.log
 
-signoff: handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.odb
+signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.odb
 	status=0; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc.toml || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \
+	$(MAKE) --no-print-directory handoff; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc.toml 2>&1 | tee $(SIGNOFF_OUTPUT) || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
@@ -234,6 +366,9 @@ signoff: handoff $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(F
 	$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FLOW_SDC) || status=1; \
+	$(MAKE) --no-print-directory clock-report-slew-bad ODB=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory handoff-manifest SIGNOFF_LOG=$(SIGNOFF_OUTPUT) || status=1; \
 	exit $$status
 
 # PICTURE

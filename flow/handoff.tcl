@@ -8,17 +8,18 @@ read_db $::env(HANDOFF_ODB)
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
+
+# PARASITICS
+# The final report's extraction of the same database. The kit has one set of
+# extraction rules, so every corner reads the same file.
+read_spef $::env(HANDOFF_SPEF)
+
+# CONSTRAINTS
+# The views are functional: scan_en is held low, whatever the flow's setting.
+unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(HANDOFF_WORK)/saurashtra_sc_$corner.spef
-write_spef $spef
-read_spef $spef
 
 # TIMING VIEW
 write_timing_model -library_name saurashtra_sc_$corner -cell_name saurashtra_sc \
@@ -27,5 +28,4 @@ write_timing_model -library_name saurashtra_sc_$corner -cell_name saurashtra_sc 
 # ABSTRACT
 if {$::env(HANDOFF_ABSTRACT) == 1} {
   write_abstract_lef -bloat_occupied_layers $out/saurashtra_sc.lef
-  file copy -force $spef $out/saurashtra_sc.spef
 }

@@ -1,0 +1,1 @@
+/^    pin("dec_forward\[3\]") {$/,/^    }$/ s/timing_type : rising_edge;/timing_type : falling_edge;/
