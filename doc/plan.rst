@@ -406,11 +406,16 @@ The crossing is a four-phase level handshake:
 
 ``reg_ack`` is 0 and ``reg_rdata`` is 0 in every other cycle.
 
-Core side: the request level passes a two-flop synchronizer. The core is
-idle when its acknowledge level is 0 and no meter access is under way. The
-decode cycle k is the first idle cycle, outside reset, in which the
-synchronized request is 1. In k the core reads the hold registers, which
-the bridge keeps stable while its request level is 1.
+Core side: the request level passes a two-flop synchronizer. At the end of
+every cycle in which the synchronized request is 1, the core copies the hold
+registers into its command registers (address, write flag, data), and its
+command flag follows the synchronized request one cycle later. The bridge
+keeps the hold registers stable while its request level is 1, so the copy
+equals them whenever the command flag is 1. The command registers and flag
+have no reset. The core is idle when its acknowledge level is 0 and no meter
+access is under way. The decode cycle k is the first idle cycle, outside
+reset, in which the command flag is 1. In k the core reads the command
+registers.
 
 * A register read returns the register's value in cycle k. A register
   write is loaded at the end of k. Both set the acknowledge level at the
@@ -466,8 +471,9 @@ The longest core access is a meter access posted in the first cycle after
 a core reset. It waits 128 cycles for the initialization sweep, at most one
 more for a refill slot, and six for the bank pipeline, so it completes at
 most 136 cycles after its decode cycle. Adding the request synchronizer
-(three cycles) and the acknowledge drop (three cycles), the core side of
-any transfer ends within 142 ``clk`` cycles of the request level falling.
+and command flag (four cycles) and the acknowledge drop (three cycles), the
+core side of any transfer ends within 143 ``clk`` cycles of the request
+level falling.
 
 * ``rst_n`` must be low for at least 32 ``clk`` cycles and at least 8
   ``reg_clk`` cycles, with both clocks running. That covers the reset
@@ -501,11 +507,17 @@ deep as that leaf's flops. A pin loads about as much as fifty register clock
 pins, and on a shared leaf it broke the clock-pin slew limit. ``reg_clk``
 has its own small tree. In scan shift
 mode both clocks run at 10 ns with ``scan_en`` = 1. Scan uses 16 chains, 15
-on ``clk`` balanced and stitched by location and one on ``reg_clk``.
-Synchronizer flops stay out of the chains, and clock gates take
-``scan_en`` as their test enable. Each chain reaches its ``scan_out`` port
-through an AND with ``scan_en``, so the port stays 0 in functional mode as
-the RTL has it.
+on ``clk`` balanced and one on ``reg_clk``. The chains are cut into strips
+and stitched by location after the first placement, and reordered after
+the clock tree so that the flops of one leaf follow each other. A link
+between two leaves has the derate on the clock path below their common
+branch point against it, and before the reorder such links took most of
+the hold buffers. Where the chain passes to another leaf, SI is taken from
+the inverter that already follows the previous flop's QN if there is one,
+so the chains do not all invert. Synchronizer flops stay out of the chains,
+and clock gates take ``scan_en`` as their test enable. Each chain reaches
+its ``scan_out`` port through an AND with ``scan_en``, so the port stays 0
+in functional mode as the RTL has it.
 
 The outline is 2:1 with the long side east-west, sized for 52% starting
 utilization (cells and macros over the core). The data flows from north to
@@ -542,10 +554,12 @@ Cell count
 ~~~~~~~~~~
 
 The first synthesis counted 75,050 standard cells at 16 profiles and
-71,733 at 8, so a profile costs about 415 cells. Eight is the accepted
-count nearest the planned 53,000 cells, and the planned size is corrected
-to about 72,000. About 15,500 of the cells are inverters behind the kit's
-flops, whose only output is inverted.
+71,733 at 8, so a profile costs about 415 cells. Eight, the smallest
+accepted count, comes nearest the planned 53,000 cells. The block stays
+above the plan because about 15,500 of its cells are inverters behind the
+kit's flops, whose only output is inverted, and it stays within the size
+check's allowance of 1.5 times the plan (79,500). With the command
+registers of the register block the synthesized count is 72,139.
 
 Outline
 ~~~~~~~
@@ -589,6 +603,140 @@ ten worst endpoints lie in the combining queues and bank 7, so every other
 path, the decision lookup, the recurrence of stage C and the profile trip
 included, has at least that margin at placement.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Every pin of both clock trees must switch within 60 ps at SS, in both modes.
+That covers the clock ports, both pins of every tree buffer, the clock gates'
+CLK and GCLK, the SRAM clock pins and the register clock pins. Both SDCs set
+the limit with ``set_max_transition -clock_path``, and the clock report reads
+it from there and checks every pin at SS, TT and FF on the final layout with
+its SPEF. Slews are 10-90% edges, as the standard cells give them. An SRAM
+pin reads 20-80% in the macro's own view, three quarters of the same edge, so
+it is the output of its buffer that holds the SRAM edge to the limit.
+
+The value comes from the loads that the tree drives at SS with its LVT
+buffers. A register clock pin loads 0.45 fF, a clock gate's CLK 2.1 fF, a
+tree buffer's input 0.5 to 2.3 fF and an SRAM clock pin 25 fF, and the trunk
+runs on M5 at 19 ohm and 0.17 fF per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net, at SS
+     - Load
+     - Slew
+   * - BUFx4 leaf, 16 registers on 16 um of wire
+     - 10 fF
+     - 38 ps, at most 50
+   * - BUFx6f leaf, 20 registers on 31 um of wire
+     - 14 fF
+     - 34 ps, at most 48
+   * - SRAM clock pin on a buffer of its own
+     - 25 fF
+     - 86 ps on a BUFx4, 59 on a BUFx6f, under 50 on a BUFx8
+   * - BUFx4 trunk, 9 to 11 leaf buffers on 45 to 75 um of M5
+     - 20 to 23 fF
+     - 63 to 80 ps
+
+Leaves of 15 to 30 registers on these cells switch in 35 to 50 ps. We keep
+10 ps above that for routing and for the longest branches, which puts the
+lower bound at about 60 ps. Below it the leaves would need more or larger
+buffers. The upper bound comes from sign-off, which holds clock pins to
+60 ps at TT. Over the 16,500 pins of the tree, a pin's slew at SS is 1.13 to
+1.56 times its slew at TT (median 1.43). The low end belongs to the far pins
+of long trunk nets, where the wire sets the edge, and the kit's wire RC is the
+same at every corner. A limit of L at SS therefore keeps TT under L/1.13, so L
+must stay at or below 68 ps. We take 60 ps, 6% of the 1 ns period, which
+holds every pin under 53 ps at TT.
+
+The tree of the first full pass broke the limit only on its trunk, where
+the level-5 BUFx4s drove their leaf buffers at 63 to 80 ps: read by the
+clock report at SS, the final layout of the recorded second-pass run had
+195 pins over, the worst at 79.8 ps. With the limit in the SDC, the tree
+builder sizes the trunk for it and aims the leaves at 46 ps. Each SRAM
+buffer takes the cell of its leaf's driver, but at least a BUFx8, since a
+BUFx4 leaf driver would take the 25 fF pin to 86 ps.
+
+The sign-off command does not judge this limit: its timer applies the
+``-clock_path`` value only to ideal clock pins, and reads propagated clock
+pins against the Liberty limit (320 ps). The project's clock report is the
+check.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Both modes have the same eight exceptions, all between the two clocks or
+from an unclocked reset pin. The endpoint counts are those of the release
+run's exception audit at SS, in each mode: 164 a mode, 328 in all, where
+the second-pass run had 6,900.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Endpoints
+     - Reason
+   * - ``set_max_delay`` 1 ns (10 ns in shift), ``clk`` to ``reg_clk``,
+       ignoring clock latency
+     - func, shift
+     - 34
+     - The acknowledge and interrupt levels enter two-flop synchronizers,
+       and the read data is held while the synchronized acknowledge that
+       qualifies it is high. One core period bounds the skew between them.
+   * - ``set_false_path -hold``, ``clk`` to ``reg_clk``
+     - func, shift
+     - 34
+     - Hold has no meaning against an unrelated edge.
+   * - ``set_max_delay`` 1 ns (10 ns in shift), ``reg_clk`` to ``clk``,
+       ignoring clock latency
+     - func, shift
+     - 46
+     - The request level enters a two-flop synchronizer, and the hold
+       registers are copied into the command registers only while the
+       synchronized request is 1.
+   * - ``set_false_path -hold``, ``reg_clk`` to ``clk``
+     - func, shift
+     - 46
+     - As above.
+   * - ``set_max_delay`` 1 ns (10 ns in shift) from ``rst_n``
+     - func, shift
+     - 1
+     - The pin has no clock and enters the core's reset synchronizer.
+   * - ``set_false_path -hold`` from ``rst_n``
+     - func, shift
+     - 1
+     - As above.
+   * - ``set_max_delay`` 4 ns (10 ns in shift) from ``reg_rst_n``
+     - func, shift
+     - 1
+     - The pin has no clock and enters the register port's reset
+       synchronizer.
+   * - ``set_false_path -hold`` from ``reg_rst_n``
+     - func, shift
+     - 1
+     - As above.
+   * - ``set_false_path`` from ``scan_en`` to ``scan_out[*]``
+     - layout flow only
+     - 16
+     - See below.
+
+Until the command registers came in, the hold registers fed the profile
+table, the configuration group and the counters directly, and the
+``reg_clk`` to ``clk`` bound covered 1,689 endpoints spread over the
+centre column. The core now copies the held request once, so the crossing
+ends at 45 command flops beside the synchronizer, and every other endpoint
+is timed as a normal ``clk`` path.
+
+The layout flow leaves ``scan_en`` free (``SCAN_EN_FREE``) so that shift
+paths get hold repair, and that makes a path from ``scan_en`` through each
+``scan_out`` gate, inside ``clk`` and, for chain 15, from ``clk`` to
+``reg_clk``. No mode has it: the functional SDC holds ``scan_en`` at 0 and
+the shift SDC at 1 by case analysis, so in both the gate's output depends on
+the chain alone. The false path is read only with ``SCAN_EN_FREE`` set, and
+sign-off never sets it, so it removes no path that sign-off times.
+
 RTL freeze
 ----------
 
@@ -596,4 +744,7 @@ The RTL is frozen at the profile count of 8, with the outline above: a die
 of 237.6 by 118.8 um (28,226.9 um2) and a core of 233.28 by 114.48 um, from
 the first full pass through sign-off. Coverage (100% of lines, 98.6% of
 branches) and the mutant bars pass. A later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change followed: the command
+registers of the register block, for the exception audit's 1,689 crossing
+endpoints (see Timing exceptions). The synthesized netlist grew from 71,733
+to 72,139 cells and the outline stayed the same.
