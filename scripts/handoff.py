@@ -304,7 +304,7 @@ def manifest(args):
         f"Hand-off package of {TOP}",
         "",
         f"commit    {commit}",
-        f"tree      {'clean' if not changes else f'{len(changes)} files changed or untracked'}",
+        f"tree      {'clean' if not changes else 'changed: ' + ', '.join(change[3:] for change in changes)}",
         f"sign-off  {line}",
         f"report    {args.report}, release {str(report.get('release', False)).lower()}",
         f"changed   {', '.join(changed_inputs) if changed_inputs else 'no source the run read'}",
