@@ -9,3 +9,6 @@ second-route,eco (GDS) and sign-off,0.020,0.000,0.014,0 (272 over adjusted),322,
 trial-1,eco (GDS) and partial sign-off,,,,0 (46 over adjusted),0,,none,2026-12-24,2026-12-24-second-pass.rst
 trial-2,eco (GDS) and partial sign-off,0.039,0.000,0.017,0 (45 over adjusted),0,15084,1fa2734,2026-12-24,2026-12-24-second-pass.rst
 release,make signoff from a clean checkout,0.039,0.000,0.017,0 (45 over adjusted),0,15084,a88680b,2026-12-24,2026-12-24-second-pass.rst
+ab-restitch,cts (hold repair after the tree),,,0.020,,,,35c654f,2026-12-24,2026-12-24-release-1.0.rst
+dev-1,eco (GDS) and make signoff in a working tree,0.032,0.000,0.010,,0,14918,9f3c056,2026-12-24,2026-12-24-release-1.0.rst
+release-1.0,make signoff from a clean checkout,0.032,0.000,0.010,,0,14918,cf0ebb2,2026-12-24,2026-12-24-release-1.0.rst
