@@ -1,58 +1,398 @@
 Saurashtra-SC integration notes
 ===============================
 
-Saurashtra-SC is delivered as one hard block, ``saurashtra_sc``, with its
-GDS, LEF abstract, Liberty timing views, netlist, SPEF and SDC. These notes
-say what the chip has to provide around it. Port timing and the register
-map are in *Saurashtra-SC interface*.
+Saurashtra-SC is delivered as one hard block, ``saurashtra_sc``, on ASAP7
+at 1.0 GHz. The die is 237.6 by 118.8 um and holds eight 128x64 bank
+macros and one 64x64 event macro. The block runs from one supply (0.63 V
+at SS) and has two asynchronous clocks, ``clk`` for the core and
+``reg_clk`` for the register port. These notes give what the chip must
+provide around it and what it receives from us. Port timing and the
+register map are in *Saurashtra-SC interface*, and cycle-level behaviour
+in *Saurashtra-SC specification*.
+
+Package
+-------
+
+``make handoff`` writes the package to ``build/handoff/``. The layout,
+netlist, parasitics, views and constraints are taken from the database
+after the ECO, which is the layout that the sign-off run judges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 36 26
+
+   * - File
+     - Corner or mode
+     - Content
+     - Checked
+   * - ``saurashtra_sc.gds``
+     - none
+     - Final layout, one top cell ``saurashtra_sc``
+     - The sign-off run, tied to it by its hash in the manifest
+   * - ``saurashtra_sc_macros.txt``
+     - none
+     - The nine macro references in the GDS, each with its DEF place
+     - Written only when each reference sits at its DEF place
+   * - ``saurashtra_sc.lef``
+     - none
+     - Abstract with pins, M9 supply straps and M1 to M9 closed over the
+       die
+     - Against the final DEF
+   * - ``saurashtra_sc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF, functional
+     - Timing views
+     - Against the block's timing at the same corner, within 2 ps
+   * - ``saurashtra_sc.v``
+     - none
+     - Final netlist with scan chains and port buffers
+     - Read with each SDC below. Shift simulation through all chains in
+       the sign-off target
+   * - ``saurashtra_sc.spef``
+     - all corners
+     - Parasitics of the final database (the kit has one set of
+       extraction rules)
+     - Read with each SDC below
+   * - ``saurashtra_sc_func.sdc``
+     - functional, SS to FF
+     - Constraints resolved to plain commands
+     - Read alone on the package's netlist
+   * - ``saurashtra_sc_shift.sdc``
+     - shift, SS to FF
+     - Constraints resolved to plain commands
+     - Read alone on the package's netlist
+   * - ``saurashtra_sc_scan_chains.txt``
+     - shift
+     - Each chain's ports, clock, length, inversion, first and last flop
+     - Traced on the package's netlist
+   * - ``library/reduce_library.py``, ``approved_cells.txt``,
+       ``removed_cells.tsv``
+     - none
+     - Library reduction script, the approved cell list and each removed
+       cell with its reason
+     - Self-test in ``make ci``
+   * - ``audit/*.txt``, ``audit/summary.txt``
+     - none
+     - Cell audit of each stage and of the ECO result, with one verdict
+       line a report in the summary
+     - Each report's verdict
+   * - ``MANIFEST.txt``
+     - none
+     - Commit, sign-off verdict and SHA-256 of each file
+     - Written after the sign-off run
+
+The GDS holds the macros as references to cells named
+``fakeregfile_128x64`` and ``fakeregfile_64x64`` with no shapes, since the
+kit's register files come without layout. The chip's GDS merge must supply
+these cells or allow them empty.
+
+The two SDC files stand alone. The helper that sets the port budgets is
+resolved into ``-reference_pin`` options, and the file header names the
+reference register of each clock. Both files keep the block's drive
+(``BUFx2_ASAP7_75t_R`` on all inputs), its 5 fF output load and its
+derates, so they are meant for the netlist and SPEF, not for the timing
+views.
+
+The reduction script reads the kit's Liberty and transistor netlists. It
+removes cells with a drive below x1, a transistor stack deeper than three,
+or an SLVT sequential cell. The chip can run it on its copy of the kit
+and compare the lists, or audit its netlist against
+``approved_cells.txt``. Each audit report gives the cell count by threshold
+voltage, the SLVT share (at most 35%), the macros and a verdict.
+
+Package checks
+~~~~~~~~~~~~~~
+
+``make handoff-check`` runs three checks on the package. Each of them also
+runs on a bad input made from the package and must fail on it: the
+abstract with ``clk`` moved to M4, the SS view with ``dec_forward[3]`` on
+the falling edge, and the functional SDC naming a port ``hdr_in[576]``.
+
+* Abstract. The LEF size equals the DEF die. Each pin is in both, with
+  the same direction, the same shapes and the same edge. The supply pins
+  are on M9 only and match the DEF straps. M1 to M9 are closed over the
+  whole die (M9 by obstructions and supply pins together).
+* Timing views. At each corner we time the final database with its SPEF,
+  and the view alone under an empty top that connects the ports straight
+  through. For each port we compare setup and hold slack (inputs) or
+  maximum and minimum clock-to-output slack (outputs). Each port must be
+  in the view and each view pin must be a port, and no slack may differ by
+  more than 2 ps (see Timing model tolerance).
+* Constraints. Each SDC is read alone on the package's netlist and SPEF
+  with the kit's libraries. Reading must give no message, so every object
+  it names is matched. Both clocks must be defined and no other. No port
+  may be unconstrained, where the resets count as constrained by their
+  path delays, and no line may be other than a plain constraint.
+
+Manifest
+~~~~~~~~
+
+``make handoff-manifest`` is run after ``make signoff``. It writes
+``MANIFEST.txt`` with the commit, whether the tree was clean, the verdict
+line of the sign-off run (the last line of its saved output when
+``SIGNOFF_LOG`` is given), the report it came from, any source that the run
+read and that has changed since, and the SHA-256 of each file. It refuses
+a report whose GDS is not the package's. The hash lines are in the format
+of ``sha256sum``, so the chip can check its copy against them.
+
+Timing views
+------------
+
+The views are for the functional mode only, with ``scan_en`` held at 0.
+Each was written in a session with one corner loaded. With several corners
+loaded the fast view takes the slow clock-to-output, which hides hold
+violations at the top. The constraints they were written from leave out
+``set_driving_cell``, which would otherwise be counted into each arc from
+the clock port, on top of the chip's real driver.
+
+The scan ports appear as follows:
+
+* ``scan_in`` keeps setup and hold arcs to its chain's clock, because the
+  SI arcs of the SDFH scan flops do not depend on SE. A chip that ties
+  ``scan_in`` in functional mode can ignore them.
+* ``scan_en`` has a capacitance and no arcs.
+* ``scan_out`` is constant 0 and has no arcs.
+
+Shift timing is not in the views. It is checked with the shift SDC on the
+package's netlist and SPEF.
+
+The top must follow two conventions when it reads the views.
+
+* The check arcs include the block's derates, but the delay arcs do not.
+  The top must therefore derate the block instance by 5% both ways, on its
+  delays only (here for an instance named ``u_saurashtra_sc``).
+
+  .. code-block:: tcl
+
+     set_timing_derate -early -cell_delay 0.95 [get_cells u_saurashtra_sc]
+     set_timing_derate -late -cell_delay 1.05 [get_cells u_saurashtra_sc]
+
+  Without it, clock-to-output reads 5% fast (``hdr_out[5]`` at SS reads
+  391.25 ps instead of 410.75 ps). A chip that applies the same derate to
+  all its cells already covers the instance. The check arcs must not be
+  derated again (no ``-cell_check`` on the instance).
+* ``rst_n`` and ``reg_rst_n`` have setup arcs to ``clk`` and ``reg_clk``
+  that include the block's early clock latency to the reset synchronizer,
+  so the arcs are negative. A top-level ``set_max_delay
+  -ignore_clock_latency`` removes the chip's latency but not this one, and
+  reads about 215 ps optimistic on ``rst_n`` at SS. When a chip register
+  on the same clock drives the reset, the top should constrain it without
+  ``-ignore_clock_latency`` and with the chip's clock propagated to the
+  block's clock pin, so that the latency counts on both sides as it does
+  in the package check. Where the chip keeps ``-ignore_clock_latency``,
+  the bound (1000 ps for ``rst_n``, 4000 ps for ``reg_rst_n``) must be
+  lowered by the block's early insertion delay at that corner. Each view
+  gives it as the ``min_clock_tree_path`` arc of its clock pin, so the
+  bound for ``rst_n`` at SS is about 785 ps.
+
+Each timed output has two clock-to-output groups in the views. The one with
+an ``sdf_cond`` holds the early times, as the comment at the top of each view
+says.
+
+Timing model tolerance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides of the timing-view check read the same constraints, derived from the
+package's functional SDC with three changes. Port delays count from the
+clock ports, since the top has no register to refer to. Driving cells are
+left out, as they were when the views were written. Path delays keep the
+clock latency, because a Liberty arc cannot ignore it. Any difference in
+slack is then the model's error. The views hold the block's extracted
+delays as tables of slew and load, so what remains is interpolation at the
+5 fF load and rounding. In the release 1.0 run the largest difference was
+0.79 ps
+at SS, 0.47 ps at TT and 0.47 ps at FF.
+
+We set the tolerance to 2 ps. That is about 2.5 times the worst difference
+and 0.2% of the period, well inside the 8 ps hold and 30 ps setup
+uncertainty. It is also a tenth of the smallest real fault
+the check guards against, a missed 5% derate on a 400 ps clock-to-output
+(20 ps). A view on the wrong clock edge is off by 500 ps.
 
 Clocks and resets
 -----------------
 
-* ``clk`` runs at 1.0 GHz and enters at the centre of the north edge. The
-  block's tree starts at that pin, so the chip balances the pin itself
-  against the pipes' registers. Port budgets count from the mean arrival
-  at the block's port registers, which the Liberty views include.
-* ``reg_clk`` runs at up to 250 MHz with no phase relation to ``clk`` and
-  enters at the centre of the south edge.
-* ``rst_n`` and ``reg_rst_n`` are asynchronous and synchronized inside, so
-  they need no timing at the chip level beyond their minimum lengths: at
-  least 32 ``clk`` and 8 ``reg_clk`` cycles for ``rst_n``, at least 64
-  ``reg_clk`` and 160 ``clk`` cycles for ``reg_rst_n``, with both clocks
-  running.
-* After ``rst_n`` the block initializes its meters for 128 cycles. Software
-  then writes the profiles, sets the enable bit of CONTROL, and may set the
-  interrupt enable.
+* ``clk`` runs at 1.0 GHz and enters on M5 at the centre of the north
+  edge. The block's tree starts at that pin. Its insertion delay at SS is
+  250.2 ps with 28.8 ps of skew (release 1.0 run). The chip's tree must
+  reach the pin earlier than the pipes' registers by the insertion delay,
+  which the views give at each corner as clock-tree arcs of the pin.
+* ``reg_clk`` runs at up to 250 MHz with no phase relation to ``clk``. It
+  enters on M5 at the centre of the south edge and has a separate small
+  tree.
+* Each clock pin of both trees is held to a 60 ps transition at SS,
+  which keeps it under 50 ps at TT. The limit is set in both package SDCs
+  with ``set_max_transition -clock_path``, so a chip that times the block
+  from its netlist and SPEF checks it with the chip's clock driver.
+* Port budgets count from the mean clock arrival at the block's registers
+  at SS, TT and FF. The package SDCs name one reference register pin for
+  each clock. The views include the latency in their arcs, so the top sees
+  the times from the clock pins.
+* ``rst_n`` and ``reg_rst_n`` are asynchronous. Each passes a two-flop
+  synchronizer in its own domain, whose output acts synchronously.
+  ``rst_n`` must be low for at least 32 ``clk`` and 8 ``reg_clk`` cycles.
+  ``reg_rst_n`` must be low for at least 64 ``reg_clk`` cycles (256 ns)
+  and 160 ``clk`` cycles. Both clocks must run during either reset. Both
+  resets may be asserted together, in either order.
+* After ``rst_n`` the block initializes its meters for 128 cycles.
+  Software then writes the profiles, which have no reset, sets the enable
+  bit of CONTROL, and may set the interrupt enable.
 
-Placement at the chip level
----------------------------
+Pins and budgets
+----------------
 
-* The four ingress pipes abut the north edge, pipe 0 westmost. Their
-  descriptors need 400 ps of the cycle and the decisions leave 450 ps, so
-  the pipes' own flops must sit close to the edge.
-* The header-metadata bus enters on the west edge and leaves on the east
-  edge, in bit order with bit 0 southmost, on M4 and M6. It has 500 ps at
-  each end.
-* The register port, ``event_irq``, scan and ``reg_clk``/``reg_rst_n`` are
-  at the centre of the south edge.
-* Signals use M1 to M7. The block's supply pins are its M9 straps, which
-  the chip grid must strap onto. M8 and M9 over the block carry only the
-  block's own power mesh.
+The chip's share of each path is given as the port's input or output
+delay. Minimum input and output delays are 0 on all ports. The views
+carry the hold arcs and minimum clock-to-output times, so the top checks
+its side of hold directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 10 10 10
+
+   * - Interface
+     - Ports
+     - Edge and layer
+     - Clock
+     - Input delay
+     - Output delay
+   * - Pipes
+     - ``desc_valid``, ``desc_meter``, ``desc_length`` in,
+       ``dec_forward`` out
+     - north, M5, grouped by pipe, pipe 0 westmost
+     - ``clk``
+     - 400 ps
+     - 450 ps
+   * - Header-metadata bus
+     - ``hdr_in`` in, ``hdr_out`` out
+     - west in, east out, M4 and M6 alternating, bit 0 southmost
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata``, ``event_irq`` out
+     - south centre, M5
+     - ``reg_clk``
+     - 1.6 ns
+     - 1.6 ns
+   * - Scan (shift mode)
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - south centre, M5
+     - ``clk``, chain 15 on ``reg_clk``
+     - 4 ns
+     - 4 ns
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - north centre, M5
+     - none
+     - asynchronous
+     -
+   * - Register clock and reset
+     - ``reg_clk``, ``reg_rst_n``
+     - south centre, M5
+     - none
+     - asynchronous
+     -
+
+* The pipe budgets leave the block 600 ps in and 550 ps out of the cycle,
+  so the pipes' flops must sit close to the north edge.
+* The bus pins take the middle 83.2 um of each side edge, 0.144 um apart.
+  The bus runs straight across the block.
+* In shift mode both clocks run at 10 ns and each port has 40% of the
+  period. In functional mode the scan inputs keep the budgets of their
+  clock (400 ps on ``clk``, 1.6 ns for ``scan_in[15]``).
+* Signals use M1 to M7. M8 and M9 over the block carry only the block's
+  power mesh, and the abstract closes M1 to M9 over the whole die, so chip
+  routing passes around the block.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, VDD and VSS side by side and
+1.6 um wide, a pair every 10.8 um, running north to south over the core.
+The chip's grid must strap onto all of them. The block's static drop was
+2.49% on VDD and 2.51% on VSS of 0.63 V at SS in the release 1.0 run,
+against a budget of 3% per rail. It was measured from ideal sources on
+the block's M9 straps, so it holds only when all straps are fed.
+
+The two drops add. On each rail a cell in the block sees the chip grid's
+drop at the straps plus the block's drop. If the chip allows a total drop
+of B on a rail at the block's cells, its grid may drop at most B less the
+block's figure at the straps. The supply that a cell sees is reduced by the
+VDD and VSS drops together.
 
 Scan
 ----
 
-The block has 16 scan chains, 15 on ``clk`` and one on ``reg_clk``, driven
-from ``scan_in`` and read at ``scan_out`` with ``scan_en`` high. Shift runs
-at 10 ns on both clocks. The chains are made of ASAP7 scan flops whose only
-output is inverted, so a chain may invert the data: the chip's pattern
-generator must use the netlist, not the chain order alone. Synchronizer
-flops are not on any chain.
+The block has 16 scan chains, all of ASAP7 SDFH flops. Synchronizer flops
+are on no chain, and clock gates take ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Ports
+   * - 0 to 14
+     - ``clk``
+     - 962 or 963
+     - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to
+       ``scan_out[14]``
+   * - 15
+     - ``reg_clk``
+     - 81
+     - ``scan_in[15]``, ``scan_out[15]``
+
+Shift runs at 10 ns on both clocks with ``scan_en`` at 1. Each chain
+reaches its ``scan_out`` through an AND with ``scan_en`` and a buffer, so
+``scan_out`` is 0 in functional mode. Both modes hold ``scan_en``
+constant, so the transitions of ``scan_en`` itself are timed in neither.
+The pattern generator should give it a whole shift period to settle.
+
+The chains were reordered after the clock tree so that the flops of one
+leaf follow each other. Where a chain passes to another leaf, SI is taken
+from the inverter that already follows the previous flop's QN. The SDFH
+flops have only QN, so whether a chain inverts differs from chain to chain
+and does not follow its length. The pattern generator must take the
+inversion from the netlist or from the ``inverts`` column of the chain
+list. The chain list gives the lengths, traced on the package's netlist.
 
 Power
 -----
 
-The block runs from one supply at 0.63 V (SS). Its static drop is held to
-3% of the supply with 3 mW for each bank macro and 2 mW for the event
-macro. The chip's share of the drop must be budgeted on top of the
-block's own, since the two add.
+The block takes 99.7 mW on the workload at SS in the release 1.0 run, of
+which 75.7 mW is in the SRAM macros. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
+their timing and power are estimates as well. Their power is what their
+Liberty and the specification state (3 mW for each bank macro and 2 mW
+for the event macro). The flow and sign-off derate the macros by 10% both
+ways, and the package SDCs carry that derate.
+
+Known weaknesses
+----------------
+
+None of these fails a check, but each bears on integration.
+
+* The SRAM views are typical only, so paths through the macros, power and
+  drop are estimates.
+* The RTL check of the final netlist is not a full proof. 456 of its
+  45,513 compare points, all SRAM write-data pins, rest on 20,000 random
+  cycles (release 1.0 run).
+* Our equivalence run pairs registers freely and holds ``scan_en`` at 0.
+  The scan paths are covered by the shift simulation through all chains,
+  not by equivalence.
+* Four mutants survive the release run, each changing behaviour only in a
+  state that legal stimulus cannot reach (the queue's overflow arm, two
+  faults in the queues' latest-entry flags, and the bridge's idle state
+  stuck at 1). Three branches stay uncovered, among them the saturation of
+  a 32-bit register counter, which no bench run reaches.
+* DRC ran on 58 of the die's 288 windows, as the sign-off command draws
+  them. It does not judge 14 rules that stock blocks also break, and the
+  release run found 39,993 markers in them. The chip's DRC of the merged
+  layout will show them.
+* The header bus's pass-through registers are not held beside their edges.
+  The placer spreads both stages along the bus, so that in the release run
+  245 entry flops stand in the east half and 327 exit flops in the
+  west half, with their output buffers, and those bits cross the block
+  twice. Every bit still meets its 500 ps at each end, and the worst
+  static drop lies at a column of those buffers between banks 0 and 1.

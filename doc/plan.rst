@@ -568,13 +568,13 @@ The floorplan script sizes the die from the synthesized netlist, with
 every plain flop counted at its scan flop's area since the swap follows
 the floorplan:
 
-* cells 11,278 um2 and macros 2,481 um2, so the core must hold
-  13,759 um2 / 0.52 = 26,459 um2;
+* cells 11,307 um2 and macros 2,481 um2, so the core must hold
+  13,788 um2 / 0.52 = 26,515 um2;
 * the die is 2H by H with a 2.16 um margin for the pins on every side, and
-  ``(2H - 4.32)(H - 4.32) = 26,459`` gives H = 118.6 um, rounded to the
+  ``(2H - 4.32)(H - 4.32) = 26,515`` gives H = 118.4 um, rounded to the
   1.08 um grid of four rows;
 * the die is therefore 237.6 by 118.8 um and the core 233.28 by 114.48 um,
-  a starting utilization of 51.5%.
+  a starting utilization of 51.6%.
 
 The bank row spans y = 43.2 to 76.8 um. Its height is the macros' 33.6 um,
 and its position leaves the area above it in proportion to the north
