@@ -11,46 +11,75 @@ list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
 
 ![Final layout after the ECO: bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout.png)
 
-**The design is signed off.** `make signoff` from a clean checkout of
-commit `a88680b` ended in SIGNOFF PASS: 28 checks passed and six had
-nothing to judge (frozen, antenna, rebuilt, levels, faults, and record,
-whose figures that run wrote to `runs/signoff.csv`). The project's own
-checks in the same target passed and failed on their bad inputs as
-intended. The run is recorded in `runs/2026-12-24-second-pass.rst`.
+**Release 1.0 is commit `cf0ebb2`.** `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=8` from a clean checkout of that commit ended in SIGNOFF PASS:
+28 checks passed and six had nothing to judge (frozen, antenna, rebuilt,
+levels, faults, and record, whose figures that run wrote to
+`runs/signoff.csv`). The same target built the hand-off package, and the
+package checks and every project check passed and failed on their bad
+inputs as intended. The run took 64 minutes and is recorded in
+`runs/2026-12-24-release-1.0.rst` (`release-1.0` in `runs/runs.csv`).
+Chip integration starts from `doc/integration.rst`.
 
 ## Targets and results
 
-Figures come from that run (`release` in `runs/runs.csv`) unless a row
-says otherwise. Timing rests on the typical-only SRAM views and is an
-estimate for paths through the macros.
+Every figure comes from the release 1.0 run. Timing rests on the
+typical-only SRAM views and is an estimate for paths through the macros.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +46.8 ps (TT +207.7, FF +267.1) | met |
-| Hold, func | 8 ps uncertainty, SS and FF | +17.1 ps at FF, +42.2 ps at SS | met |
-| Shift mode | 100 MHz, 40% port budgets | setup +5.53 ns, hold +17.1 ps | met |
+| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +32.3 ps (TT +212.6, FF +245.2) | met |
+| Hold, func | 8 ps uncertainty, SS and FF | +10.0 ps at FF, +36.2 ps at SS | met |
+| Shift mode | 100 MHz, 40% port budgets | setup +5.56 ns, hold +10.0 ps | met |
 | Throughput | 4 descriptors per cycle | 4.0, no update dropped | met |
 | Decision latency | at most 4 cycles pin to pin | 4 | met |
 | Refill interval | every meter every 1,024 cycles | 1,024 | met |
-| Size | about 53,000 cells, `PROFILES` 8 to 24 | 71,733 synthesized at `PROFILES` = 8, 86,806 placed (`runs/first-synthesis.rst` for the choice) | planned size corrected |
-| Starting utilization | 52% | 51.5% (56.5% final) | met |
-| Outline | 2:1, long side east-west | 237.6 x 118.8 um die (28,226.9 um2) | met |
-| SLVT share | at most 35% of instances | 5.0% final | met |
-| Cell list | approved cells only | audit passes at every stage | met |
-| Clock skew, port skew | signoff's bars | 20.7 ps, port skew 8.4 ps at SS | met |
-| Clock-pin slew | 60 ps at TT | 36.3 ps | met |
-| Routing, DRC | no marker | 0 router violations, 0 DRC markers in the judged rules | met |
-| Static IR drop | 3% per rail | 1.51% VDD, 1.68% VSS | met |
-| Power | reported | 99.4 mW on the workload at SS, 75.7 mW of it in the SRAMs | reported |
+| Size | about 53,000 cells, `PROFILES` 8 to 24; the size check allows 79,500 | 72,130 synthesized at `PROFILES` = 8, 83,667 placed | within the check, above the plan |
+| Outline | 2:1, long side east-west; die at most 28,227 um2 | 237.6 x 118.8 um (28,226.9 um2) | met |
+| Starting utilization | 52% | 51.6% (55.9% final) | met |
+| SLVT share | at most 35% of instances | 3.2% final | met |
+| Cell list | approved cells only | audit passes on all seven netlists, synthesis to ECO | met |
+| Clock skew, port skew | sign-off's bars | 28.8 ps, port skew 15.5 ps at SS | met |
+| Clock-pin slew | 60 ps at TT (sign-off); 60 ps at SS on every clock network pin (SDC, project clock report) | 34.8 ps at TT; 58.4 ps at SS, 46.4 at TT, 44.0 at FF of 16,133 pins | met |
+| Routing, DRC | no marker | 0 router violations, 0 DRC markers in the judged rules, LVS pass | met |
+| Static IR drop | 3% per rail | 2.49% VDD, 2.51% VSS | met |
+| Power | reported | 99.7 mW on the workload at SS, 75.7 mW of it in the SRAMs | reported |
+| Hold repair | at its cause | 2,699 hold buffers after the tree (5,777 in the second pass) | done |
+| Timing exceptions | each with a reason | 328 endpoints under exceptions (6,900 in the second pass) | met |
 | Gate simulation | bench passes on every netlist | synthesized and final netlists pass | met |
-| Coverage, mutants | 90% lines and branches; signoff's bars | 100% lines, 98.6% branches; 28/30 and 17/20 | met |
-| Scan | at most 16 chains | 16: 15 of 959 or 960 flops on `clk`, one of 81 on `reg_clk`; shift simulation passes on the final netlist | met |
+| Coverage, mutants | 90% lines and branches; sign-off's bars | 100% lines, 98.6% branches; 28/30 and 18/20 | met |
+| Scan | at most 16 chains | 16: 15 of 962 or 963 flops on `clk`, one of 81 on `reg_clk`; shift simulation passes on the final netlist | met |
+| Hand-off views | checked against the block | abstract, SS/TT/FF views within 0.79 ps (2 ps allowed), both SDCs stand alone | met |
+
+## Hand-off package
+
+`make signoff` writes it to `build/handoff/`, all from the database after
+the ECO, and `doc/integration.rst` describes each file and its checks:
+
+* `saurashtra_sc.gds` and `saurashtra_sc_macros.txt`, the note on the
+  SRAM macros, which the GDS holds as empty cells;
+* `saurashtra_sc.lef`, the abstract;
+* `saurashtra_sc_SS.lib`, `_TT.lib` and `_FF.lib`, functional timing
+  views, each written in a session of its own;
+* `saurashtra_sc.v` and `saurashtra_sc.spef`;
+* `saurashtra_sc_func.sdc` and `saurashtra_sc_shift.sdc`, resolved to stand
+  alone;
+* `library/`: the library-reduction script, the approved cells and each
+  removed cell with the rule that removed it;
+* `audit/`: the cell audit of every netlist from synthesis through the
+  ECO, with a summary;
+* `saurashtra_sc_scan_chains.txt`: each chain's ports, clock, length and
+  inversion;
+* `MANIFEST.txt`: the commit, the verdict line of the same run and the
+  SHA-256 of each file.
 
 ## What is closed and what is open
 
-The RTL is frozen as of commit `084aaf6`, with a die of 237.6 x 118.8 um
-(28,226.9 um2) from 52% starting utilization. A later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen as of commit `084aaf6`. One change followed, for a
+reason from the second pass's exception audit: the register block copies
+the held request into command registers, so the crossing from `reg_clk`
+ends at 45 flops (specification, Timing exceptions). The outline stayed
+the same.
 
 Closed:
 
@@ -58,15 +87,21 @@ Closed:
   review table (`doc/design_review.rst`) and integration notes.
 * RTL of every unit at full size, with the reference model and a
   self-checking bench that passes in both simulators.
-* Library reduction, netlist audit, constraints for both modes, synthesis,
-  floorplan, power grid, pins, scan, placement, clock trees, routing, the
-  ECO stage and the handoff views, and the whole sign-off from a clean
-  checkout.
+* Library reduction, netlist audit, constraints for both modes with an
+  exceptions table, synthesis, floorplan, power grid, pins, scan with the
+  chains reordered by clock leaf, placement, clock trees under a transition
+  limit, routing, the ECO stage, the hand-off package with its checks and
+  manifest, and the whole sign-off from a clean checkout.
+* `signoff/pending` is empty.
 
 Open:
 
-* The locked planned size (106,000 cells) is twice the requirements';
-  the project row `locked_planned_cells` in `signoff/pending` says so.
+* The header bus's pass-through registers are not held beside their
+  edges. The placer spreads both stages along the bus, so 245 entry flops
+  stand in the east half and 327 exit flops in the west half, and those
+  bits cross the block twice. Every bit meets its budgets, but the worst
+  static drop now lies at a column of their output buffers between banks 0
+  and 1. The second pass had the same spread.
 
 Known weaknesses, none of which fails a check:
 
@@ -74,35 +109,33 @@ Known weaknesses, none of which fails a check:
   the bank queues (`sc_combine.sv`), which 8-deep queues cannot reach,
   since an entry waits about 9 cycles at most. The third is the saturation
   of a 32-bit register counter (`sc_regs.sv`), which no bench run reaches.
-* Five mutants survive the recorded run, and each changes behaviour only
+* Four mutants survive the release run, and each changes behaviour only
   in a state that legal stimulus cannot reach:
   * the queue's overflow arm (above);
   * two faults in the queues' latest-entry flags, which a slot loses only
     when a join is refused for overflow;
-  * the register block's reload of the suppression flags when a meter
-    write completes, which puts back the value it already holds, since the
-    core decodes nothing while the command is in flight;
   * the register bridge's `state == IDLE` stuck at 1, which a host that
     obeys the interface cannot observe.
 
-  Applied by hand to a copy of the RTL, the first three fault cases each
-  passed all twelve bench runs. A probe run of every bench run saw no
-  refused join and no completed meter write (549 of them) whose result
-  differed from the registers. A stress bench that aimed four pipes at one
-  meter of a full queue for 6,000 cycles reached 36 packets in a slot,
-  against the 64 that overflow needs. Neither the hand mutations, the probe
-  nor the stress bench is kept in the repository. Another draw of mutants had bank 3's
-  SECDED correction with syndrome bit 1 stuck at 1 survive. Its comparison
-  can then match only an even-weight syndrome, that is a double error,
-  whose data the bank replaces with the reset word.
-* The RTL check of the final netlist is not a full proof: 518 of 45,375
+  Applied by hand to a copy of the RTL in the second pass, the overflow
+  and latest-entry faults each passed all twelve bench runs, and a stress
+  bench that aimed four pipes at one meter of a full queue reached 36
+  packets in a slot, against the 64 that overflow needs. Neither is kept
+  in the repository. Other draws had a reload of the suppression flags at a
+  meter write's completion and a SECDED decoder fault that acts only on
+  double errors survive.
+* The RTL check of the final netlist is not a full proof: 456 of 45,513
   compare points, all SRAM write-data pins, rest on 20,000 random cycles.
-  The project's equivalence run pairs registers freely and holds
-  `scan_en` at 0.
+  The project's equivalence run pairs registers freely and holds `scan_en`
+  at 0.
+* The sign-off command does not judge the SDC's clock transition limit at
+  SS; it reads propagated clock pins against the Liberty limit. The
+  project's clock report is the check, with 1.6 ps to spare at SS.
 * The SRAM timing views are typical only, and their power is what Liberty
   and the specification state, so paths through the macros, power and drop
   are estimates.
-* DRC runs on 58 of the die's 288 windows, as the command draws them.
+* DRC runs on 58 of the die's 288 windows, as the command draws them, and
+  does not judge 14 rules that stock blocks also break (39,993 markers).
 
 ## Building and testing
 
@@ -116,12 +149,14 @@ four-state reset check, the library and audit self-tests, the flow through
 global placement with its constraint, macro, supply, floorplan and scan
 checks, the equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed layout. `make signoff` rebuilds everything from a
-clean checkout to GDS and runs the whole sign-off, then the project's own
-checks: the cell audit and SLVT share at every stage, floorplan,
+clean checkout to GDS, audits every netlist from synthesis through the ECO
+(cells and SLVT share), writes the hand-off package and runs the whole
+sign-off, then the package checks and the project's own checks: floorplan,
 utilization and outline, scan shift through every chain of the final
 netlist, the four-state reset check on the RTL and the final netlist, and
-skew and insertion delay of the final database, each also on its bad input.
-It exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
+skew, insertion delay and the slew at every clock pin of the final database
+at SS, TT and FF in both modes, each also on its bad input. It writes the
+package's manifest last and exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. The block is flat, so no timing across levels is
 needed.
 
