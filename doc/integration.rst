@@ -6,7 +6,7 @@ at 1.0 GHz. The die is 237.6 by 118.8 um and holds eight 128x64 bank
 macros and one 64x64 event macro. The block runs from one supply (0.63 V
 at SS) and has two asynchronous clocks, ``clk`` for the core and
 ``reg_clk`` for the register port. These notes give what the chip must
-provide around it and what it receives from us. Port timing and the
+provide around it and what it receives from the block. Port timing and the
 register map are in *Saurashtra-SC interface*, and cycle-level behaviour
 in *Saurashtra-SC specification*.
 
@@ -111,9 +111,9 @@ the falling edge, and the functional SDC naming a port ``hdr_in[576]``.
   the same direction, the same shapes and the same edge. The supply pins
   are on M9 only and match the DEF straps. M1 to M9 are closed over the
   whole die (M9 by obstructions and supply pins together).
-* Timing views. At each corner we time the final database with its SPEF,
+* Timing views. At each corner the check times the final database with its SPEF,
   and the view alone under an empty top that connects the ports straight
-  through. For each port we compare setup and hold slack (inputs) or
+  through. For each port it compares setup and hold slack (inputs) or
   maximum and minimum clock-to-output slack (outputs). Each port must be
   in the view and each view pin must be a port, and no slack may differ by
   more than 2 ps (see Timing model tolerance).
@@ -202,7 +202,7 @@ delays as tables of slew and load, so what remains is interpolation at the
 0.79 ps
 at SS, 0.47 ps at TT and 0.47 ps at FF.
 
-We set the tolerance to 2 ps. That is about 2.5 times the worst difference
+The tolerance is 2 ps. That is about 2.5 times the worst difference
 and 0.2% of the period, well inside the 8 ps hold and 30 ps setup
 uncertainty. It is also a tenth of the smallest real fault
 the check guards against, a missed 5% derate on a 400 ps clock-to-output
@@ -378,7 +378,7 @@ None of these fails a check, but each bears on integration.
 * The RTL check of the final netlist is not a full proof. 456 of its
   45,513 compare points, all SRAM write-data pins, rest on 20,000 random
   cycles (release 1.0 run).
-* Our equivalence run pairs registers freely and holds ``scan_en`` at 0.
+* The equivalence run pairs registers freely and holds ``scan_en`` at 0.
   The scan paths are covered by the shift simulation through all chains,
   not by equivalence.
 * Four mutants survive the release run, each changing behaviour only in a

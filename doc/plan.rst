@@ -639,15 +639,15 @@ runs on M5 at 19 ohm and 0.17 fF per um.
      - 20 to 23 fF
      - 63 to 80 ps
 
-Leaves of 15 to 30 registers on these cells switch in 35 to 50 ps. We keep
-10 ps above that for routing and for the longest branches, which puts the
+Leaves of 15 to 30 registers on these cells switch in 35 to 50 ps. The limit
+keeps 10 ps above that for routing and for the longest branches, which puts the
 lower bound at about 60 ps. Below it the leaves would need more or larger
 buffers. The upper bound comes from sign-off, which holds clock pins to
 60 ps at TT. Over the 16,500 pins of the tree, a pin's slew at SS is 1.13 to
 1.56 times its slew at TT (median 1.43). The low end belongs to the far pins
 of long trunk nets, where the wire sets the edge, and the kit's wire RC is the
 same at every corner. A limit of L at SS therefore keeps TT under L/1.13, so L
-must stay at or below 68 ps. We take 60 ps, 6% of the 1 ns period, which
+must stay at or below 68 ps. The limit is 60 ps, 6% of the 1 ns period, which
 holds every pin under 53 ps at TT.
 
 The tree of the first full pass broke the limit only on its trunk, where

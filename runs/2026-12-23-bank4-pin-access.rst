@@ -92,7 +92,7 @@ script and nothing else changed.
 In the third column the east half is placed at
 ``$core_right - [snap $offset 0.432] - $bank_width``, and bank 3 keeps its
 place. A pin edge at 0 nm modulo 48 nm thus routes when it faces east and
-fails when it faces west, so no single snap serves both halves. We take the
+fails when it faces west, so no single snap serves both halves. The flow takes the
 measured positions and leave the rule open.
 
 Fix and what is unchecked
