@@ -48,9 +48,16 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# HEADER BUS BANDS
+# Width of the bands along the west and east core edges that hold the bus's
+# entry and exit registers (macros.tcl, bus_bands.tcl).
+export SC_BUS_BAND_WIDTH = 5.616
+
 # PLACE
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/bus_bands.tcl
+# bus_buffers.tcl places the bus port buffers, then sources scan_stitch.tcl.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bus_buffers.tcl
 
 # CLOCK TREE
 # cts.tcl takes the SRAM clock pins off before the stock tree step and
@@ -64,6 +71,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(SC_CLO
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SC_SCAN_RESTITCH_TCL = $(FLOW_DIR)/scan_restitch.tcl
+# The bus's entry stage is clocked this many buffers above the tree's own
+# leaves (cts.tcl, plan: Header bus).
+export SC_ENTRY_CLOCK_LEVELS = 4
 export SC_SDC = $(FLOW_SDC)
 
 # Sign-off reads hold a few ps worse than the flow's estimate, so hold is

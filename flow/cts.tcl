@@ -62,6 +62,20 @@ foreach port [$block getBTerms] {
 }
 global_connect
 
+# BUS FLOPS HELD
+# The header bus flops and port buffers stay FIRM for the rest of the flow
+# (bus_bands.tcl, bus_buffers.tcl). Released here, legalizing after the
+# tree and the hold repair pushed 29 exit flops up to 10 um out of the east
+# band to make room for leaf and hold buffers; held, the other cells move
+# instead. Their slots leave room for a port buffer of up to a BUFx4.
+set held 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK"} {
+    incr held
+  }
+}
+puts "Bus bands: $held flops and port buffers held in place"
+
 # CLOCK WIRE ESTIMATE
 # The platform estimates clock wires at 51 ohm/um. The trunk is routed on M5
 # and above, at about 19, so the tree is sized against M5.
@@ -202,6 +216,149 @@ proc hang_sram_clock_pins {} {
       [$macro getName] [[$iterm getMTerm] getName] [$parent getName] [$buffer getName] \
       [$master getName] [expr {$best_distance / 1000.0}]]
   }
+}
+
+# ENTRY STAGE CLOCK
+# The bus's entry flops take hdr_in with a minimum input delay of 0 from the
+# mean register arrival, through a port buffer of some 13 ps at FF. On the
+# tree's own leaves, 7 buffers deep like the rest, their late arrival plus
+# the hold uncertainty and the flop's hold time stood 31 ps past the data at
+# FF, which the hold repair filled with about four buffers a bit. Their leaf
+# drivers are therefore fed, through one trunk buffer of their own, from the
+# net SC_ENTRY_CLOCK_LEVELS buffers further up, so that the stage is clocked
+# ahead of the mean (plan, Header bus). The crossing to the exit stage has
+# some 150 ps of hold margin at FF and the input setup some 370 ps at SS,
+# which the earlier clock spends in part. A register of other logic that
+# shares such a leaf moves to the nearest leaf without entry flops, so that
+# it keeps the tree's latency. Buffers left without a load are removed.
+set ::entry_trunk_cell BUFx16f_ASAP7_75t_L
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc advance_entry_leaves {levels} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_hdr\.entry_q\\?\[} [$inst getName]]} {
+      dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+  }
+  set normal {}
+  foreach net [register_leaves [[$block findBTerm clk] getNet]] {
+    if {![dict exists $leaves [$net getName]]} {
+      lappend normal $net
+    }
+  }
+
+  set moved_leaves 0
+  set moved_registers 0
+  set roots {}
+  set entry_drivers {}
+  foreach name [dict keys $leaves] {
+    set leaf [$block findNet $name]
+    set leaf_driver [clock_net_driver $leaf]
+    if {$leaf_driver eq "" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+      utl::error FLW 945 "Entry leaf $name has no buffer driving it."
+    }
+
+    # Registers of other logic on the leaf go to the nearest normal leaf.
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [regexp {^u_hdr\.entry_q\\?\[} [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best ""
+      foreach net $normal {
+        lassign [[clock_net_driver $net] getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_registers
+    }
+
+    # The net the given number of buffers above the leaf driver's input.
+    set net [[$leaf_driver findITerm A] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [clock_net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        utl::error FLW 946 "The tree above entry leaf $name has fewer than $levels buffers."
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict set roots [$net getName] 1
+    lappend entry_drivers $leaf_driver
+    incr moved_leaves
+  }
+  if {[dict size $roots] != 1} {
+    utl::error FLW 947 "The entry leaves meet [dict size $roots] nets [join [dict keys $roots] {, }] $levels buffers up, not one."
+  }
+
+  # One trunk buffer at the leaf drivers' centre drives them all from that
+  # net. Fed straight from it, the leaves hung on a long wire from the
+  # branch buffer in the west half, which took 63 ps at FF through each leaf
+  # driver and gave back most of the levels skipped. Two trunks, one for
+  # each half of the leaves, with BUFx12f leaf drivers, came 6 ps later than
+  # one: the wire from the tree to the band sets the delay, and a second
+  # trunk and larger leaf inputs only load it more.
+  set master [[ord::get_db] findMaster $::entry_trunk_cell]
+  set trunk [odb::dbInst_create $block $master entry_clock_trunk]
+  set trunk_net [odb::dbNet_create $block entry_clock]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $net
+  [$trunk findITerm Y] connect $trunk_net
+  set sum_x 0
+  set sum_y 0
+  foreach leaf_driver $entry_drivers {
+    set input [$leaf_driver findITerm A]
+    $input disconnect
+    $input connect $trunk_net
+    lassign [$leaf_driver getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $trunk setLocation [expr {$sum_x / [llength $entry_drivers]}] [expr {$sum_y / [llength $entry_drivers]}]
+  $trunk setPlacementStatus PLACED
+
+  # Buffers that drive nothing now, repeatedly up the tree.
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^clkbuf_} [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        continue
+      }
+      if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "Clock tree: $moved_leaves entry leaves fed from [join [dict keys $roots] {, }], $levels buffers higher,\
+ through [$master getName] entry_clock_trunk; $moved_registers other registers moved to normal leaves,\
+ $removed buffers left without load removed"
 }
 
 # A clock with only a few registers can be left with no buffer at all, which

@@ -80,7 +80,9 @@ puts [format "Macro placement: row at y %.2f um, channels %.2f um, centre column
   $row_bottom $channel_width [expr {$centre_width + $event_width}]]
 
 # A row shorter than 14 um beside a macro gets no tap cell, so no channel is
-# made narrower than that.
+# made narrower than that. (The tap cell step does put a tap cell at both
+# ends of every row, however short, as the band rows beside banks 0 and 7
+# show; the rule stands because these widths are the ones that routed.)
 if {$centre_width < 14.0 + 18.36 + 4.32} {
   utl::error FLW 914 "The centre column of the bank row is too narrow for the event macro."
 }
@@ -98,9 +100,27 @@ if {$centre_width < 14.0 + 18.36 + 4.32} {
 # event collector), so banks 0 to 2 face east (MY) with their channel behind
 # them on that side. Bank 3 faces west (R0) into a double channel shared with
 # bank 2, because a centre-facing bank 3 had its pipeline pushed behind it by
-# the centre column's logic. Bank 0 and bank 7 stand on the core edge.
+# the centre column's logic.
+#
+# HEADER BUS BANDS
+# The bus's entry stage stands in a band along the west core edge and its
+# exit stage in one along the east edge (bus_bands.tcl), SC_BUS_BAND_WIDTH
+# wide. Bank 0 and bank 7 stand a halo beyond the bands, rounded up to a
+# multiple of 0.432 um, which keeps their phase against the sites and the
+# vertical tracks. The other banks and the event macro keep their places, so
+# the band comes out of the channel in front of bank 0 and of bank 7: banks
+# 1 to 6 then keep the pin phases and channels that routed, and their logic
+# stays on the side that their pins face. Each outer channel keeps at least
+# two halos and 2.16 um of rows.
+set band_offset [expr {ceil(($::env(SC_BUS_BAND_WIDTH) + $::env(MACRO_ROWS_HALO_X)) / 0.432 - 1e-6) * 0.432}]
 set pitch [snap [expr {$bank_width + $channel_width}] 0.432]
-set offsets [list 0.0 $pitch [expr {2 * $pitch}] [expr {3 * $pitch + $channel_width}]]
+set outer_channel [expr {$pitch - $bank_width - $band_offset}]
+puts [format "Macro placement: bus bands %.3f um, banks 0 and 7 %.3f um from the core edges, outer channels %.2f um" \
+  $::env(SC_BUS_BAND_WIDTH) $band_offset $outer_channel]
+if {$outer_channel < 2 * $::env(MACRO_ROWS_HALO_X) + 2.16 - 1e-6} {
+  utl::error FLW 915 "The bus bands leave the channel in front of bank 0 [format %.2f $outer_channel] um."
+}
+set offsets [list $band_offset $pitch [expr {2 * $pitch}] [expr {3 * $pitch + $channel_width}]]
 set orients {MY MY MY R0}
 for {set bank 0} {$bank < 4} {incr bank} {
   set offset [lindex $offsets $bank]

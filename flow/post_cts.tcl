@@ -4,6 +4,7 @@ if {[info exists ::env(SC_CLOCK_TREE_TCL)] && $::env(SC_CLOCK_TREE_TCL) ne ""} {
   source $::env(SC_CLOCK_TREE_TCL)
 }
 buffer_bare_clocks
+advance_entry_leaves $::env(SC_ENTRY_CLOCK_LEVELS)
 source $::env(SC_SCAN_RESTITCH_TCL)
 
 # CONSTRAINTS AFTER THE TREE
