@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(LIB_SS) $(LIB_F
   flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
   $(wildcard flow/taps.tcl)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl flow/bus_bands.tcl flow/bus_buffers.tcl
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
@@ -291,17 +291,21 @@ CHECK_LIBS = $(LIB_SS) $(SRAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib \
 CHECK_SESSION = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
   CHECK_DEF=$(FLOW_RESULTS)/3_place.def
 
-.PHONY: ci-flow check-floorplan check-floorplan-bad early picture audit signoff
+.PHONY: ci-flow check-floorplan check-floorplan-bad check-floorplan-bus-bad early picture audit signoff
 ci-flow: place
 	$(CHECK_SESSION) CHECK_SDC=$(FLOW_SDC) openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_check.tcl
 	$(CHECK_SESSION) CHECK_SDC=$(SHIFT_SDC) CHECK_CONSTRAINTS_ONLY=1 \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/ci_check.tcl
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-bus-bad
 
-check-floorplan: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+# The header bus bands are checked in BUS_DEF: the placed layout in CI, the
+# final layout after the ECO in make signoff.
+BUS_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(BUS_DEF)
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
-	  --lef $(CHECK_LEFS)
+	  --bus $(BUS_DEF) --lef $(CHECK_LEFS)
 
 # The check must fail on a placed design whose bank 0 faces away from its
 # logic (tests/cases/floorplan_bank0_reversed.sed).
@@ -313,6 +317,17 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	  --lef $(CHECK_LEFS) > $(FLOW_WORK)/bank0_reversed.log && status=0 || status=$$?; \
 	  cat $(FLOW_WORK)/bank0_reversed.log; \
 	  test $$status -eq 1 && grep -q "g_bank\[0\].*faces west" $(FLOW_WORK)/bank0_reversed.log
+
+# It must also fail on a layout whose entry flop of hdr_in[300] stands in the
+# middle of the block (tests/cases/floorplan_bus_flop_moved.sed).
+check-floorplan-bus-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(BUS_DEF)
+	sed -f tests/cases/floorplan_bus_flop_moved.sed $(BUS_DEF) > $(FLOW_WORK)/bus_flop_moved.def
+	cmp -s $(BUS_DEF) $(FLOW_WORK)/bus_flop_moved.def && { echo "bad input not made"; exit 1; } || true
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
+	  --bus $(FLOW_WORK)/bus_flop_moved.def --lef $(CHECK_LEFS) > $(FLOW_WORK)/bus_flop_moved.log && status=0 || status=$$?; \
+	  cat $(FLOW_WORK)/bus_flop_moved.log; \
+	  test $$status -eq 1 && grep -q "hdr_in\[300\] flop u_hdr.entry_q\[300\]" $(FLOW_WORK)/bus_flop_moved.log
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/saurashtra_sc.toml --early $<
@@ -359,7 +374,8 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	$(MAKE) --no-print-directory handoff; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc.toml 2>&1 | tee $(SIGNOFF_OUTPUT) || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-bus-bad \
+	  BUS_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -368,8 +384,20 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	$(MAKE) --no-print-directory clock-report-bad ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FLOW_SDC) || status=1; \
 	$(MAKE) --no-print-directory clock-report-slew-bad ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory bus-figures || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest SIGNOFF_LOG=$(SIGNOFF_OUTPUT) || status=1; \
 	exit $$status
+
+# HEADER BUS FIGURES
+# Port and crossing slacks of the 576 bus bits from the sign-off run's
+# per-endpoint facts, and the cells on each bit's paths in the final DEF: a
+# report for the run record, not a check.
+SIGNOFF_DIR = $(BUILD)/signoff/saurashtra_sc
+
+.PHONY: bus-figures
+bus-figures:
+	python3 scripts/bus_figures.py --signoff $(SIGNOFF_DIR) --def $(ECO_RESULTS)/6_final.def \
+	  | tee $(FLOW_WORK)/bus_figures.txt
 
 # PICTURE
 # The final layout after the ECO, cut to 16 colours to keep it small for the

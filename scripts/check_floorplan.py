@@ -378,6 +378,87 @@ def check_chains(check, layout):
     return lengths
 
 
+# HEADER BUS BANDS
+# The bus's entry register stands in a band along the west core edge and
+# its exit register in one along the east edge, SC_BUS_BAND_WIDTH wide and
+# spanning the rows of the bus pins (plan, Header bus). Each flop and each
+# port buffer must lie inside its band, within LEVEL_ROWS rows of its pin's
+# height. The bound on the distance from the pin follows from that: the pin
+# margin to the core edge, the band's width and LEVEL_ROWS rows, measured
+# from the pin to the cell's centre.
+ROW_HEIGHT = 0.27
+LEVEL_ROWS = 2
+BUS_STAGES = (("hdr_in", "entry_q", "W"), ("hdr_out", "exit_q", "E"))
+
+
+def median(values):
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
+
+
+def check_bus(check, layout, masters, settings):
+    if "SC_BUS_BAND_WIDTH" not in settings:
+        raise CheckError("the flow configuration sets no SC_BUS_BAND_WIDTH")
+    band_width = float(settings["SC_BUS_BAND_WIDTH"])
+    left, bottom, right, top = core_box(layout["rows"])
+    die = layout["die"]
+    components, pins, nets = layout["components"], layout["pins"], layout["nets"]
+
+    flops = {}
+    for name in components:
+        match = re.match(r"u_hdr\.(entry_q|exit_q)\[(\d+)\]", name)
+        if match:
+            flops[(match.group(1), int(match.group(2)))] = name
+
+    def centre(name):
+        component = components[name]
+        master = masters[component["master"]]
+        return (component["x"] + master["width"] / 2, component["y"] + master["height"] / 2,
+                component["x"], component["x"] + master["width"])
+
+    figures = {}
+    for port, stage, side in BUS_STAGES:
+        pin_ys = [pin["y"] for name, pin in pins.items() if base_port(name) == port]
+        if len(pin_ys) != 576:
+            raise CheckError(f"{port} has {len(pin_ys)} pins")
+        low, high = min(pin_ys) - ROW_HEIGHT, max(pin_ys) + ROW_HEIGHT
+        band_low, band_high = (left, left + band_width) if side == "W" else (right - band_width, right)
+        margin = left - die[0] if side == "W" else die[2] - right
+        bound = margin + band_width + LEVEL_ROWS * ROW_HEIGHT
+        flop_distances, buffer_distances, outside = [], [], []
+        for bit in range(576):
+            pin = pins[f"{port}[{bit}]"]
+            terms = [inst for inst, _ in nets[pin["net"]] if inst != "PIN"]
+            flop = flops.get((stage, bit))
+            if flop is None or components[flop]["x"] is None:
+                outside.append(f"{stage}[{bit}] is missing or unplaced")
+                continue
+            if len(terms) != 1:
+                outside.append(f"{port}[{bit}] has {len(terms)} cells on its pin's net, not one port buffer")
+                continue
+            for kind, name, distances in (("flop", flop, flop_distances), ("port buffer", terms[0], buffer_distances)):
+                x, y, x_low, x_high = centre(name)
+                distance = abs(x - pin["x"]) + abs(y - pin["y"])
+                distances.append(distance)
+                inside = band_low - 1e-6 <= x_low and x_high <= band_high + 1e-6 and low <= y <= high and \
+                    abs(y - pin["y"]) <= LEVEL_ROWS * ROW_HEIGHT + 1e-6
+                if not inside or distance > bound + 1e-6:
+                    outside.append(f"{port}[{bit}] {kind} {name} at ({x:.2f}, {y:.2f}) um, "
+                                   f"{distance:.2f} um from its pin (bound {bound:.2f} um)")
+        for message in outside[:10]:
+            check.expect(False, message)
+        check.expect(len(outside) <= 10, f"{port}: {len(outside)} bits outside the band in all")
+        figures[port] = {
+            "bound": bound, "outside": len(outside),
+            "flop_max": max(flop_distances, default=float("nan")),
+            "flop_median": median(flop_distances) if flop_distances else float("nan"),
+            "buffer_max": max(buffer_distances, default=float("nan")),
+            "buffer_median": median(buffer_distances) if buffer_distances else float("nan"),
+        }
+    return figures
+
+
 def check_layers(check, layout, settings):
     check.expect(settings.get("MAX_ROUTING_LAYER") == "M7", "MAX_ROUTING_LAYER is not M7")
     check.expect(settings.get("MIN_ROUTING_LAYER") in ("M1", "M2"), "MIN_ROUTING_LAYER is not M1 or M2")
@@ -392,6 +473,7 @@ def main():
     parser.add_argument("--config", required=True, help="the layout flow's design configuration")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan (starting utilization)")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--bus", help="DEF whose header bus bands are checked (default: the placed DEF)")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -406,6 +488,8 @@ def main():
         check_macros(check, placed, masters)
         lengths = check_chains(check, placed)
         check_layers(check, placed, settings)
+        bus_layout = read_def(args.bus) if args.bus else placed
+        bus = check_bus(check, bus_layout, masters, settings)
     except (OSError, CheckError, KeyError, AttributeError, ValueError) as error:
         print(f"FLOORPLAN CHECK ERROR: {type(error).__name__}: {error}")
         return 2
@@ -413,6 +497,11 @@ def main():
     print(f"die {figures['die'][0]:.3f} x {figures['die'][1]:.3f} um, core {figures['core'][0]:.3f} x "
           f"{figures['core'][1]:.3f} um, starting utilization {figures['utilization']:.2f}%")
     print(f"scan chains: {len(lengths)}, lengths {lengths}")
+    print(f"header bus bands in {args.bus or args.placed}:")
+    for port, figures in bus.items():
+        print(f"  {port}: {figures['outside']} bits outside the band; pin to flop {figures['flop_median']:.2f} um "
+              f"median, {figures['flop_max']:.2f} um largest; pin to port buffer {figures['buffer_median']:.2f} um "
+              f"median, {figures['buffer_max']:.2f} um largest; bound {figures['bound']:.2f} um")
     for failure in check.failures:
         print(f"FAIL: {failure}")
     print("FLOORPLAN CHECK " + ("FAIL" if check.failures else "PASS"))
