@@ -81,6 +81,11 @@ from = ["u_regs.read_data"]
 to = ["u_bridge.reg_rdata"]
 reason = "held by the core while the acknowledge is high, and loaded by the bridge on the synchronized acknowledge"
 
+# PORT TIMING
+[[timing.offset]]
+name = ["u_hdr.entry_q*"]
+reason = "the header bus's entry register is clocked ahead of the mean register arrival, from the tree's first level through a trunk of its own, so that hdr_in's hold against the mean arrival needs few hold buffers (plan, Header bus)"
+
 # POWER
 [power]
 workload = "test=workload"
