@@ -261,6 +261,7 @@ proc advance_entry_leaves {levels} {
   set moved_registers 0
   set roots {}
   set entry_drivers {}
+  set receiving {}
   foreach name [dict keys $leaves] {
     set leaf [$block findNet $name]
     set leaf_driver [clock_net_driver $leaf]
@@ -286,6 +287,7 @@ proc advance_entry_leaves {levels} {
       }
       $iterm disconnect
       $iterm connect $best
+      dict incr receiving [$best getName]
       incr moved_registers
     }
 
@@ -332,6 +334,20 @@ proc advance_entry_leaves {levels} {
   $trunk setLocation [expr {$sum_x / [llength $entry_drivers]}] [expr {$sum_y / [llength $entry_drivers]}]
   $trunk setPlacementStatus PLACED
 
+  # A leaf that took registers over drives them with the next larger clock
+  # buffer: one BUFx6f leaf left with 40 registers came to 63.6 ps at SS, over the
+  # 60 ps clock transition limit.
+  set cells $::env(SC_CLOCK_CELLS)
+  set upsized 0
+  foreach name [dict keys $receiving] {
+    set leaf_driver [clock_net_driver [$block findNet $name]]
+    set index [lsearch -exact $cells [[$leaf_driver getMaster] getName]]
+    if {$index >= 0 && $index < [llength $cells] - 1} {
+      $leaf_driver swapMaster [[ord::get_db] findMaster [lindex $cells [expr {$index + 1}]]]
+      incr upsized
+    }
+  }
+
   # Buffers that drive nothing now, repeatedly up the tree.
   set removed 0
   set again 1
@@ -357,8 +373,8 @@ proc advance_entry_leaves {levels} {
     }
   }
   puts "Clock tree: $moved_leaves entry leaves fed from [join [dict keys $roots] {, }], $levels buffers higher,\
- through [$master getName] entry_clock_trunk; $moved_registers other registers moved to normal leaves,\
- $removed buffers left without load removed"
+ through [$master getName] entry_clock_trunk; $moved_registers other registers moved to [dict size $receiving]\
+ normal leaves, $upsized of whose drivers were upsized; $removed buffers left without load removed"
 }
 
 # A clock with only a few registers can be left with no buffer at all, which

@@ -44,11 +44,109 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CLOCK TRANSITION
+# Every clock pin must switch within the SDC's -clock_path limit (60 ps) at
+# SS, read here on the routed, extracted database with 3 ps to spare. The
+# tree is built against placement estimates, which put a level-3 net of the
+# release 1.1 development run at 52 ps on the ICG clock pins of bank 3 that
+# the extraction then read at 62 ps. A net over the mark has its driver
+# upsized one clock cell, or, where it is the largest already, the loads
+# over the mark get a buffer of the driver's cell at their centre. Split
+# off by distance instead, the five trunk buffers of that net took the
+# extra delay and the register skew at SS rose from 26 to 48 ps. The repair below then sees the moved arrivals, and the
+# touched nets are routed again with the rest.
+set clock_slew_mark 57.0
+proc clock_net_slews {block} {
+  set worst {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set net_worst 0.0
+    set load_slews {}
+    foreach iterm $loads {
+      set name "[string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max_rise]
+      if {![string is double -strict $slew]} {
+        set slew 0.0
+      }
+      lappend load_slews [list $slew $iterm]
+      set net_worst [expr {max($net_worst, $slew)}]
+    }
+    lappend worst [list $net $driver $load_slews $net_worst]
+  }
+  return $worst
+}
+
+
 # REPAIR
+# Setup is repaired to a margin of 25 ps. This session's extraction read
+# the worst setup path 6 to 8 ps below sign-off's in the release runs, and
+# the worst paths (bank pipelines' change flags, deep OA332 chains on gated
+# branches) sat at +10 ps here when left at a margin of 0.
 remove_fillers
 global_route -start_incremental
+set clock_fixes 0
+foreach entry [clock_net_slews $block] {
+  lassign $entry net driver load_slews net_worst
+  if {$net_worst <= $clock_slew_mark} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set cells $::env(SC_CLOCK_CELLS)
+  set index [lsearch -exact $cells [[$driver_inst getMaster] getName]]
+  if {$index >= 0 && $index < [llength $cells] - 1} {
+    set bigger [lindex $cells [expr {$index + 1}]]
+    puts [format "ECO clock: %s at %.1f ps, driver %s upsized to %s" [$net getName] $net_worst \
+      [$driver_inst getName] $bigger]
+    $driver_inst swapMaster [[ord::get_db] findMaster $bigger]
+  } else {
+    # The loads over the mark, or the slower half where all are, so that as
+    # few branches as possible take the extra buffer's delay.
+    set by_slew [lsort -real -decreasing -index 0 $load_slews]
+    set far {}
+    foreach item $by_slew {
+      if {[lindex $item 0] > $clock_slew_mark} {
+        lappend far $item
+      }
+    }
+    if {[llength $far] == [llength $by_slew]} {
+      set far [lrange $by_slew 0 [expr {[llength $by_slew] / 2 - 1}]]
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      set iterm [lindex $item 1]
+      lappend pins [get_pins "[string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+    insert_buffer -load_pins $pins -buffer_cell [[$driver_inst getMaster] getName] -location $location \
+      -buffer_name eco_clock_split -net_name eco_clock_split
+    puts [format "ECO clock: %s at %.1f ps, %d slowest of %d loads split off at (%.1f, %.1f) um" \
+      [$net getName] $net_worst [llength $far] [llength $load_slews] {*}$location]
+  }
+  incr clock_fixes
+}
+puts "ECO clock: $clock_fixes clock nets over [format %.1f $clock_slew_mark] ps mended"
 repair_design
-repair_timing -setup -hold -verbose
+repair_timing -setup -hold -setup_margin 25 -verbose
 
 # PLACE NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that only new and resized cells move, and
