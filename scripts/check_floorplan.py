@@ -427,6 +427,7 @@ def check_bus(check, layout, masters, settings):
         margin = left - die[0] if side == "W" else die[2] - right
         bound = margin + band_width + LEVEL_ROWS * ROW_HEIGHT
         flop_distances, buffer_distances, outside = [], [], []
+        cells_outside = {"flop": 0, "port buffer": 0}
         for bit in range(576):
             pin = pins[f"{port}[{bit}]"]
             terms = [inst for inst, _ in nets[pin["net"]] if inst != "PIN"]
@@ -444,13 +445,15 @@ def check_bus(check, layout, masters, settings):
                 inside = band_low - 1e-6 <= x_low and x_high <= band_high + 1e-6 and low <= y <= high and \
                     abs(y - pin["y"]) <= LEVEL_ROWS * ROW_HEIGHT + 1e-6
                 if not inside or distance > bound + 1e-6:
+                    cells_outside[kind] += 1
                     outside.append(f"{port}[{bit}] {kind} {name} at ({x:.2f}, {y:.2f}) um, "
                                    f"{distance:.2f} um from its pin (bound {bound:.2f} um)")
         for message in outside[:10]:
             check.expect(False, message)
-        check.expect(len(outside) <= 10, f"{port}: {len(outside)} bits outside the band in all")
+        check.expect(len(outside) <= 10, f"{port}: {len(outside)} faults in all")
         figures[port] = {
-            "bound": bound, "outside": len(outside),
+            "bound": bound, "flops_outside": cells_outside["flop"], "buffers_outside": cells_outside["port buffer"],
+            "faults": len(outside),
             "flop_max": max(flop_distances, default=float("nan")),
             "flop_median": median(flop_distances) if flop_distances else float("nan"),
             "buffer_max": max(buffer_distances, default=float("nan")),
@@ -499,7 +502,8 @@ def main():
     print(f"scan chains: {len(lengths)}, lengths {lengths}")
     print(f"header bus bands in {args.bus or args.placed}:")
     for port, figures in bus.items():
-        print(f"  {port}: {figures['outside']} bits outside the band; pin to flop {figures['flop_median']:.2f} um "
+        print(f"  {port}: {figures['flops_outside']} flops and {figures['buffers_outside']} port buffers outside "
+              f"the band, {figures['faults']} faults; pin to flop {figures['flop_median']:.2f} um "
               f"median, {figures['flop_max']:.2f} um largest; pin to port buffer {figures['buffer_median']:.2f} um "
               f"median, {figures['buffer_max']:.2f} um largest; bound {figures['bound']:.2f} um")
     for failure in check.failures:

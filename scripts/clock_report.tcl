@@ -178,18 +178,24 @@ foreach clock [all_clocks] {
   lassign [walk_tree [get_name [lindex $ports 0]]] tree bare
   lassign [slvt_share [dict values $tree]] tree_slvt tree_cells
 
-  set groups [dict create flops {} macros {}]
+  # The header bus's entry register is clocked ahead of the rest on purpose
+  # (plan, Header bus), so it forms a group of its own.
+  set groups [dict create flops {} entry {} macros {}]
   set bare_pins 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set group [expr {[[$inst getMaster] isBlock] ? "macros" : "flops"}]
+    if {[regexp {^u_hdr\.entry_q\\?\[} [$inst getName]]} {
+      set group entry
+    }
     dict lappend groups $group $pin
     if {[dict exists $bare "[$inst getName]/[[$iterm getMTerm] getName]"]} {
       incr bare_pins
     }
   }
-  set total [expr {[llength [dict get $groups flops]] + [llength [dict get $groups macros]]}]
+  set total [expr {[llength [dict get $groups flops]] + [llength [dict get $groups entry]] + \
+    [llength [dict get $groups macros]]}]
   if {$total == 0} {
     fail "clock $clock_name reaches no register"
     continue
@@ -198,7 +204,7 @@ foreach clock [all_clocks] {
     fail "clock $clock_name: tree not built, $bare_pins of $total clock pins hang on the port net with no buffer"
   }
 
-  foreach group {flops macros} {
+  foreach group {flops entry macros} {
     set pins [dict get $groups $group]
     if {[llength $pins] == 0} {
       continue
