@@ -60,6 +60,46 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "Port [$port getName] buffered: its net had $loads other loads, driver $driver_master"
 }
+
+# INPUT PORT BUFFERS
+# Placement buffers the functional inputs before the scan stitch, so a scan
+# input reaches its chain's first flop straight from the pin unless the hold
+# repair happens to put a buffer there. With the header bus's entry flops
+# clocked early, scan_in[0] came to drive u_hdr.entry_q[0]'s SI directly, 97 um
+# away, which sign-off's port buffer check fails. Every input port other
+# than the clocks whose net reaches a cell other than a buffer gets a buffer
+# of its own at the core edge next to the port.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in {clk reg_clk}} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr unbuffered
+    }
+  }
+  if {$unbuffered == 0} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $port disconnect
+  if {[$net getName] eq [$port getName]} {
+    $net rename ${name}_inner
+  }
+  $port connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Port [$port getName] buffered: its net reached $unbuffered cells that are not buffers"
+}
 global_connect
 
 # BUS FLOPS HELD
