@@ -83,13 +83,17 @@ foreach port [$block getBTerms] {
   if {$unbuffered == 0} {
     continue
   }
+  # The net between the pin and the buffer takes the port's name, and the
+  # net behind the buffer another: a netlist that joined the pin to a net of
+  # another name by an assign left the buffer's input undriven for
+  # sign-off's structure check.
   set name [string map {[ _ ] {}} [$port getName]]
   set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
-  set port_net [odb::dbNet_create $block ${name}_port]
   $port disconnect
   if {[$net getName] eq [$port getName]} {
     $net rename ${name}_inner
   }
+  set port_net [odb::dbNet_create $block [$port getName]]
   $port connect $port_net
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
