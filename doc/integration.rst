@@ -167,7 +167,7 @@ The top must follow two conventions when it reads the views.
      set_timing_derate -late -cell_delay 1.05 [get_cells u_saurashtra_sc]
 
   Without it, clock-to-output reads 5% fast (``hdr_out[5]`` at SS reads
-  391.25 ps instead of 410.75 ps). A chip that applies the same derate to
+  391.25 ps instead of 410.75 ps in release 1.0). A chip that applies the same derate to
   all its cells already covers the instance. The check arcs must not be
   derated again (no ``-cell_check`` on the instance).
 * ``rst_n`` and ``reg_rst_n`` have setup arcs to ``clk`` and ``reg_clk``
@@ -198,11 +198,10 @@ left out, as they were when the views were written. Path delays keep the
 clock latency, because a Liberty arc cannot ignore it. Any difference in
 slack is then the model's error. The views hold the block's extracted
 delays as tables of slew and load, so what remains is interpolation at the
-5 fF load and rounding. In the release 1.0 run the largest difference was
-0.79 ps
-at SS, 0.47 ps at TT and 0.47 ps at FF.
+5 fF load and rounding. In the release 1.1 run the largest difference was
+0.52 ps at SS, 0.27 ps at TT and 0.26 ps at FF.
 
-The tolerance is 2 ps. That is about 2.5 times the worst difference
+The tolerance is 2 ps. That is about four times the worst difference
 and 0.2% of the period, well inside the 8 ps hold and 30 ps setup
 uncertainty. It is also a tenth of the smallest real fault
 the check guards against, a missed 5% derate on a 400 ps clock-to-output
@@ -213,7 +212,9 @@ Clocks and resets
 
 * ``clk`` runs at 1.0 GHz and enters on M5 at the centre of the north
   edge. The block's tree starts at that pin. Its insertion delay at SS is
-  250.2 ps with 28.8 ps of skew (release 1.0 run). The chip's tree must
+  243.4 ps at SS (release 1.1 run). Its skew, 115.1 ps, counts the
+  header bus's entry register, clocked ahead on purpose; the other flops
+  span 37.8 ps. The chip's tree must
   reach the pin earlier than the pipes' registers by the insertion delay,
   which the views give at each corner as clock-tree arcs of the pin.
 * ``reg_clk`` runs at up to 250 MHz with no phase relation to ``clk``. It
@@ -297,7 +298,28 @@ its side of hold directly.
 * The pipe budgets leave the block 600 ps in and 550 ps out of the cycle,
   so the pipes' flops must sit close to the north edge.
 * The bus pins take the middle 83.2 um of each side edge, 0.144 um apart.
-  The bus runs straight across the block.
+  The entry register stands in a 5.6 um band along the west core edge and
+  the exit register in one along the east edge, each flop in its pin's row
+  and within 5.1 um of its pin, with the bit's port buffer between the two
+  (specification, Header bus). ``hdr_in`` passes its port buffer and, on
+  most bits, one hold buffer before the entry flop; ``hdr_out`` leaves the
+  exit flop through one inverter and its port buffer. Each bit crosses the
+  block once, from entry to exit, in the cycle between.
+* The parsers keep their 500 ps before ``hdr_in`` and the packet buffer
+  its 500 ps after ``hdr_out``. The block's share of each end is now a few
+  microns of wire and fixed by the floorplan rather than by where a flop
+  landed: in the release 1.1 run every ``hdr_in`` bit has at least +258.5 ps (median +265.8 ps) of
+  setup slack at SS against the 500 ps input delay, and every ``hdr_out``
+  bit at least
+  +249.5 ps (median +303.1 ps) against the 500 ps output delay. With minimum delays of
+  0 on both, hold at FF holds with at least +20.2 ps at the inputs and
+  at least +54.1 ps at the outputs.
+* The entry register is clocked ahead of the block's mean register
+  arrival, by about 48 ps at FF and about 95 ps at SS (late arrivals against
+  the other flops' mean, release 1.1 run), so that ``hdr_in``'s hold
+  needs few buffers. Port budgets still count from the mean arrival, as
+  the package SDCs state, and the views carry the early latency in their
+  ``hdr_in`` arcs.
 * In shift mode both clocks run at 10 ns and each port has 40% of the
   period. In functional mode the scan inputs keep the budgets of their
   clock (400 ps on ``clk``, 1.6 ns for ``scan_in[15]``).
@@ -311,7 +333,7 @@ Supply
 The block's supply pins are its M9 straps, VDD and VSS side by side and
 1.6 um wide, a pair every 10.8 um, running north to south over the core.
 The chip's grid must strap onto all of them. The block's static drop was
-2.49% on VDD and 2.51% on VSS of 0.63 V at SS in the release 1.0 run,
+1.53% on VDD and 1.57% on VSS of 0.63 V at SS in the release 1.1 run,
 against a budget of 3% per rail. It was measured from ideal sources on
 the block's M9 straps, so it holds only when all straps are fed.
 
@@ -361,7 +383,7 @@ list. The chain list gives the lengths, traced on the package's netlist.
 Power
 -----
 
-The block takes 99.7 mW on the workload at SS in the release 1.0 run, of
+The block takes 99.5 mW on the workload at SS in the release 1.1 run, of
 which 75.7 mW is in the SRAM macros. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
 their timing and power are estimates as well. Their power is what their
 Liberty and the specification state (3 mW for each bank macro and 2 mW
@@ -375,24 +397,24 @@ None of these fails a check, but each bears on integration.
 
 * The SRAM views are typical only, so paths through the macros, power and
   drop are estimates.
-* The RTL check of the final netlist is not a full proof. 456 of its
-  45,513 compare points, all SRAM write-data pins, rest on 20,000 random
-  cycles (release 1.0 run).
+* The RTL check of the final netlist is not a full proof. The next states
+  of 356 of 14,529 registers and 54 of 1,312 SRAM inputs rest on 64 random
+  runs of 20,000 cycles (release 1.1 run).
 * The equivalence run pairs registers freely and holds ``scan_en`` at 0.
   The scan paths are covered by the shift simulation through all chains,
   not by equivalence.
-* Four mutants survive the release run, each changing behaviour only in a
-  state that legal stimulus cannot reach (the queue's overflow arm, two
+* Five mutants survive the release 1.1 run. Four change behaviour only in
+  a state that legal stimulus cannot reach (the queue's overflow arm, two
   faults in the queues' latest-entry flags, and the bridge's idle state
-  stuck at 1). Three branches stay uncovered, among them the saturation of
+  stuck at 1); the fifth, a stuck bit in bank 3's SECDED syndrome match,
+  was not analysed. Three branches stay uncovered, among them the saturation of
   a 32-bit register counter, which no bench run reaches.
 * DRC ran on 58 of the die's 288 windows, as the sign-off command draws
   them. It does not judge 14 rules that stock blocks also break, and the
-  release run found 39,993 markers in them. The chip's DRC of the merged
+  release 1.1 run found 39,771 markers in them. The chip's DRC of the merged
   layout will show them.
-* The header bus's pass-through registers are not held beside their edges.
-  The placer spreads both stages along the bus, so that in the release run
-  245 entry flops stand in the east half and 327 exit flops in the
-  west half, with their output buffers, and those bits cross the block
-  twice. Every bit still meets its 500 ps at each end, and the worst
-  static drop lies at a column of those buffers between banks 0 and 1.
+* 480 of the 576 ``hdr_in`` bits carry one hold buffer between their
+  port buffer and the entry flop. The entry stage is clocked as early as
+  the 108 um wire from the tree's first level to the west band allows,
+  which leaves these bits a few picoseconds short of the flow's 20 ps hold
+  repair margin.

@@ -578,20 +578,105 @@ the floorplan:
 
 The bank row spans y = 43.2 to 76.8 um. Its height is the macros' 33.6 um,
 and its position leaves the area above it in proportion to the north
-units' cells. The eight channels beside the banks are 14.5 um wide, so
-every row beside a macro is long enough for a tap, and the centre column is
-50.2 um wide. The east half's bank offsets are whole multiples of 0.432 um
-from the east core edge, so that bank 4's pin edge (x = 152.064 um) falls
-on the 48 nm M5 track grid, and the event macro stands 18.36 um or more west
-of bank 4, which leaves its rows 14 um long.
+units' cells. The channels beside banks 1 to 6 are 14.5 um wide and the
+centre column is 50.2 um wide. Banks 0 and 7 stand 7.776 um from the core
+edges, beyond the header bus bands (below), so the channels in front of
+them are 6.76 um wide, 2.4 um of rows between the halos. The tap cell step
+puts a tap cell at both ends of every row, however short, so these rows
+and the 5.6 um band rows beside the two banks keep their taps. The east
+half's bank offsets are whole multiples of 0.432 um from the east core
+edge, so that bank 4's pin edge (x = 152.064 um) falls on the 48 nm M5
+track grid, and the event macro stands 18.36 um or more west of bank 4.
+Moving all eight banks in by the bands instead, with 13 um channels, left
+the pipeline logic of banks 1 and 2 behind their pin edges at placement,
+so only the outer two move.
 
 Header bus
 ~~~~~~~~~~
 
-The 576 bus pins take the middle 70% of each 118.8 um side edge, 83.2 um,
-a step of 0.144 um between bits, alternating between M4 and M6. The bus
-crosses the bank row on M6 over the macros and on M4 in the channels, so
-the M6 straps over the bank row stay sparse.
+The 576 bus pins take the middle 70% of each 118.8 um side edge, 83.2 um
+(y = 17.9 to 101.0 um), a step of 0.144 um between bits, alternating
+between M4 and M6.
+
+The entry register stands in a band along the west core edge and the exit
+register in one along the east edge. Each flop stands in the row of its
+own pin, or the next row where two bits already fill that one, with its
+port buffer between it and the pin. A placement script puts the flops
+there before global placement and the port buffers after it, both found by
+name (``u_hdr.entry_q``, ``u_hdr.exit_q`` and the cell on each bus pin's
+net), and they stay fixed for the rest of the flow. The 576 pins of a side
+fall in 309 rows, 1.87 bits a row, so a row holds two bits. Each band is
+sized from the cells that a row of two bits puts in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell, per row of two bits
+     - Width
+   * - End cap at the core edge
+     - 0.108 um
+   * - Two port buffer slots, each wide enough for a BUFx4 (0.378 um)
+     - 0.756 um
+   * - Two scan flops (SDFHx1, 1.350 um)
+     - 2.700 um
+   * - Two inverters on QN (INVx1, 0.162 um)
+     - 0.324 um
+   * - Sum
+     - 3.888 um
+
+A band 5.616 um wide (13 times 0.432 um, on the site and vertical track
+grid) holds these at 69%, a little above the placement density of 60%,
+and leaves 1.7 um a row, room for six BUFx2, for hold and clock-tree
+buffers. Banks 0 and 7 stand a 2.16 um halo beyond the bands, rounded up
+to the 0.432 um grid: 7.776 um from the core edges.
+
+The floorplan check holds every bus flop and port buffer inside its band,
+within two rows (0.54 um) of its pin's height, and within a distance of
+its pin that follows from the band: the 2.16 um pin margin, the band's
+5.616 um and the two rows, 8.32 um from the pin to the cell's centre. It
+reads the final layout in ``make signoff``, the placement in CI, and fails
+on a layout with one entry flop moved to the middle of the block.
+
+The crossing runs from the entry register to the exit register within one
+cycle, some 225 um. Each bit's QN drives the inverter that synthesis put
+there and two more inverters that the timing-driven placement and repair
+add, spread along the crossing (1,761 cells for the 576 bits in the
+release 1.1 run). The router takes the crossing straight across on the
+horizontal layers, half of its wire on M6 and a third on M4, and on M6
+over the macros, which block M1 to M4.
+
+The entry register is clocked ahead of the mean register arrival. ``hdr_in``
+has a minimum input delay of 0 from the mean arrival and reaches the flop
+through its port buffer, some 12 ps at FF, while the flop needs its late
+clock arrival plus the 8 ps hold uncertainty and about 7 ps of hold time.
+On the tree's own leaves, 7 buffers deep like every register, the entry
+flops were late by some 5 ps on the mean and the data stood 31 ps short,
+which the hold repair filled with 2,617 buffers. Their 19 leaf drivers are
+therefore fed from the tree's first level (``clknet_1_0_0_clk``) through
+one BUFx16f trunk of their own at their centre, so that the stage is four
+buffers deep: about 48 ps ahead of the other flops' mean arrival at FF and
+95 ps at SS (release 1.1 run, project clock report). That
+spends part of the crossing's hold margin (154 ps at FF for bit 300 on the
+tree's leaves, 111 ps after) and of the input setup margin. The 108 um
+wire from the first level to the band limits how early the stage can
+come: the trunk took some 49 ps at FF with that wire at the clock tree
+step. At the clock tree
+step, bit 300's flop was clocked 20 ps later with its leaf fed straight
+from the second level, 8 ps later through one trunk from the second level,
+and the stage 6 ps later with two trunks and larger leaf drivers. With the
+stage that early, the data stands a few picoseconds short of the flow's
+20 ps hold repair margin, and 480 of the 576 bits still take one hold
+buffer (release 1.1 run), against 1,423 buffers on the input paths of release
+1.0. The sign-off configuration lists the entry register as clocked apart
+for pin timing.
+
+The exit register stays on the tree's own leaves, near the mean arrival.
+``hdr_out`` has a minimum output delay of 0 from the mean, so the exit
+flop's early arrival plus its clock-to-output must stay 8 ps past the
+mean's late arrival: with the flop at the mean, its clock-to-output of
+some 40 ps at FF covers that without buffers (worst output hold +54.1 ps
+at FF in the release 1.1 run), and the output setup keeps at least
++249.5 ps at SS.
 
 Timing
 ~~~~~~
@@ -602,6 +687,14 @@ of a bank queue through the join adders into the queue's byte count. The
 ten worst endpoints lie in the combining queues and bank 7, so every other
 path, the decision lookup, the recurrence of stage C and the profile trip
 included, has at least that margin at placement.
+
+After routing, the worst paths at SS are the banks' change flags
+(``w_byte_changed``, ``w_packet_changed``): a fanout of 55 behind the
+compare flop and a chain of eight OA332 gates, launched on one gated
+branch and captured on another. The ECO on the routed database repairs
+setup to a margin of 25 ps, since its own extraction reads these paths
+6 to 8 ps below sign-off's; at a margin of 0 the release 1.1 development
+run left one at +16.8 ps in sign-off.
 
 Clock transition
 ~~~~~~~~~~~~~~~~
@@ -662,6 +755,17 @@ The sign-off command does not judge this limit: its timer applies the
 ``-clock_path`` value only to ideal clock pins, and reads propagated clock
 pins against the Liberty limit (320 ps). The project's clock report is the
 check.
+
+The tree is built against placement estimates, and the extraction of the
+routed database can read a trunk net a few picoseconds slower. In the
+release 1.1 development run a level-3 BUFx16f net that reached four of
+bank 3's clock gates 40 um away read 52 ps at the tree step and 62.2 ps
+after routing. The ECO therefore reads every clock net's worst load slew
+at SS on its own extraction and, over 57 ps (the limit less 3 ps), upsizes
+the driver one clock cell, or, for a BUFx16f, gives the loads over the
+mark a buffer of their own at their centre. That adds one buffer's delay
+to those branches, some 30 ps at SS, which the ECO's hold and setup repair
+then sees.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

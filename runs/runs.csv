@@ -12,3 +12,7 @@ release,make signoff from a clean checkout,0.039,0.000,0.017,0 (45 over adjusted
 ab-restitch,cts (hold repair after the tree),,,0.020,,,,35c654f,2026-12-24,2026-12-24-release-1.0.rst
 dev-1,eco (GDS) and make signoff in a working tree,0.032,0.000,0.010,,0,14918,9f3c056,2026-12-24,2026-12-24-release-1.0.rst
 release-1.0,make signoff from a clean checkout,0.032,0.000,0.010,,0,14918,cf0ebb2,2026-12-24,2026-12-24-release-1.0.rst
+bands-1,eco (bus bands; stage on the tree's own leaves),,,,,,,cda2cac,2026-12-24,2026-12-24-release-1.1.rst
+dev-2,eco and whole sign-off in a working tree,0.017,0.000,0.016,,0,14711,cda2cac,2026-12-24,2026-12-24-release-1.1.rst
+candidate-1,make signoff from a clean checkout (electrical failed),0.035,0.000,0.015,258 (total congestion),0,14838,cdc6433,2026-12-24,2026-12-24-release-1.1.rst
+release-1.1,make signoff from a clean checkout,0.037,0.000,0.014,258 (total congestion),0,14781,ffc7276,2026-12-24,2026-12-24-release-1.1.rst

@@ -11,45 +11,48 @@ list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
 
 ![Final layout after the ECO: bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout.png)
 
-**Release 1.0 is commit `cf0ebb2`.** `make signoff SIGNOFF_ARGS=--record
+**Release 1.1 is commit `ffc7276`.** `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_CORES=8` from a clean checkout of that commit ended in SIGNOFF PASS:
-28 checks passed and six had nothing to judge (frozen, antenna, rebuilt,
-levels, faults, and record, whose figures that run wrote to
-`runs/signoff.csv`). The same target built the hand-off package, and the
-package checks and every project check passed and failed on their bad
-inputs as intended. The run took 64 minutes and is recorded in
-`runs/2026-12-24-release-1.0.rst` (`release-1.0` in `runs/runs.csv`).
-Chip integration starts from `doc/integration.rst`.
+28 checks passed and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, and record, whose figures that run wrote to `runs/signoff.csv`). The same target
+built the hand-off package, and the package checks and every project check
+passed and failed on their bad inputs as intended. The run took 84
+minutes and is recorded in `runs/2026-12-24-release-1.1.rst`
+(`release-1.1` in `runs/runs.csv`). Release 1.1 holds the header bus's
+entry and exit registers in bands along the west and east core edges, each
+flop level with its pin. Release 1.0 was commit `cf0ebb2`, with the same
+RTL (`runs/2026-12-24-release-1.0.rst`). Chip integration starts from
+`doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 run. Timing rests on the
+Every figure comes from the release 1.1 run. Timing rests on the
 typical-only SRAM views and is an estimate for paths through the macros.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +32.3 ps (TT +212.6, FF +245.2) | met |
-| Hold, func | 8 ps uncertainty, SS and FF | +10.0 ps at FF, +36.2 ps at SS | met |
-| Shift mode | 100 MHz, 40% port budgets | setup +5.56 ns, hold +10.0 ps | met |
+| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +36.6 ps (TT +277.7, FF +360.4) | met |
+| Hold, func | 8 ps uncertainty, SS and FF | +14.2 ps at FF, +47.2 ps at SS | met |
+| Shift mode | 100 MHz, 40% port budgets | setup +5.34 ns, hold +14.2 ps | met |
 | Throughput | 4 descriptors per cycle | 4.0, no update dropped | met |
 | Decision latency | at most 4 cycles pin to pin | 4 | met |
 | Refill interval | every meter every 1,024 cycles | 1,024 | met |
-| Size | about 53,000 cells, `PROFILES` 8 to 24; the size check allows 79,500 | 72,130 synthesized at `PROFILES` = 8, 83,667 placed | within the check, above the plan |
+| Header bus | exactly two cycles, registered at entry and exit, 500 ps to each neighbour | 0 of 1,152 flops and 0 of 1,152 port buffers outside their 5.6 um bands; pin to flop 3.73 um median, 5.09 um largest (bound 8.32 um); port slacks at SS +258.5 ps worst, +265.8 median (`hdr_in`) and +249.5 ps worst, +303.1 median (`hdr_out`); crossing +323.3 ps worst at SS, hold +82.1 ps at FF | met |
+| Size | about 53,000 cells, `PROFILES` 8 to 24; the size check allows 79,500 | 72,130 synthesized at `PROFILES` = 8, 84,596 placed | within the check, above the plan |
 | Outline | 2:1, long side east-west; die at most 28,227 um2 | 237.6 x 118.8 um (28,226.9 um2) | met |
-| Starting utilization | 52% | 51.6% (55.9% final) | met |
-| SLVT share | at most 35% of instances | 3.2% final | met |
+| Starting utilization | 52% | 51.6% (55.8% final) | met |
+| SLVT share | at most 35% of instances | 2.7% final | met |
 | Cell list | approved cells only | audit passes on all seven netlists, synthesis to ECO | met |
-| Clock skew, port skew | sign-off's bars | 28.8 ps, port skew 15.5 ps at SS | met |
-| Clock-pin slew | 60 ps at TT (sign-off); 60 ps at SS on every clock network pin (SDC, project clock report) | 34.8 ps at TT; 58.4 ps at SS, 46.4 at TT, 44.0 at FF of 16,133 pins | met |
+| Clock skew, port skew | sign-off's bars | 115.1 ps with the entry register clocked ahead on purpose (37.8 ps over the other flops at SS), port skew 12.9 ps at SS | met |
+| Clock-pin slew | 60 ps at TT (sign-off); 60 ps at SS on every clock network pin (SDC, project clock report) | 37.0 ps at TT; 56.6 ps at SS, 51.2 at TT, 49.9 at FF of 16,327 pins | met |
 | Routing, DRC | no marker | 0 router violations, 0 DRC markers in the judged rules, LVS pass | met |
-| Static IR drop | 3% per rail | 2.49% VDD, 2.51% VSS | met |
-| Power | reported | 99.7 mW on the workload at SS, 75.7 mW of it in the SRAMs | reported |
-| Hold repair | at its cause | 2,699 hold buffers after the tree (5,777 in the second pass) | done |
-| Timing exceptions | each with a reason | 328 endpoints under exceptions (6,900 in the second pass) | met |
+| Static IR drop | 3% per rail | 1.53% VDD, 1.57% VSS | met |
+| Power | reported | 99.5 mW on the workload at SS, 75.7 mW of it in the SRAMs | reported |
+| Hold repair | at its cause | 1,791 hold buffers after the tree and 7 in the ECO (2,699 and 2 in release 1.0); 480 on `hdr_in` (1,423 cells on the input paths in release 1.0) | done |
+| Timing exceptions | each with a reason | 328 endpoints under exceptions | met |
 | Gate simulation | bench passes on every netlist | synthesized and final netlists pass | met |
-| Coverage, mutants | 90% lines and branches; sign-off's bars | 100% lines, 98.6% branches; 28/30 and 18/20 | met |
+| Coverage, mutants | 90% lines and branches; sign-off's bars | 100% lines, 98.6% branches; 27/30 and 18/20 | met |
 | Scan | at most 16 chains | 16: 15 of 962 or 963 flops on `clk`, one of 81 on `reg_clk`; shift simulation passes on the final netlist | met |
-| Hand-off views | checked against the block | abstract, SS/TT/FF views within 0.79 ps (2 ps allowed), both SDCs stand alone | met |
+| Hand-off views | checked against the block | abstract, SS/TT/FF views within 0.52 ps (2 ps allowed), both SDCs stand alone | met |
 
 ## Hand-off package
 
@@ -94,28 +97,45 @@ Closed:
   manifest, and the whole sign-off from a clean checkout.
 * `signoff/pending` is empty.
 
-Open:
+Closed in release 1.1: the header bus is registered at its edges. The
+entry and exit flops and the port buffers stand in bands along the west and
+east core edges, fixed by the floorplan scripts; the floorplan check holds
+every bit to its band on the final layout and fails a layout with one flop
+moved away. The entry register is clocked from the tree's first level,
+ahead of the mean, so that `hdr_in` hold needs a third of the buffers it
+took in release 1.0.
 
-* The header bus's pass-through registers are not held beside their
-  edges. The placer spreads both stages along the bus, so 245 entry flops
-  stand in the east half and 327 exit flops in the west half, and those
-  bits cross the block twice. Every bit meets its budgets, but the worst
-  static drop now lies at a column of their output buffers between banks 0
-  and 1. The second pass had the same spread.
+Open: nothing in `signoff/pending`.
 
 Known weaknesses, none of which fails a check:
+
+* 480 of the 576 `hdr_in` bits still carry one hold buffer: the stage can
+  be clocked only some 40 ps ahead of the mean at FF, as far as the 108 um
+  wire from the tree's first level to the west band allows, which leaves
+  these bits a few picoseconds short of the flow's 20 ps hold repair
+  margin.
+* The ECO mends clock nets that the extraction reads over 57 ps at SS by
+  upsizing or splitting them; a split adds a buffer's delay to its
+  branches, so the skew of the flops other than the entry register is
+  37.8 ps at SS in the project's clock report, against 32.8 ps over all
+  flops in release 1.0.
 
 * Three branches stay uncovered. Two are the 63-packet overflow arm of
   the bank queues (`sc_combine.sv`), which 8-deep queues cannot reach,
   since an entry waits about 9 cycles at most. The third is the saturation
   of a 32-bit register counter (`sc_regs.sv`), which no bench run reaches.
-* Four mutants survive the release run, and each changes behaviour only
-  in a state that legal stimulus cannot reach:
+* Five mutants survive the release 1.1 run. Four change behaviour only in
+  a state that legal stimulus cannot reach:
   * the queue's overflow arm (above);
   * two faults in the queues' latest-entry flags, which a slot loses only
     when a join is refused for overflow;
   * the register bridge's `state == IDLE` stuck at 1, which a host that
     obeys the interface cannot observe.
+
+  The fifth, new in this run's draw, is bit 1 of bank 3's SECDED syndrome
+  stuck at 1 in the decoder's column match (`sc_secded_decode.sv`, line
+  60). It was not analysed in this release and no test was added for it;
+  it is owed a better test.
 
   Applied by hand to a copy of the RTL in the second pass, the overflow
   and latest-entry faults each passed all twelve bench runs, and a stress
@@ -124,18 +144,19 @@ Known weaknesses, none of which fails a check:
   in the repository. Other draws had a reload of the suppression flags at a
   meter write's completion and a SECDED decoder fault that acts only on
   double errors survive.
-* The RTL check of the final netlist is not a full proof: 456 of 45,513
-  compare points, all SRAM write-data pins, rest on 20,000 random cycles.
+* The RTL check of the final netlist is not a full proof: the next states
+  of 356 of 14,529 registers and 54 of 1,312 SRAM inputs rest on 64 random
+  runs of 20,000 cycles.
   The project's equivalence run pairs registers freely and holds `scan_en`
   at 0.
 * The sign-off command does not judge the SDC's clock transition limit at
   SS; it reads propagated clock pins against the Liberty limit. The
-  project's clock report is the check, with 1.6 ps to spare at SS.
+  project's clock report is the check, with 3.4 ps to spare at SS.
 * The SRAM timing views are typical only, and their power is what Liberty
   and the specification state, so paths through the macros, power and drop
   are estimates.
 * DRC runs on 58 of the die's 288 windows, as the command draws them, and
-  does not judge 14 rules that stock blocks also break (39,993 markers).
+  does not judge 14 rules that stock blocks also break (39,771 markers).
 
 ## Building and testing
 
@@ -151,11 +172,13 @@ checks, the equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed layout. `make signoff` rebuilds everything from a
 clean checkout to GDS, audits every netlist from synthesis through the ECO
 (cells and SLVT share), writes the hand-off package and runs the whole
-sign-off, then the package checks and the project's own checks: floorplan,
+sign-off, then the package checks and the project's own checks: floorplan
+(with every header bus flop and port buffer held to its band),
 utilization and outline, scan shift through every chain of the final
 netlist, the four-state reset check on the RTL and the final netlist, and
 skew, insertion delay and the slew at every clock pin of the final database
-at SS, TT and FF in both modes, each also on its bad input. It writes the
+at SS, TT and FF in both modes, each also on its bad input, and reports the
+header bus's port and crossing slacks (`make bus-figures`). It writes the
 package's manifest last and exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. The block is flat, so no timing across levels is
 needed.
