@@ -399,6 +399,27 @@ bus-figures:
 	python3 scripts/bus_figures.py --signoff $(SIGNOFF_DIR) --def $(ECO_RESULTS)/6_final.def \
 	  | tee $(FLOW_WORK)/bus_figures.txt
 
+# CELL ACCOUNT
+# Cells by unit and class, the inverters behind the QN-only flops and the
+# hold buffers with their slack at FF. Reads the synthesis and the layout of
+# this build; run after make eco.
+CELL_ACCOUNT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: cell-account
+cell-account:
+	mkdir -p $(FLOW_WORK)/cell_account
+	$(PYTHON) scripts/cell_account.py --synth $(SYNTH_NETLIST) \
+	  --final $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_ACCOUNT_LEFS)) $(addprefix --liberty ,$(LIB_FF) $(MACRO_LIBS)) \
+	  --approved $(APPROVED_CELLS) \
+	  --stage "clock tree" $(FLOW_RESULTS)/4_cts.v --stage "global route" $(FLOW_RESULTS)/6_final.v --final-step ECO \
+	  --router "$(OPENROAD_EXE)" --threads $(THREADS) --spef $(ECO_RESULTS)/6_final.spef \
+	  --sdc $(FUNC_SDC) --work $(FLOW_WORK)/cell_account/timing --detail $(FLOW_WORK)/cell_account/hold_buffers.tsv \
+	  > $(FLOW_WORK)/cell_account/tables.rst
+	@echo "tables in $(FLOW_WORK)/cell_account/tables.rst"
+
 # PICTURE
 # The final layout after the ECO, cut to 16 colours to keep it small for the
 # README.
