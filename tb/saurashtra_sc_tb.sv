@@ -203,7 +203,7 @@ module saurashtra_sc_tb;
   // TRAFFIC
   typedef enum int {
     TRAFFIC_MANUAL, TRAFFIC_IDLE, TRAFFIC_BALANCED, TRAFFIC_RANDOM, TRAFFIC_STORM,
-    TRAFFIC_AGGREGATE, TRAFFIC_OVERLOAD, TRAFFIC_BURSTS
+    TRAFFIC_AGGREGATE, TRAFFIC_OVERLOAD, TRAFFIC_BURSTS, TRAFFIC_DISTINCT
   } traffic_t;
 
   traffic_t traffic = TRAFFIC_IDLE;
@@ -298,6 +298,11 @@ module saurashtra_sc_tb;
         end else begin
           gap_left--;
         end
+      end
+      TRAFFIC_DISTINCT: begin
+        pool.shuffle();
+        desc_valid = 4'hF;
+        for (int p = 0; p < 4; p++) desc_meter[10 * p +: 10] = 10'(pool[p]);
       end
       default: ;
     endcase
@@ -918,10 +923,21 @@ module saurashtra_sc_tb;
     if (count != 3) fail($sformatf("%0d events after the wrap", count));
   endtask
 
+  // a refill of the bank in the cycle before or after the given one
+  function automatic bit refill_beside(input int bank, input int cycle);
+    for (int e = 0; e < 128; e++) begin
+      int refill;
+      refill = model.refill_cycle[meter_of(bank, e)];
+      if (refill == cycle - 1 || refill == cycle + 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_storm();
     int          a;
     int          b;
     logic [31:0] data;
+    logic [7:0]  covered;
     start_up();
     write_profile(0, 1500 << 8 | 8'h80, 6000, 3000, 2 << 8 | 8'h80, 8, 4);
     write_profile(1, 16'hFFFF << 8, 24'h7FFFFF, 24'h400000, 12'hFFF << 8, 20'h7FFFF, 20'h40000);
@@ -1021,10 +1037,70 @@ module saurashtra_sc_tb;
       join
     end
     wait_quiet();
+
+    // FULL QUEUE IN EVERY BANK
+    // Under four distinct meters a cycle a queue holds seven entries after each take, since the removed
+    // head still counts, and eight only after a cycle without a take. So a meter read of the loaded
+    // bank is placed beside one of its refills, which leaves the queue full in a second cycle without
+    // a take. The register port reaches that spot in six banks for a given sweep phase, so each round
+    // lengthens the core reset by a cycle and enables metering during the initialization sweep.
+    calibrate_decode();
+    covered = '0;
+    for (int round = 0; round < 4 && covered != 8'hFF; round++) begin
+      pulse_core_reset(CORE_RESET_CYCLES + round);
+      write_register(CONTROL, 3);
+      wait_init();
+      for (int b = 0; b < 8; b++) begin
+        int entries [$];
+        wait_port_idle();
+        if (covered[b] || ((int'(model.sweep) + decode_delay + 1 - b) & 3) == 2) continue;
+        covered[b] = 1'b1;
+
+        // Meters take charges only after their first refill of profile 0.
+        while (model.pass == 0 && model.sweep < 128) @(negedge clk);
+        for (int e = 0; e < (model.pass == 0 ? int'(model.sweep) / 8 - 2 : 128); e++) entries.push_back(e);
+        entries.shuffle();
+        pool.delete();
+        for (int i = 0; i < 12; i++) pool.push_back(meter_of(b, entries[i]));
+        write_register(METER_INDEX, pool[0]);
+        traffic = TRAFFIC_DISTINCT;
+        wait_cycles(16);
+        repeat (3) begin
+          wait_port_idle();
+          while (((int'(model.sweep) + decode_delay + 1 - b) & 7) inside {[2:6]}) begin
+            @(negedge reg_clk);
+            port_mark = $realtime;
+          end
+          write_register(METER_COMMAND, 1);
+          if (!refill_beside(b, model.last_access_issue_cycle))
+            fail($sformatf("meter read of bank %0d in cycle %0d is not beside a refill", b,
+                           model.last_access_issue_cycle));
+        end
+        traffic = TRAFFIC_IDLE;
+        wait_quiet();
+
+        foreach (pool[i]) begin
+          write_register(METER_INDEX, pool[i]);
+          write_register(METER_COMMAND, 1);
+          read_register(METER_BYTES, data);
+          read_register(METER_PACKETS, data);
+        end
+        read_register(DROP_COUNT + 12'(b), data);
+        if (data == 0) fail($sformatf("full queue of bank %0d dropped nothing", b));
+        if (data != model.drop_count[b])
+          fail($sformatf("bank %0d counted %0d drops, expected %0d", b, data, model.drop_count[b]));
+      end
+    end
+    if (covered != 8'hFF) fail($sformatf("full queue loaded in banks %b only", covered));
   endtask
+
+  logic [5:0] profile_covered [8];   // offsets of a profile change before a refill, by bank
 
   task automatic test_registers();
     logic [31:0] other_commands [5] = '{0, 3, 5, 32'h101, 32'hFFFFFFFF};
+    logic [11:0] listed [$] = '{ID, CONTROL, STATUS, EVENT, LOST_EVENTS, PROFILE_RANGE, ECC_CORRECTED,
+                                ECC_UNCORR, ECC_LAST_METER, ECC_INJECT, METER_INDEX, METER_BYTES,
+                                METER_PACKETS, METER_STATE, METER_COMMAND};
     int          range_meters [4] = '{100, 517, 518, 519};
     logic [31:0] data;
     int          count;
@@ -1117,6 +1193,34 @@ module saurashtra_sc_tb;
       expect_register(PROFILE_BASE + 12'(8 * p + 7), 0);
     end
     expect_register(CONTROL, 2);
+
+    // ALIASES OF THE LISTED REGISTERS
+    // Every unlisted address of the low page is read while the registers it could alias are nonzero.
+    // Above 0x07F the low seven bits repeat the listed addresses, and above the profile table the
+    // low eight bits do.
+    for (int b = 0; b < 8; b++) listed.push_back(DROP_COUNT + 12'(b));
+    write_register(ECC_INJECT, 32'h0501_2A15);
+    write_register(METER_INDEX, 32'h2C9);
+    write_register(METER_BYTES, 32'h0123_4567);
+    write_register(METER_PACKETS, 32'h0005_A5A5);
+    write_register(METER_STATE, 32'h206);
+    foreach (listed[i]) begin
+      if (listed[i] inside {CONTROL, ECC_INJECT, [METER_INDEX:METER_STATE]})
+        write_register(listed[i] | 12'h080, $urandom);
+    end
+    expect_register(CONTROL, 2);
+    expect_register(ECC_INJECT, 32'h0501_2A15);
+    expect_register(METER_INDEX, 32'h2C9);
+    expect_register(METER_BYTES, 32'h0123_4567);
+    expect_register(METER_PACKETS, 32'h0005_A5A5);
+    expect_register(METER_STATE, 32'h206);
+    for (int a = 0; a < 12'h100; a++) begin
+      if (!(12'(a) inside {listed})) expect_register(12'(a), 0);
+    end
+    foreach (listed[i]) expect_register(listed[i] | (12'h200 << (i % 3)), 0);
+    expect_register(PROFILE_BASE + 12'(8 * PROFILES), 0);
+    expect_register(12'hFFF, 0);
+    write_register(ECC_INJECT, 0);
 
     // PROFILE INDEX OUT OF RANGE
     write_meter(100, 0, 0, PROFILES, 1'b0, 1'b0);
@@ -1251,6 +1355,55 @@ module saurashtra_sc_tb;
         for (int f = 0; f < 6; f++) expect_register(PROFILE_BASE + 12'(8 * p + f), profile_field[p][f]);
       end
     end
+
+    // PROFILE CHANGE RIGHT BEFORE A REFILL
+    // A meter still on the reset word (profile 0, which adds nothing) is written with the last profile
+    // one to five cycles before its refill, and the refill must already add that profile's rates. The
+    // register port reaches one offset per bank for a given sweep phase, so each round lengthens the
+    // core reset by a cycle and enables metering during the initialization sweep to move the phase.
+    write_profile(0, 0, 0, 0, 0, 0, 0);
+    write_profile(PROFILES - 1, 3000 << 8, 200000, 0, 40 << 8, 2000, 0);
+    calibrate_decode();
+    profile_covered = '{default: '0};
+    for (int round = 0; round < 4; round++) begin
+      int used [$];
+      int offset;
+      int index;
+      pulse_core_reset(CORE_RESET_CYCLES + round);
+      write_register(CONTROL, 1);
+      bytes = $urandom_range(1, 100000);
+      packets = $urandom_range(1, 1000);
+      write_register(METER_BYTES, bytes);
+      write_register(METER_PACKETS, packets);
+      write_register(METER_STATE, PROFILES - 1);
+      wait_init();
+
+      // Each read leaves its result in the meter registers, and the next write carries it on.
+      for (int b = 0; b < 8; b++) begin
+        wait_port_idle();
+        offset = (b - int'(model.sweep) - decode_delay - 1) & 3;
+        if (offset == 0) offset = 4;
+        for (; offset <= 5; offset += 4) begin
+          wait_port_idle();
+          index = (int'(model.sweep) + 48) & ~7 | b;
+          while (meter_at_sweep(index & 1023) inside {used}) index += 8;
+          address = meter_at_sweep(index & 1023);
+          used.push_back(address);
+          write_register(METER_INDEX, address);
+          timed_command(address, 2, offset);
+          write_register(METER_COMMAND, 1);
+          bytes += 3000;
+          packets += 40;
+          expect_register(METER_BYTES, bytes);
+          expect_register(METER_PACKETS, packets);
+          profile_covered[b][offset] = 1'b1;
+        end
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (profile_covered[b] != 6'b111110)
+        fail($sformatf("bank %0d saw offsets %b before its refill", b, profile_covered[b]));
+    end
   endtask
 
   task automatic arm_injection(input int bank, input int bit_a, input int bit_b, input bit both);
@@ -1265,6 +1418,7 @@ module saurashtra_sc_tb;
                                         '{20, 20, 1}, '{33, 7, 0}};
     int          meter;
     int          pairs [$];
+    logic [31:0] last_meter;
     logic [31:0] data;
     int          bytes;
     int          packets;
@@ -1276,6 +1430,7 @@ module saurashtra_sc_tb;
     wait_init();
 
     // SINGLE AND DOUBLE FLIPS CAUGHT BY REGISTER READS
+    last_meter = 0;
     foreach (injections[i]) begin
       meter = $urandom_range(0, 1023);
       arm_injection(bank_of(meter), injections[i][0], injections[i][1], injections[i][2] != 0);
@@ -1285,12 +1440,42 @@ module saurashtra_sc_tb;
       read_meter(meter, bytes, packets, state);
       read_register(ECC_CORRECTED, data);
       read_register(ECC_UNCORR, data);
+      if (injections[i][2] != 0 && injections[i][0] != injections[i][1]) last_meter = {1'b1, 21'b0, 10'(meter)};
       read_register(ECC_LAST_METER, data);
+      if (data !== last_meter)
+        fail($sformatf("ECC_LAST_METER %08h after flips %0d and %0d in meter %03h, expected %08h", data,
+                       injections[i][0], injections[i][1], meter, last_meter));
     end
     expect_register(ECC_CORRECTED, 10);
     expect_register(ECC_UNCORR, 6);
     write_register(ECC_CORRECTED, 0);
     write_register(ECC_UNCORR, 0);
+    write_register(ECC_LAST_METER, 32'hFFFFFFFF);
+    expect_register(ECC_LAST_METER, 0);
+
+    // A DOUBLE FLIP IN EVERY BANK
+    for (int b = 0; b < 8; b++) begin
+      int bit_a;
+      int bit_b;
+      meter = meter_of(b, $urandom_range(0, 127));
+      bit_a = $urandom_range(0, 63);
+      do bit_b = $urandom_range(0, 63);
+      while (bit_b == bit_a);
+      arm_injection(b, bit_a, bit_b, 1'b1);
+      write_meter(meter, $urandom_range(1, 100000), $urandom_range(1, 1000), $urandom_range(0, PROFILES - 1),
+                  1'b0, 1'b0);
+      read_meter(meter, bytes, packets, state);
+      if (bytes != 0 || packets != 0 || state != 0)
+        fail($sformatf("meter %03h with flips %0d and %0d reads %0d, %0d, %03h", meter, bit_a, bit_b, bytes,
+                       packets, state));
+      expect_register(ECC_UNCORR, b + 1);
+      expect_register(ECC_LAST_METER, {1'b1, 21'b0, 10'(meter)});
+    end
+    expect_register(ECC_CORRECTED, 0);
+    write_register(ECC_UNCORR, 0);
+    write_register(ECC_LAST_METER, 0);
+    expect_register(ECC_UNCORR, 0);
+    expect_register(ECC_LAST_METER, 0);
 
     // EVERY CODEWORD BIT OF EVERY BANK
     // Each read corrects the last flip and writes the word back with the next one, so a bit that is
