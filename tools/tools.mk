@@ -127,6 +127,68 @@ equivalence: $(EQ_NETLIST)
 
 comma := ,
 
+# MUTANT PROOFS
+# Each case applies one patch to a copy of the RTL and compares the patched
+# module, synthesised, with the reference of the unpatched one from a reset
+# (none for a combinational module).
+# A harness patch goes into both copies first. Cases marked different are
+# reachable faults that the run must tell apart.
+MUTANT_CASES := tests/cases/mutants
+MUTANT_DIR := $(BUILD)/mutant_proofs
+MUTANT_LIBS := $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
+
+.PHONY: mutant-proofs
+mutant-proofs: $(LIB_DIR)/lib.mk
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	status=0; \
+	while read -r name top reset harness verdict; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  dir=$(MUTANT_DIR)/$$name; \
+	  mkdir -p $$dir/run/inputs; \
+	  cp -r rtl $$dir/golden; \
+	  if [ "$$harness" != "-" ]; then \
+	    patch -s --batch -d $$dir/golden -p2 < $(MUTANT_CASES)/$$harness.patch || { echo "$$name: $$harness does not apply"; status=1; continue; }; \
+	  fi; \
+	  cp -r $$dir/golden $$dir/mutant; \
+	  patch -s --batch -d $$dir/mutant -p2 < $(MUTANT_CASES)/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  $(GATESYN) ref --top $$top $(addprefix --lib ,$(MUTANT_LIBS)) \
+	      -o $$dir/run/inputs/reference.v $(patsubst rtl/%,$$dir/golden/%,$(RTL_FILES)) < /dev/null > $$dir/reference.log 2>&1 \
+	    || { echo "$$name: reference failed"; status=1; continue; }; \
+	  $(GATESYN) --top $$top $(addprefix --lib ,$(MUTANT_LIBS)) --threads $(THREADS) --same-polarity \
+	      --stages $$dir/run/inputs/stages -o $$dir/run/inputs/mutant.v \
+	      $(patsubst rtl/%,$$dir/mutant/%,$(RTL_FILES)) < /dev/null > $$dir/synth.log 2>&1 \
+	    || { echo "$$name: synthesis failed"; status=1; continue; }; \
+	  constants=""; \
+	  grep -q '^ *input scan_en;' $$dir/run/inputs/reference.v && constants="constants: {scan_en: 0}"; \
+	  { echo "input_paths:"; \
+	    echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	    echo "  - ['inputs/mutant.v', 'inputs/reference.v.boxes']"; \
+	    echo "verilog_design1_top: '$$top'"; \
+	    echo "verilog_design2_top: '$$top'"; \
+	    echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(MUTANT_LIBS),'$(file)'))]"; \
+	    echo "coarse_cells: true"; \
+	    echo "hints: ['inputs/stages']"; \
+	    if [ "$$reset" != "-" ]; then \
+	      echo "mode: reset"; \
+	      echo "reset: {$$reset: 1}"; \
+	      echo "reset_cycles: 1"; \
+	      echo "clock: [clk]"; \
+	    fi; \
+	    echo "$$constants"; \
+	    echo "clock_gates: as_enables"; \
+	    echo "budget_wall_s: 600"; \
+	    echo "threads: $(THREADS)"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: eqcheck.log"; } > $$dir/run/job.yaml; \
+	  result=0; (cd "$$(realpath $$dir/run)" && $(EQCHECK) --config job.yaml < /dev/null > run.log 2>&1) || result=$$?; \
+	  case "$$verdict:$$result" in \
+	    equivalent:0|different:1) echo "$$name ($$top): $$verdict as expected" ;; \
+	    *) echo "$$name ($$top): expected $$verdict, exit $$result"; tail -n 2 $$dir/run/run.log; status=1 ;; \
+	  esac; \
+	done < $(MUTANT_CASES)/cases.txt; \
+	exit $$status
+
 # SIMULATION
 POPPY_DIR := $(BUILD)/poppy
 
