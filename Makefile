@@ -385,6 +385,8 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	$(MAKE) --no-print-directory clock-report-slew-bad ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory bus-figures || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory cell-account || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest SIGNOFF_LOG=$(SIGNOFF_OUTPUT) || status=1; \
 	exit $$status
 

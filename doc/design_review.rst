@@ -137,3 +137,68 @@ covers it. Bench runs are named by their ``+test`` argument.
        are merged into the returned data by half.
      - ``events``: arrival in the cycle the prefetch is issued and in the
        next one, just after the queue empties
+
+Mutant survivors
+----------------
+
+Five draws of sign-off's mutants (the default and seeds 1 to 4) on the
+release 1.1 RTL left twenty survivors. Each reachable one is now caught by
+a check in a bench run. The others are proved unobservable by
+``make mutant-proofs`` or argued in the README, since they need a state
+that legal stimulus cannot reach. The run record of the five draws gives
+every survivor with its place and change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Draw, number
+     - Mutant
+     - Answered by
+   * - 4, 1
+     - Bank 3's uncorrectable flag stuck at 0
+     - ``ecc``: a double flip in every bank, counted and recorded
+   * - 3, 25
+     - ECC_LAST_METER ignores bank 3
+     - ``ecc``: ECC_LAST_METER after every flip and in every bank
+   * - 4, 6
+     - METER_PACKETS decode ignores address bit 7
+     - ``registers``: every unlisted low-page address reads 0
+   * - 1, 106
+     - Bank 3's newest profile index ignores the operation one cycle older
+     - ``registers``: a profile change 1 to 5 cycles before the meter's
+       refill, in every bank
+   * - 1, 97
+     - Queue 6 loses its last entry in a cycle without a take
+     - ``storm``: full queue in every bank, meters and drop counts against
+       the model
+   * - 0, 7
+     - Bank 3's SECDED match of one column fires on a double-error
+       syndrome
+     - Proof ``decode_syndrome_bit1_double``: only the data of a
+       double-error word changes, which the bank drops
+   * - 1, 12; 3, 98
+     - A register clock gate always enabled
+     - Proofs ``config_counter_gates_on`` and ``counter_gate_on``
+   * - 2, 94
+     - Pipe 3's update count bit 0 stuck at 1
+     - Unreachable: that count is the constant 1 (README)
+   * - 2, 101; 2, 106
+     - A pipeline valid bit without its reset
+     - Unreachable: the specified reset of at least 32 cycles flushes
+       them (README)
+   * - 0, 18; 0, 20; 0, 106; 2, 91; 2, 98
+     - Queue entry overflow and the latest-entry flags it clears
+     - Unreachable: a slot holds at most 36 of the 64 packets that
+       overflow needs (README)
+   * - 0, 97; 4, 98
+     - Register bridge start term
+     - Unreachable for a host that holds its request until acknowledged
+       (README)
+   * - 3, 15
+     - Event SRAM read clock inverted
+     - Unreachable: two event reads are at least 16 core cycles apart
+       (README)
+   * - 4, 29
+     - Queue take term ``slot_valid_q[0]`` stuck at 1
+     - Unreachable: the bank takes only from a valid head (README)
