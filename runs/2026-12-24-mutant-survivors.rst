@@ -77,10 +77,14 @@ Reachable survivors and their checks
 ------------------------------------
 
 Each check was written from the specification and is part of an existing
-run, so the bench still has twelve runs. With the mutant's select on, the
-bench binary built from the draw's mutated netlist fails at the line
-given; without it every run passes, in Verilator and in the simulator
-named in ``tools/``.
+run, so the bench still has twelve runs. In the second sign-off run of
+each draw the mutant is caught by the run named, at the line given, and
+the ``.cmd`` file beside its log repeats it, for draw 4's number 1::
+
+   bench0/test=ecc.sh +verilator+seed+1 +verilator+rand+reset+1 +test=ecc +period_ns=1 +signoff_mutant=1
+
+Without a mutant every run passes, in Verilator and in the simulator named
+in ``tools/``.
 
 .. list-table::
    :header-rows: 1
