@@ -198,7 +198,7 @@ left out, as they were when the views were written. Path delays keep the
 clock latency, because a Liberty arc cannot ignore it. Any difference in
 slack is then the model's error. The views hold the block's extracted
 delays as tables of slew and load, so what remains is interpolation at the
-5 fF load and rounding. In the release 1.1 run the largest difference was
+5 fF load and rounding. In the release 1.2 run the largest difference was
 0.52 ps at SS, 0.27 ps at TT and 0.26 ps at FF.
 
 The tolerance is 2 ps. That is about four times the worst difference
@@ -212,7 +212,7 @@ Clocks and resets
 
 * ``clk`` runs at 1.0 GHz and enters on M5 at the centre of the north
   edge. The block's tree starts at that pin. Its insertion delay at SS is
-  243.4 ps at SS (release 1.1 run). Its skew, 115.1 ps, counts the
+  243.4 ps at SS (release 1.2 run). Its skew, 115.1 ps, counts the
   header bus's entry register, clocked ahead on purpose; the other flops
   span 37.8 ps. The chip's tree must
   reach the pin earlier than the pipes' registers by the insertion delay,
@@ -308,7 +308,7 @@ its side of hold directly.
 * The parsers keep their 500 ps before ``hdr_in`` and the packet buffer
   its 500 ps after ``hdr_out``. The block's share of each end is now a few
   microns of wire and fixed by the floorplan rather than by where a flop
-  landed: in the release 1.1 run every ``hdr_in`` bit has at least +258.5 ps (median +265.8 ps) of
+  landed: in the release 1.2 run every ``hdr_in`` bit has at least +258.5 ps (median +265.8 ps) of
   setup slack at SS against the 500 ps input delay, and every ``hdr_out``
   bit at least
   +249.5 ps (median +303.1 ps) against the 500 ps output delay. With minimum delays of
@@ -316,7 +316,7 @@ its side of hold directly.
   at least +54.1 ps at the outputs.
 * The entry register is clocked ahead of the block's mean register
   arrival, by about 48 ps at FF and about 95 ps at SS (late arrivals against
-  the other flops' mean, release 1.1 run), so that ``hdr_in``'s hold
+  the other flops' mean, release 1.2 run), so that ``hdr_in``'s hold
   needs few buffers. Port budgets still count from the mean arrival, as
   the package SDCs state, and the views carry the early latency in their
   ``hdr_in`` arcs.
@@ -333,7 +333,7 @@ Supply
 The block's supply pins are its M9 straps, VDD and VSS side by side and
 1.6 um wide, a pair every 10.8 um, running north to south over the core.
 The chip's grid must strap onto all of them. The block's static drop was
-1.53% on VDD and 1.57% on VSS of 0.63 V at SS in the release 1.1 run,
+1.53% on VDD and 1.57% on VSS of 0.63 V at SS in the release 1.2 run,
 against a budget of 3% per rail. It was measured from ideal sources on
 the block's M9 straps, so it holds only when all straps are fed.
 
@@ -383,7 +383,7 @@ list. The chain list gives the lengths, traced on the package's netlist.
 Power
 -----
 
-The block takes 99.5 mW on the workload at SS in the release 1.1 run, of
+The block takes 99.5 mW on the workload at SS in the release 1.2 run, of
 which 75.7 mW is in the SRAM macros. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
 their timing and power are estimates as well. Their power is what their
 Liberty and the specification state (3 mW for each bank macro and 2 mW
@@ -399,22 +399,25 @@ None of these fails a check, but each bears on integration.
   drop are estimates.
 * The RTL check of the final netlist is not a full proof. The next states
   of 356 of 14,529 registers and 54 of 1,312 SRAM inputs rest on 64 random
-  runs of 20,000 cycles (release 1.1 run).
+  runs of 20,000 cycles (release 1.2 run).
 * The equivalence run pairs registers freely and holds ``scan_en`` at 0.
   The scan paths are covered by the shift simulation through all chains,
   not by equivalence.
-* Five mutants survive the release 1.1 run. Four change behaviour only in
-  a state that legal stimulus cannot reach (the queue's overflow arm, two
-  faults in the queues' latest-entry flags, and the bridge's idle state
-  stuck at 1); the fifth, a stuck bit in bank 3's SECDED syndrome match,
-  was not analysed. Three branches stay uncovered, among them the saturation of
-  a 32-bit register counter, which no bench run reaches.
+* Mutants: over five draws of the sign-off command's mutants check, every
+  survivor that legal stimulus can reach is caught by a bench check.
+  Three others are proved unobservable, and twelve are argued from states
+  that legal stimulus cannot reach (queue entry overflow, the host holding
+  its request, the length of the core reset). The project's run record of
+  the five draws lists them. Three branches stay uncovered, among them the
+  saturation of a 32-bit register counter, which no bench run reaches.
 * DRC ran on 58 of the die's 288 windows, as the sign-off command draws
   them. It does not judge 14 rules that stock blocks also break, and the
-  release 1.1 run found 39,771 markers in them. The chip's DRC of the merged
+  release 1.2 run found 39,771 markers in them. The chip's DRC of the merged
   layout will show them.
 * 480 of the 576 ``hdr_in`` bits carry one hold buffer between their
   port buffer and the entry flop. The entry stage is clocked as early as
   the 108 um wire from the tree's first level to the west band allows,
-  which leaves these bits a few picoseconds short of the flow's 20 ps hold
-  repair margin.
+  which left these bits a few picoseconds short of the flow's 20 ps hold
+  repair margin at the tree step. On the final layout the project's cell
+  account estimates at least +22.6 ps at FF for each of them without its
+  buffer.

@@ -11,21 +11,29 @@ list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
 
 ![Final layout after the ECO: bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout.png)
 
-**Release 1.1 is commit `ffc7276`.** `make signoff SIGNOFF_ARGS=--record
+**Release 1.2 is commit `5a1d0df`.** `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_CORES=8` from a clean checkout of that commit ended in SIGNOFF PASS:
-28 checks passed and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, and record, whose figures that run wrote to `runs/signoff.csv`). The same target
-built the hand-off package, and the package checks and every project check
-passed and failed on their bad inputs as intended. The run took 84
-minutes and is recorded in `runs/2026-12-24-release-1.1.rst`
-(`release-1.1` in `runs/runs.csv`). Release 1.1 holds the header bus's
-entry and exit registers in bands along the west and east core edges, each
-flop level with its pin. Release 1.0 was commit `cf0ebb2`, with the same
-RTL (`runs/2026-12-24-release-1.0.rst`). Chip integration starts from
-`doc/integration.rst`.
+28 checks passed and six had nothing to judge (frozen, antenna, rebuilt,
+levels, faults, and record, whose figures that run wrote to
+`runs/signoff.csv`). The same target built the hand-off package, and the
+package checks and every project check passed and failed on their bad
+inputs as intended. The run took 78 minutes and is recorded in
+`runs/2026-12-24-release-1.2.rst` (`release-1.2` in `runs/runs.csv`).
+Release 1.2 keeps the RTL, constraints and flow of release 1.1 and
+strengthens the bench, so that it catches every mutant survivor that legal
+stimulus can reach. Its layout is release 1.1's: the netlists, DEF and
+SPEF of the two runs are byte for byte the same, the GDS differs only in
+its header dates, and every sign-off figure but the bench's run time is
+equal. Release 1.1 was commit `ffc7276`, which registered the header bus at
+its edges (`runs/2026-12-24-release-1.1.rst`), and release 1.0 was commit
+`cf0ebb2` (`runs/2026-12-24-release-1.0.rst`), all three with the same RTL.
+The layout picture above was drawn from the release 1.1 run and matches
+the one drawn from the release 1.2 run pixel for pixel. Chip integration
+starts from `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run. Timing rests on the
+Every figure comes from the release 1.2 run. Timing rests on the
 typical-only SRAM views and is an estimate for paths through the macros.
 
 | Target | Specification | Measured | Status |
@@ -47,10 +55,10 @@ typical-only SRAM views and is an estimate for paths through the macros.
 | Routing, DRC | no marker | 0 router violations, 0 DRC markers in the judged rules, LVS pass | met |
 | Static IR drop | 3% per rail | 1.53% VDD, 1.57% VSS | met |
 | Power | reported | 99.5 mW on the workload at SS, 75.7 mW of it in the SRAMs | reported |
-| Hold repair | at its cause | 1,791 hold buffers after the tree and 7 in the ECO (2,699 and 2 in release 1.0); 480 on `hdr_in` (1,423 cells on the input paths in release 1.0) | done |
+| Hold repair | at its cause | 2,146 hold buffers: 1,791 after the tree, 348 after global routing, 7 in the ECO (release 1.1's record left out the 348); 480 on `hdr_in`, each of which the cell account estimates at +22.6 ps or more at FF without it | done |
 | Timing exceptions | each with a reason | 328 endpoints under exceptions | met |
 | Gate simulation | bench passes on every netlist | synthesized and final netlists pass | met |
-| Coverage, mutants | 90% lines and branches; sign-off's bars | 100% lines, 98.6% branches; 27/30 and 18/20 | met |
+| Coverage, mutants | 90% lines and branches; sign-off's bars | 100% lines, 98.6% branches; 27/30 and 18/20 in the default draw, none of whose five survivors legal stimulus can reach; every reachable survivor of five draws caught | met |
 | Scan | at most 16 chains | 16: 15 of 962 or 963 flops on `clk`, one of 81 on `reg_clk`; shift simulation passes on the final netlist | met |
 | Hand-off views | checked against the block | abstract, SS/TT/FF views within 0.52 ps (2 ps allowed), both SDCs stand alone | met |
 
@@ -105,15 +113,26 @@ moved away. The entry register is clocked from the tree's first level,
 ahead of the mean, so that `hdr_in` hold needs a third of the buffers it
 took in release 1.0.
 
+Closed in release 1.2: every mutant survivor that legal stimulus can
+reach, over five draws, is caught by a named bench check, and the others
+are proved or argued (`runs/2026-12-24-mutant-survivors.rst`, review
+table in `doc/design_review.rst`). The cell account of the release
+(`runs/2026-12-24-cell-account.rst`, `make cell-account`) gives cells and
+area by unit and class, the 10,080 inverters behind QN-only flops with
+about 3,080 cells that storing the complement could save, and the hold
+buffers by path class with their slack at FF without each buffer.
+
 Open: nothing in `signoff/pending`.
 
 Known weaknesses, none of which fails a check:
 
-* 480 of the 576 `hdr_in` bits still carry one hold buffer: the stage can
-  be clocked only some 40 ps ahead of the mean at FF, as far as the 108 um
-  wire from the tree's first level to the west band allows, which leaves
-  these bits a few picoseconds short of the flow's 20 ps hold repair
-  margin.
+* 480 of the 576 `hdr_in` bits still carry one hold buffer. The tree
+  step inserted them on its estimate, which put these bits a few
+  picoseconds short of the flow's 20 ps hold repair margin, since the
+  entry stage can be clocked only as early as the 108 um wire from the
+  tree's first level to the west band allows. On the final layout the
+  cell account estimates at least +22.6 ps at FF for each of them without
+  its buffer, so they may be more than the bits need.
 * The ECO mends clock nets that the extraction reads over 57 ps at SS by
   upsizing or splitting them; a split adds a buffer's delay to its
   branches, so the skew of the flops other than the entry register is
@@ -124,26 +143,35 @@ Known weaknesses, none of which fails a check:
   the bank queues (`sc_combine.sv`), which 8-deep queues cannot reach,
   since an entry waits about 9 cycles at most. The third is the saturation
   of a 32-bit register counter (`sc_regs.sv`), which no bench run reaches.
-* Five mutants survive the release 1.1 run. Four change behaviour only in
-  a state that legal stimulus cannot reach:
-  * the queue's overflow arm (above);
-  * two faults in the queues' latest-entry flags, which a slot loses only
-    when a join is refused for overflow;
-  * the register bridge's `state == IDLE` stuck at 1, which a host that
-    obeys the interface cannot observe.
+* Mutants that survive: over five draws of sign-off's mutants check (the
+  default and seeds 1 to 4) on this RTL, 20 survived the release 1.1
+  bench. The five that legal stimulus can reach are now caught by checks
+  in the `ecc`, `registers` and `storm` runs; a second run of the five
+  draws shows each caught. Of the other fifteen, three are proved
+  unobservable by `make mutant-proofs` (a SECDED match that acts only on
+  double-error words, whose data the bank drops, and two register clock
+  gates held on). Twelve are argued, since they need a state that legal
+  stimulus cannot reach:
+  * queue entry overflow and the latest-entry flags that only an overflow
+    clears (five mutants): a slot holds at most 36 of the 64 packets that
+    overflow needs, as a stress bench in the second pass showed;
+  * the register bridge's start term (two): the host holds its request and
+    data until acknowledged;
+  * the event SRAM's read clock inverted: two event reads are at least 16
+    core cycles apart, so the early read is never overtaken;
+  * the queue take's valid term stuck at 1: the bank takes only from a
+    valid head;
+  * pipe 3's update count bit 0 stuck at 1: that count is the constant 1;
+  * two valid bits without their reset: the specified reset of at least
+    32 cycles flushes them.
 
-  The fifth, new in this run's draw, is bit 1 of bank 3's SECDED syndrome
-  stuck at 1 in the decoder's column match (`sc_secded_decode.sv`, line
-  60). It was not analysed in this release and no test was added for it;
-  it is owed a better test.
-
-  Applied by hand to a copy of the RTL in the second pass, the overflow
-  and latest-entry faults each passed all twelve bench runs, and a stress
-  bench that aimed four pipes at one meter of a full queue reached 36
-  packets in a slot, against the 64 that overflow needs. Neither is kept
-  in the repository. Other draws had a reload of the suppression flags at a
-  meter write's completion and a SECDED decoder fault that acts only on
-  double errors survive.
+  A survivor of an earlier draw, the reload of the suppression flags at a
+  meter write's completion, is argued there too: a write's result is the
+  word that the register block sent, so the reload changes nothing.
+  `runs/2026-12-24-mutant-survivors.rst` lists each with its place,
+  change and argument, and `doc/design_review.rst` the check or proof that
+  answers it. The arguments are not proofs: proofs of the bank and the
+  combining stage alone did not finish in ten minutes.
 * The RTL check of the final netlist is not a full proof: the next states
   of 356 of 14,529 registers and 54 of 1,312 SRAM inputs rest on 64 random
   runs of 20,000 cycles.
@@ -178,7 +206,9 @@ utilization and outline, scan shift through every chain of the final
 netlist, the four-state reset check on the RTL and the final netlist, and
 skew, insertion delay and the slew at every clock pin of the final database
 at SS, TT and FF in both modes, each also on its bad input, and reports the
-header bus's port and crossing slacks (`make bus-figures`). It writes the
+header bus's port and crossing slacks (`make bus-figures`), runs the
+mutant proofs (`make mutant-proofs`) and the cell account
+(`make cell-account`). It writes the
 package's manifest last and exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. The block is flat, so no timing across levels is
 needed.
