@@ -341,3 +341,28 @@ clock-report-slew-bad:
 	worst=$$(sed -n 's/^worst [0-9.]* ps at //p' $$log); \
 	test $$status -ne 0 && grep -q '^FAIL: clock slew at SS in func: [0-9]* pins over' $$log && \
 	    test -n "$$worst" && grep -qxF "$$worst" $(CLOCK_WEAK)_pins.txt
+
+# REGISTER LOAD
+# The workload test on the RTL with a value-change dump of the core, reduced to
+# the cycles in which each register group changes and the cycles with each
+# SRAM enable high at a clock edge. LOAD_SOURCE is the checkout whose RTL and
+# bench run (a release's clean checkout), LOAD_NETLIST names the registers.
+LOAD_SOURCE ?= .
+LOAD_DIR ?= $(BUILD)/register_load
+LOAD_NETLIST ?= $(BUILD)/signoff/saurashtra_sc/layout/final.v
+LOAD_TEST ?= +test=workload
+
+.PHONY: register-load
+register-load:
+	mkdir -p $(LOAD_DIR)
+	cd $(LOAD_SOURCE) && $(POPPY) sim --top $(BENCH_TOP) --top register_load_dump --seed 1 \
+	    --timescale $(BENCH_TIMESCALE) $(addprefix -I ,$(RTL_INCLUDES)) -v $(KIT_SEQ_MODEL) \
+	    $(RTL_FILES) $(BENCH_FILES) $(abspath tests/register_load_dump.sv) \
+	    $(LOAD_TEST) +period_ns=$(CLOCK_PERIOD_NS) +vcd_arrays +dump=$(abspath $(LOAD_DIR))/workload.vcd \
+	    > $(abspath $(LOAD_DIR))/workload.log 2>&1 || { tail -n 20 $(abspath $(LOAD_DIR))/workload.log; exit 1; }
+	tail -n 1 $(LOAD_DIR)/workload.log | grep -qx 'BENCH PASS' || { tail -n 5 $(LOAD_DIR)/workload.log; exit 1; }
+	$(PYTHON) scripts/register_load.py --vcd $(LOAD_DIR)/workload.vcd --netlist $(LOAD_NETLIST) \
+	    --run "RTL of $$(git -C $(LOAD_SOURCE) rev-parse --short HEAD), $(LOAD_TEST) seed 1, simulator $$($(POPPY) --version)" \
+	    > $(LOAD_DIR)/register_load.tsv
+	rm $(LOAD_DIR)/workload.vcd
+	@echo "register loads in $(LOAD_DIR)/register_load.tsv"
