@@ -390,6 +390,19 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	$(MAKE) --no-print-directory handoff-manifest SIGNOFF_LOG=$(SIGNOFF_OUTPUT) || status=1; \
 	exit $$status
 
+# POWER ACCOUNT
+# Power of the sign-off run by class, unit, register group and SRAM, with the
+# register loads of the same workload on the RTL. Reads POWER_BUILD, a build
+# folder after make signoff, and the table of make register-load.
+POWER_BUILD ?= $(BUILD)
+
+.PHONY: power-account
+power-account:
+	mkdir -p $(LOAD_DIR)
+	$(PYTHON) scripts/power_account.py $(POWER_BUILD) --load $(LOAD_DIR)/register_load.tsv \
+	  > $(LOAD_DIR)/power_account.rst
+	@echo "tables in $(LOAD_DIR)/power_account.rst"
+
 # HEADER BUS FIGURES
 # Port and crossing slacks of the 576 bus bits from the sign-off run's
 # per-endpoint facts, and the cells on each bit's paths in the final DEF: a

@@ -981,6 +981,7 @@ class Absorption:
         self.claimed = {}        # inverter -> method
         self.changed = {}        # gate -> (new master, complemented pins)
         self.flipped = set()     # flops that store the complement
+        self.flip_detail = {}    # flipped flop -> (D side, QN inverters)
         self.pinned = set()      # flops whose QN polarity a decision relies on
         self.area = Counter()
         self.swaps = Counter()
@@ -1014,6 +1015,18 @@ class Absorption:
                 return None
             net = next(iter(design.input_nets(driver[0]).values()))
         return None
+
+    def complement_source(self, net):
+        """The inverter that complement(net) found, and the flop whose QN
+        feeds it if any."""
+        design = self.design
+        while design.kind[design.driver[net][0]] == "buffer":
+            net = next(iter(design.input_nets(design.driver[net][0]).values()))
+        inverter = design.driver[net][0]
+        source = design.driver.get(next(iter(design.input_nets(inverter).values())))
+        if source and source[0] != "<port>" and design.kind[source[0]] == "flop":
+            return f"inverter {inverter} on QN of {source[0]}"
+        return f"inverter {inverter}"
 
     def pin_sources(self, nets):
         for net in nets:
@@ -1081,6 +1094,11 @@ class Absorption:
                 self.flipped.discard(flop)
                 continue
             self.pinned.add(flop)
+            if complement is not None:
+                d_side = self.complement_source(d_net) + (", removed" if removed else "")
+            else:
+                d_side = f"{design.master[source]} to {swap[0]}"
+            self.flip_detail[flop] = (d_side, inverters)
             for inverter in inverters:
                 self.claimed[inverter] = "store inverted"
                 self.area["store inverted"] += self.library.area(design.master[inverter])
@@ -1409,7 +1427,7 @@ def hold_report(args, final, classes, lines):
 
 # REPORT
 
-def inverter_section(synth, final, synth_units, library, lines):
+def inverter_section(synth, final, synth_units, library, lines, store_list=None):
     found = qn_inverters(synth)
     combos = {inverter: inverter_loads(synth, inverter) for inverter in found}
     groups = {inverter: load_group(combo) for inverter, combo in combos.items()}
@@ -1437,6 +1455,8 @@ def inverter_section(synth, final, synth_units, library, lines):
     absorption.store_inverted()
     absorption.receiving_gates()
     absorption.shared()
+    if store_list:
+        write_store_inverted(store_list, synth, synth_units, absorption)
     methods = ("store inverted", "receiving gates", "double inversion", "shared")
     method_of = {inverter: absorption.claimed[inverter].split(",")[0] for inverter in absorption.claimed}
     on_qn = Counter(method_of[inverter] for inverter in found if inverter in method_of)
@@ -1504,6 +1524,36 @@ def inverter_section(synth, final, synth_units, library, lines):
                  + ", ".join(f"{master} {count}" for master, count in masters.most_common(6)) + ", ...")
 
 
+FLOP_NAME = re.compile(r"^(.*?)((?:\[\d+\])*)\$_\w+_$")
+
+
+def register_bit(flop):
+    """RTL register and bit of a synthesized flop: the last index is the bit,
+    any before it belong to the register (history_word[0] bit 5)."""
+    match = FLOP_NAME.match(flop)
+    if not match:
+        raise AccountError(f"flop {flop}: no RTL register in its name")
+    indices = re.findall(r"\[(\d+)\]", match.group(2))
+    if not indices:
+        return match.group(1), ""
+    return match.group(1) + "".join(f"[{index}]" for index in indices[:-1]), indices[-1]
+
+
+def write_store_inverted(path, synth, synth_units, absorption):
+    rows = []
+    for flop, (d_side, inverters) in absorption.flip_detail.items():
+        register, bit = register_bit(flop)
+        drives = sorted({kind for inverter in inverters for kind in inverter_loads(synth, inverter).split(" + ")})
+        rows.append((synth_units[flop], register, int(bit) if bit else -1, flop, bit, d_side,
+                     " ".join(sorted(inverters)), " + ".join(drives)))
+    order = {unit: index for index, unit in enumerate(unit_order({row[0] for row in rows}))}
+    rows.sort(key=lambda row: (order[row[0]], row[1], row[2]))
+    with open(path, "w") as stream:
+        stream.write("instance\tregister\tbit\tunit\td_side\tqn_inverters\tqn_drives\n")
+        for unit, register, _, flop, bit, d_side, inverters, drives in rows:
+            stream.write(f"{flop}\t{register}\t{bit}\t{unit}\t{d_side}\t{inverters}\t{drives}\n")
+
+
 def several_table(columns):
     counts = {name: Counter(combo for combo in combos.values() if " + " in combo) for name, combos in columns.items()}
     keys = sorted(set().union(*counts.values()),
@@ -1531,6 +1581,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", default=None, help="folder for the timing session's files")
     parser.add_argument("--detail", help="write one line for each hold buffer here")
+    parser.add_argument("--store-inverted-list", metavar="FILE",
+                        help="write one line for each flop that could store the complement here")
     args = parser.parse_args()
     if args.router and not (args.spef and args.sdc):
         parser.error("--router needs --spef and --sdc")
@@ -1600,7 +1652,7 @@ def main():
         lines.append("Clock tree cells by name: " + ", ".join(f"{name} {count}" for name, count
                                                               in sorted(tree_names.items())) + ".")
 
-        inverter_section(synth, final, synth_units, library, lines)
+        inverter_section(synth, final, synth_units, library, lines, args.store_inverted_list)
         if args.work is None:
             args.work = tempfile.mkdtemp(prefix="cell_account_")
         hold_report(args, final, final_classes, lines)
