@@ -1,6 +1,6 @@
 # HEADER BUS BANDS
 # The bus's entry register (u_hdr.entry_q) stands in a band along the west
-# core edge and its exit register (u_hdr.exit_q) in one along the east edge,
+# core edge and its exit register (u_hdr.exit_q_n) in one along the east edge,
 # each flop in the row level with its own pin, before global placement. The
 # placer then draws the port buffers and the inverters on QN to the flops,
 # and the crossing from entry to exit is the only long wire of the bus.
@@ -47,13 +47,13 @@ foreach inst [$block getInsts] {
 }
 
 # FLOPS BY QUERY
-set stages [dict create entry_q {} exit_q {}]
+set stages [dict create entry_q {} exit_q_n {}]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_hdr\.(entry_q|exit_q)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
+  if {[regexp {^u_hdr\.(entry_q|exit_q_n)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
     dict set stages $stage $bit $inst
   }
 }
-foreach stage {entry_q exit_q} {
+foreach stage {entry_q exit_q_n} {
   if {[dict size [dict get $stages $stage]] != 576} {
     utl::error FLW 951 "Expected 576 u_hdr.$stage flops, found [dict size [dict get $stages $stage]]."
   }
@@ -64,7 +64,7 @@ set farthest 0
 set row_bits [dict create W {} E {}]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [$row_height dy]
-foreach {stage port side} {entry_q hdr_in W exit_q hdr_out E} {
+foreach {stage port side} {entry_q hdr_in W exit_q_n hdr_out E} {
   for {set bit 0} {$bit < 576} {incr bit} {
     set inst [dict get $stages $stage $bit]
     set master [$inst getMaster]

@@ -16,7 +16,7 @@ set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_hdr\.(entry_q|exit_q)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
+  if {[regexp {^u_hdr\.(entry_q|exit_q_n)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
     dict set flops $stage $bit $inst
   }
 }
@@ -35,7 +35,7 @@ foreach {port side} {hdr_in W hdr_out E} {
     }
     set buffer [lindex $cells 0]
     # The row of the bit's flop, which bus_bands.tcl chose.
-    set stage [expr {$side eq "W" ? "entry_q" : "exit_q"}]
+    set stage [expr {$side eq "W" ? "entry_q" : "exit_q_n"}]
     if {![dict exists $flops $stage $bit]} {
       utl::error FLW 956 "No flop found for $port\[$bit\]."
     }

@@ -114,6 +114,7 @@ module saurashtra_sc
   sc_decide u_decide (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc_meter    (desc_meter),
     .desc_length   (desc_length),
@@ -130,6 +131,7 @@ module saurashtra_sc
   sc_combine u_combine (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .charge_valid   (charge_valid),
     .charge_meter   (charge_meter),
     .charge_length  (charge_length),

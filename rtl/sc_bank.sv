@@ -131,6 +131,7 @@ module sc_bank
 
   sc_ram_128x64 u_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (a_take),
     .read_address  (a_entry),
     .write_enable  (ram_write),
@@ -190,13 +191,15 @@ module sc_bank
   assign r_hit      = |r_match;
 
   // STAGE P1
+  // Registers named _n hold the complement. The library has only QN flops,
+  // so their QN pin gives the true value without an inverter.
   logic        p1_clk;
   operation_t  p1_operation;
-  word_t       p1_word;
+  word_t       p1_word_n;
   logic [4:0]  p1_match;
-  logic        p1_single_error;
+  logic        p1_single_error_n;
   logic        p1_double_error;
-  logic [25:0] p1_payload;
+  logic [25:0] p1_payload_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,13 +219,13 @@ module sc_bank
   // A register write takes its own data in place of the read word. It still
   // counts the errors of that read, but never takes a bypassed word.
   always_ff @(posedge p1_clk) begin
-    p1_operation    <= r_operation;
-    p1_entry        <= r_entry;
-    p1_word         <= (r_operation == WRITE) ? r_payload : r_corrected;
-    p1_match        <= (r_operation == WRITE) ? 5'b0 : r_match;
-    p1_single_error <= r_single_error & ~r_hit;
-    p1_double_error <= r_double_error & ~r_hit;
-    p1_payload      <= r_payload[25:0];
+    p1_operation      <= r_operation;
+    p1_entry          <= r_entry;
+    p1_word_n         <= ~((r_operation == WRITE) ? r_payload : r_corrected);
+    p1_match          <= (r_operation == WRITE) ? 5'b0 : r_match;
+    p1_single_error_n <= ~(r_single_error & ~r_hit);
+    p1_double_error   <= r_double_error & ~r_hit;
+    p1_payload_n      <= ~r_payload[25:0];
   end
 
   logic        p1_kill;
@@ -245,7 +248,7 @@ module sc_bank
     end else if (p1_kill) begin
       p1_index = '0;
     end else begin
-      p1_index = p1_word[PROFILE_MSB:PROFILE_LSB];
+      p1_index = ~p1_word_n[PROFILE_MSB:PROFILE_LSB];
     end
   end
 
@@ -279,11 +282,11 @@ module sc_bank
   always_ff @(posedge p2_clk) begin
     p2_operation    <= p1_operation;
     p2_entry        <= p1_entry;
-    p2_word         <= p1_word;
+    p2_word         <= ~p1_word_n;
     p2_match        <= p1_match;
-    p2_single_error <= p1_single_error;
+    p2_single_error <= ~p1_single_error_n;
     p2_double_error <= p1_double_error;
-    p2_payload      <= p1_payload;
+    p2_payload      <= ~p1_payload_n;
     p2_index        <= p1_index;
   end
 
@@ -366,12 +369,12 @@ module sc_bank
   // STAGE C
   logic        c_clk;
   logic        c_from_w;
-  word_t       c_pre_word;
+  word_t       c_pre_word_n;
   logic        c_charge;
   logic        c_refill;
-  logic        c_access;
-  logic        c_single_error;
-  logic        c_double_error;
+  logic        c_access_n;
+  logic        c_single_error_n;
+  logic        c_double_error_n;
   logic [20:0] c_byte_addend;
   logic        c_byte_carry;
   logic [12:0] c_packet_addend;
@@ -393,29 +396,29 @@ module sc_bank
   );
 
   always_ff @(posedge c_clk) begin
-    c_entry         <= p2_entry;
-    c_index         <= p2_index;
-    c_from_w        <= p2_match[0];
-    c_pre_word      <= p2_base;
-    c_charge        <= (p2_operation == CHARGE) & ~p2_kill;
-    c_refill        <= (p2_operation == REFILL) & ~p2_kill;
-    c_access        <= (p2_operation == READ) | (p2_operation == WRITE);
-    c_single_error  <= p2_single_error;
-    c_double_error  <= p2_double_error;
-    c_byte_addend   <= p2_byte_addend;
-    c_byte_carry    <= p2_byte_carry;
-    c_packet_addend <= p2_packet_addend;
-    c_packet_carry  <= p2_packet_carry;
+    c_entry          <= p2_entry;
+    c_index          <= p2_index;
+    c_from_w         <= p2_match[0];
+    c_pre_word_n     <= ~p2_base;
+    c_charge         <= (p2_operation == CHARGE) & ~p2_kill;
+    c_refill         <= (p2_operation == REFILL) & ~p2_kill;
+    c_access_n       <= ~((p2_operation == READ) | (p2_operation == WRITE));
+    c_single_error_n <= ~p2_single_error;
+    c_double_error_n <= ~p2_double_error;
+    c_byte_addend    <= p2_byte_addend;
+    c_byte_carry     <= p2_byte_carry;
+    c_packet_addend  <= p2_packet_addend;
+    c_packet_carry   <= p2_packet_carry;
   end
 
   // Profile register. The burst and resume levels are taken as distances
   // from the rate, so stage C finds both limits with one add each.
   logic        profile_clk;
-  logic [23:0] c_byte_burst;
+  logic [23:0] c_byte_burst_n;
   logic [24:0] c_byte_burst_gap;
   logic [24:0] c_byte_resume_gap;
   logic        c_byte_burst_releases;
-  logic [19:0] c_packet_burst;
+  logic [19:0] c_packet_burst_n;
   logic [20:0] c_packet_burst_gap;
   logic [20:0] c_packet_resume_gap;
   logic        c_packet_burst_releases;
@@ -428,11 +431,11 @@ module sc_bank
   );
 
   always_ff @(posedge profile_clk) begin
-    c_byte_burst            <= byte_burst;
+    c_byte_burst_n          <= ~byte_burst;
     c_byte_burst_gap        <= 25'(byte_rate_integer) - 25'(byte_burst);
     c_byte_resume_gap       <= 25'(byte_rate_integer) - 25'(byte_resume);
     c_byte_burst_releases   <= byte_burst >= byte_resume;
-    c_packet_burst          <= packet_burst;
+    c_packet_burst_n        <= ~packet_burst;
     c_packet_burst_gap      <= 21'(packet_rate_integer) - 21'(packet_burst);
     c_packet_resume_gap     <= 21'(packet_rate_integer) - 21'(packet_resume);
     c_packet_burst_releases <= packet_burst >= packet_resume;
@@ -457,7 +460,7 @@ module sc_bank
   logic        c_byte_changed;
   logic        c_packet_changed;
 
-  assign c_base = c_from_w ? w_word : c_pre_word;
+  assign c_base = c_from_w ? w_word : ~c_pre_word_n;
 
   // Byte bucket
   assign c_bytes     = {c_base[BYTES_MSB], c_base[BYTES_MSB:BYTES_LSB]};
@@ -489,8 +492,8 @@ module sc_bank
       c_word[PACKET_SUPP]             = c_base[PACKET_SUPP] | packet_sum[23];
     end
     if (c_refill) begin
-      c_word[BYTES_MSB:BYTES_LSB]     = byte_clamp ? 27'(c_byte_burst) : byte_sum[26:0];
-      c_word[PACKETS_MSB:PACKETS_LSB] = packet_clamp ? 23'(c_packet_burst) : packet_sum[22:0];
+      c_word[BYTES_MSB:BYTES_LSB]     = byte_clamp ? {3'b0, ~c_byte_burst_n} : byte_sum[26:0];
+      c_word[PACKETS_MSB:PACKETS_LSB] = packet_clamp ? {3'b0, ~c_packet_burst_n} : packet_sum[22:0];
       c_word[BYTE_SUPP]               = c_base[BYTE_SUPP] & ~byte_release;
       c_word[PACKET_SUPP]             = c_base[PACKET_SUPP] & ~packet_release;
     end
@@ -528,9 +531,9 @@ module sc_bank
     w_word           <= c_word;
     w_byte_changed   <= c_byte_changed;
     w_packet_changed <= c_packet_changed;
-    w_access         <= c_access;
-    w_single_error   <= c_single_error;
-    w_double_error   <= c_double_error;
+    w_access         <= ~c_access_n;
+    w_single_error   <= ~c_single_error_n;
+    w_double_error   <= ~c_double_error_n;
   end
 
   // SRAM write. The initialization sweep writes the reset word, which

@@ -4,6 +4,7 @@ module sc_combine
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic [PIPES-1:0]       charge_valid,
   input  logic [39:0]            charge_meter,
@@ -103,10 +104,22 @@ module sc_combine
 
     // The update counts are registered per bank so that the join adders do
     // not wait for a broadcast across the queue row. These copies must
-    // survive synthesis.
-    always_ff @(posedge clk) begin
-      update_packets_q <= merged_packets;
-      update_bytes_q   <= merged_bytes;
+    // survive synthesis. Each pipe's copy is read only while its arrival bit
+    // is set, so it is clocked only when that bit is loaded with 1.
+    for (genvar p = 0; p < PIPES; p++) begin : g_update
+      logic update_clk;
+
+      sc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (leader[p] & bank_select[p][b]),
+        .test_enable (scan_en),
+        .gated_clk   (update_clk)
+      );
+
+      always_ff @(posedge update_clk) begin
+        update_packets_q[p] <= merged_packets[p];
+        update_bytes_q[p]   <= merged_bytes[p];
+      end
     end
 
     // Joins
@@ -278,8 +291,47 @@ module sc_combine
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
+    // SLOT CLOCK GATES
+    // A slot's fields are read only while it is valid, so an empty slot is
+    // clocked only when it may be filled. With count c and n arrivals, new
+    // entries land in slots below c + n, and slot j - n is valid exactly when
+    // c > j - n. The enable is taken from registers alone and covers every
+    // placement, joins and takes included.
+    logic [2:0]             arrivals;
+    logic [PIPES:1]         arrivals_at_least;
+    logic [QUEUE_DEPTH+PIPES-1:0] valid_below;   // slot_valid_q above PIPES ones
+
+    always_comb begin
+      arrivals = '0;
+      for (int p = 0; p < PIPES; p++) begin
+        arrivals = arrivals + 3'(arrive_q[p]);
+      end
+      for (int n = 1; n <= PIPES; n++) begin
+        arrivals_at_least[n] = arrivals >= 3'(n);
+      end
+    end
+
+    assign valid_below = {slot_valid_q, {PIPES{1'b1}}};
+
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_slot
+      logic slot_enable;
+      logic slot_clk;
+
+      always_comb begin
+        slot_enable = slot_valid_q[j];
+        for (int n = 1; n <= PIPES; n++) begin
+          slot_enable = slot_enable | (arrivals_at_least[n] & valid_below[j-n+PIPES]);
+        end
+      end
+
+      sc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_enable),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
         slot_latest_q[j]  <= occupied[j] ? moved_latest[j] : 1'b1;
         slot_entry_q[j]   <= occupied[j] ? moved_entry[j] : new_entry[j];
         slot_packets_q[j] <= occupied[j] ? moved_packets[j] : 6'(new_packets[j]);

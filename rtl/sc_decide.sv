@@ -4,6 +4,7 @@ module sc_decide
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic [PIPES-1:0]      desc_valid,
   input  logic [39:0]           desc_meter,
@@ -47,7 +48,16 @@ module sc_decide
     logic [PIPES-1:0]      result_q;
 
     // Suppression flops
-    always_ff @(posedge clk) begin
+    logic state_clk;
+
+    sc_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (rst | slice_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (rst) begin
         state_q <= '0;
       end else if (slice_write[b]) begin
@@ -93,7 +103,7 @@ module sc_decide
   // LOOKUP STAGE
   logic [PIPES-1:0]        lookup_valid_q;
   logic [PIPES-1:0][9:0]   lookup_meter_q;
-  logic [PIPES-1:0][13:0]  lookup_length_q;
+  logic [PIPES-1:0][13:0]  lookup_length_n;   // complement, for the QN-only flops
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,7 +115,7 @@ module sc_decide
 
   always_ff @(posedge clk) begin
     lookup_meter_q  <= input_meter_q;
-    lookup_length_q <= input_length_q;
+    lookup_length_n <= ~input_length_q;
   end
 
   // DECISION STAGE
@@ -130,7 +140,7 @@ module sc_decide
 
   always_ff @(posedge clk) begin
     charge_meter  <= lookup_meter_q;
-    charge_length <= lookup_length_q;
+    charge_length <= ~lookup_length_n;
   end
 
   // OUTPUT REGISTER

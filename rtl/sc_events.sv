@@ -4,10 +4,10 @@ module sc_events
 (
   input  logic                             clk,
   input  logic                             rst,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                             scan_en,     // no clock gate here
+  input  logic                             scan_en,
 
   input  logic [BANKS-1:0]                 event_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BANKS-1:0][EVENT_BITS-1:0] event_data,  // valid and time bits unused
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                       lost_increment,
@@ -158,11 +158,18 @@ module sc_events
   assign event_count = count_q;
 
   // BANK BUFFERS
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (store[b]) begin
-        buffer_data_q[b] <= {event_data[b][EVENT_BITS-2:STAMP_BITS], cycle_q};
-      end
+  for (genvar b = 0; b < BANKS; b++) begin : g_buffer
+    logic buffer_clk;
+
+    sc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store[b]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_data_q[b] <= {event_data[b][EVENT_BITS-2:STAMP_BITS], cycle_q};
     end
   end
 
@@ -211,6 +218,7 @@ module sc_events
 
   sc_ram_64x64 u_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (prefetch),
     .read_address  (next_word),
     .write_enable  (take_first),

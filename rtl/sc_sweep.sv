@@ -62,28 +62,28 @@ module sc_sweep
   // PROFILE TABLE
   logic [PROFILE_BITS-1:0] profile_table [PROFILES];
 
+  // One clock gate per profile field, so that a field write needs no
+  // select in front of each flop.
   for (genvar p = 0; p < PROFILES; p++) begin : g_profile
-    logic                    gated_clk;
-    logic [PROFILE_BITS-1:0] profile_q;  // no reset
+    logic [PROFILE_BITS-1:0] profile_q;
 
-    sc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (profile_write && profile_select == 5'(p)),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      localparam int WIDTH = f < 3 ? 24 : 20;
+      logic             gated_clk;
+      logic [WIDTH-1:0] field_q;  // no reset
 
-    always_ff @(posedge gated_clk) begin
-      for (int f = 0; f < 3; f++) begin
-        if (profile_field == 3'(f)) begin
-          profile_q[FIELD_LSB[f] +: 24] <= profile_wdata;
-        end
+      sc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (profile_write && profile_select == 5'(p) && profile_field == 3'(f)),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        field_q <= profile_wdata[WIDTH-1:0];
       end
-      for (int f = 3; f < FIELDS; f++) begin
-        if (profile_field == 3'(f)) begin
-          profile_q[FIELD_LSB[f] +: 20] <= profile_wdata[19:0];
-        end
-      end
+
+      assign profile_q[FIELD_LSB[f] +: WIDTH] = field_q;
     end
 
     assign profile_table[p] = profile_q;

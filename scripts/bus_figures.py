@@ -20,7 +20,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan  # noqa: E402
 
 BITS = 576
-FLOP = re.compile(r"u_hdr\.(entry_q|exit_q)\[(\d+)\]")
+FLOP = re.compile(r"u_hdr\.(entry_q|exit_q_n)\[(\d+)\]")
 
 
 class FigureError(Exception):
@@ -52,9 +52,9 @@ def bus_slacks(slacks):
                 and start.startswith("hdr_in["):
             figures[("hdr_in", kind)].append((value, start))
         elif kind in ("output setup", "output hold") and end.startswith("hdr_out[") and start_flop \
-                and start_flop.group(1) == "exit_q":
+                and start_flop.group(1) == "exit_q_n":
             figures[("hdr_out", kind.split()[1])].append((value, end))
-        elif kind in ("setup", "hold") and end_flop and end_flop.group(1) == "exit_q" and end.endswith("/D") \
+        elif kind in ("setup", "hold") and end_flop and end_flop.group(1) == "exit_q_n" and end.endswith("/D") \
                 and start_flop and start_flop.group(1) == "entry_q" and start_flop.group(2) == end_flop.group(2):
             figures[("crossing", kind)].append((value, f"bit {end_flop.group(2)}"))
     return figures
@@ -122,7 +122,7 @@ def path_cells(layout):
         for inst in chain[:-1]:
             masters["input"][components[inst]["master"]] += 1
         # entry QN to exit D.
-        chain, net = [], pin_nets[(flops[("exit_q", bit)], "D")]
+        chain, net = [], pin_nets[(flops[("exit_q_n", bit)], "D")]
         while True:
             inst, pin = driver(net)
             if inst == flops[("entry_q", bit)]:
@@ -142,7 +142,7 @@ def path_cells(layout):
         while True:
             path_nets["output"].add(net)
             inst, pin = driver(net)
-            if inst == flops[("exit_q", bit)]:
+            if inst == flops[("exit_q_n", bit)]:
                 break
             if inst == "PIN":
                 raise FigureError(f"output path of bit {bit} starts at a port")

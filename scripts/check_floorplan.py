@@ -388,7 +388,7 @@ def check_chains(check, layout):
 # from the pin to the cell's centre.
 ROW_HEIGHT = 0.27
 LEVEL_ROWS = 2
-BUS_STAGES = (("hdr_in", "entry_q", "W"), ("hdr_out", "exit_q", "E"))
+BUS_STAGES = (("hdr_in", "entry_q", "W"), ("hdr_out", "exit_q_n", "E"))
 
 
 def median(values):
@@ -407,7 +407,7 @@ def check_bus(check, layout, masters, settings):
 
     flops = {}
     for name in components:
-        match = re.match(r"u_hdr\.(entry_q|exit_q)\[(\d+)\]", name)
+        match = re.match(r"u_hdr\.(entry_q|exit_q_n)\[(\d+)\]", name)
         if match:
             flops[(match.group(1), int(match.group(2)))] = name
 
