@@ -366,3 +366,77 @@ register-load:
 	    > $(LOAD_DIR)/register_load.tsv
 	rm $(LOAD_DIR)/workload.vcd
 	@echo "register loads in $(LOAD_DIR)/register_load.tsv"
+
+# POLARITY PROOFS
+# Each case applies one patch to a copy of the RTL, which turns registers that
+# store the complement back into plain ones, and compares the patched module,
+# synthesised, with the reference of the unpatched one from a reset (none for
+# a module without one). Paired registers pair one to one and may hold the
+# complement. Free ones are for a case that also takes out a clock gate.
+# The patched side keeps every register, because a register that synthesis
+# merges has no partner and a paired proof stops there.
+POLARITY_CASES := tests/cases/polarity
+POLARITY_DIR := $(BUILD)/polarity_proofs
+POLARITY_LIBS := $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
+POLARITY_WALL_S ?= 1200
+
+.PHONY: polarity-proofs
+polarity-proofs: $(LIB_DIR)/lib.mk
+	rm -rf $(POLARITY_DIR)
+	mkdir -p $(POLARITY_DIR)
+	status=0; count=0; \
+	while read -r name top reset registers verdict; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  case "$$registers" in paired|free) ;; *) echo "$$name: registers must be paired or free"; status=1; continue ;; esac; \
+	  dir=$(POLARITY_DIR)/$$name; \
+	  mkdir -p $$dir/run/inputs; \
+	  cp -r rtl $$dir/golden; \
+	  cp -r rtl $$dir/patched; \
+	  patch -s --batch -d $$dir/patched -p2 < $(POLARITY_CASES)/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  $(GATESYN) ref --top $$top $(addprefix --lib ,$(POLARITY_LIBS)) \
+	      -o $$dir/run/inputs/reference.v $(patsubst rtl/%,$$dir/golden/%,$(RTL_FILES)) < /dev/null > $$dir/reference.log 2>&1 \
+	    || { echo "$$name: reference failed"; status=1; continue; }; \
+	  $(GATESYN) -e "set_thread_count $(THREADS)" "read_liberty $(POLARITY_LIBS)" \
+	      "read_rtl -top $$top $(patsubst rtl/%,$$dir/patched/%,$(RTL_FILES))" \
+	      "set_design_rules -same_polarity" "set_register_policy keep" "set_keep_registers" \
+	      "synthesize -stages $$dir/run/inputs/stages" "write_netlist $$dir/run/inputs/patched.v" \
+	      < /dev/null > $$dir/synth.log 2>&1 \
+	    || { echo "$$name: synthesis failed"; status=1; continue; }; \
+	  constants=""; \
+	  grep -q '^ *input scan_en;' $$dir/run/inputs/reference.v && constants="constants: {scan_en: 0}"; \
+	  { echo "input_paths:"; \
+	    echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	    echo "  - ['inputs/patched.v', 'inputs/reference.v.boxes']"; \
+	    echo "verilog_design1_top: '$$top'"; \
+	    echo "verilog_design2_top: '$$top'"; \
+	    echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach file,$(POLARITY_LIBS),'$(file)'))]"; \
+	    echo "coarse_cells: true"; \
+	    echo "hints: ['inputs/stages']"; \
+	    if [ "$$registers" = paired ]; then \
+	      echo "registers: paired"; \
+	      echo "polarity: either"; \
+	      echo "controls: plain"; \
+	    fi; \
+	    if [ "$$reset" != "-" ]; then \
+	      echo "mode: reset"; \
+	      echo "reset: {$$reset: 1}"; \
+	      echo "reset_cycles: 1"; \
+	    fi; \
+	    echo "clock: [clk]"; \
+	    echo "$$constants"; \
+	    echo "clock_gates: as_enables"; \
+	    echo "budget_wall_s: $(POLARITY_WALL_S)"; \
+	    echo "threads: $(THREADS)"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: eqcheck.log"; } > $$dir/run/job.yaml; \
+	  start=$$(date +%s); \
+	  result=0; (cd "$$(realpath $$dir/run)" && $(EQCHECK) --config job.yaml < /dev/null > run.log 2>&1) || result=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  case "$$verdict:$$result" in \
+	    equivalent:0|different:1) echo "$$name ($$top): $$verdict as expected, $$seconds s" ;; \
+	    *) echo "$$name ($$top): expected $$verdict, exit $$result, $$seconds s"; tail -n 2 $$dir/run/run.log; status=1 ;; \
+	  esac; \
+	done < $(POLARITY_CASES)/cases.txt; \
+	test $$count -gt 0 || { echo "no cases in $(POLARITY_CASES)/cases.txt"; status=1; }; \
+	exit $$status
