@@ -440,3 +440,51 @@ polarity-proofs: $(LIB_DIR)/lib.mk
 	done < $(POLARITY_CASES)/cases.txt; \
 	test $$count -gt 0 || { echo "no cases in $(POLARITY_CASES)/cases.txt"; status=1; }; \
 	exit $$status
+
+# CLOCK GATE REPORT
+# Each clock gate of a routed database with its registers, its distance to
+# them, its clock arrival against theirs and its enable slack, at SS with the
+# layout's SPEF: a report for the run record, not a check.
+GATE_DIR := $(BUILD)/clock_gates
+
+.PHONY: gate-report
+gate-report:
+	@test -f "$(ODB)" -a -f "$(GATE_SPEF)" || { echo "gate-report needs ODB=<routed database> GATE_SPEF=<its SPEF>"; exit 1; }
+	mkdir -p $(GATE_DIR)
+	GATE_LIBS="$(LIB_SS) $(MACRO_LIBS)" GATE_ODB=$(ODB) GATE_SDC=$(FUNC_SDC) GATE_SPEF=$(GATE_SPEF) \
+	    GATE_PLATFORM=$(PLATFORM_DIR) GATE_OUT=$(GATE_DIR)/clock_gates.tsv \
+	    $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/gate_report.tcl > $(GATE_DIR)/gate_report.log 2>&1 \
+	    || { tail -n 20 $(GATE_DIR)/gate_report.log; exit 1; }
+	grep '^Clock gates:' $(GATE_DIR)/gate_report.log
+
+# COMBINE QUEUE CHECK
+# The combining stage alone, with the kit's model of the gating cell: fresh
+# arrivals at every fill level of every bank queue, with and without a take of
+# the head, then a drain, against a reference queue in the testbench. The bad
+# run patches a copy of the RTL so that four arrivals at queue 6 leave the
+# fourth new slot unclocked (tests/cases/combine_queue/arrivals_constant.patch),
+# and the testbench must end in BENCH FAIL with mismatches.
+COMBINE_DIR := $(POPPY_DIR)/combine_queue
+COMBINE_RTL := $(filter %/sc_pkg.sv %/sc_clock_gate.sv %/sc_combine.sv,$(RTL_FILES))
+COMBINE_BAD_RTL := $(COMBINE_DIR)/arrivals_constant
+combine_bench = $(POPPY) sim --top combine_queue_tb --seed 1 --threads $(THREADS) --timescale $(BENCH_TIMESCALE) \
+    -v $(KIT_SEQ_MODEL) $(1) tests/combine_queue_tb.sv
+
+.PHONY: combine-check combine-check-bad
+combine-check:
+	mkdir -p $(COMBINE_DIR)
+	status=0; $(call combine_bench,$(COMBINE_RTL)) > $(COMBINE_DIR)/combine_queue.log 2>&1 || status=$$?; \
+	    tail -n 3 $(COMBINE_DIR)/combine_queue.log; \
+	    tail -n 1 $(COMBINE_DIR)/combine_queue.log | grep -qx 'BENCH PASS' && exit $$status; exit 1
+
+combine-check-bad:
+	rm -rf $(COMBINE_BAD_RTL)
+	mkdir -p $(COMBINE_DIR)
+	cp -r rtl $(COMBINE_BAD_RTL)
+	patch -s --batch -d $(COMBINE_BAD_RTL) -p2 < tests/cases/combine_queue/arrivals_constant.patch
+	$(call combine_bench,$(patsubst rtl/%,$(COMBINE_BAD_RTL)/%,$(COMBINE_RTL))) \
+	    > $(COMBINE_BAD_RTL).log 2>&1 && status=0 || status=$$?; \
+	    grep -m 3 '^ERROR' $(COMBINE_BAD_RTL).log || true; \
+	    tail -n 2 $(COMBINE_BAD_RTL).log; \
+	    test $$status -ne 0 && grep -q 'mismatches [1-9]' $(COMBINE_BAD_RTL).log && \
+	    tail -n 1 $(COMBINE_BAD_RTL).log | grep -qx 'BENCH FAIL'
