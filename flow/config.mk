@@ -52,9 +52,18 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Width of the bands along the west and east core edges that hold the bus's
 # entry and exit registers (macros.tcl, bus_bands.tcl).
 export SC_BUS_BAND_WIDTH = 5.616
+# Die height, bank row and channel width of release 1.2 (floorplan.tcl,
+# macros.tcl), held fixed.
+export SC_DIE_HEIGHT = 118.8
+export SC_BANK_ROW_Y = 43.2
+export SC_BANK_CHANNEL = 14.4517
 
 # PLACE
 export PLACE_DENSITY = 0.60
+# Placement weights nets by timing but keeps none of its own trial repairs:
+# kept, they added some 7,100 cells (+3.2% area), most on nets that break no
+# limit, which the repairs after the tree then had to work around.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/bus_bands.tcl
 # bus_buffers.tcl places the bus port buffers, then sources scan_stitch.tcl.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bus_buffers.tcl
@@ -76,9 +85,23 @@ export SC_SCAN_RESTITCH_TCL = $(FLOW_DIR)/scan_restitch.tcl
 export SC_ENTRY_CLOCK_LEVELS = 4
 export SC_SDC = $(FLOW_SDC)
 
-# Sign-off reads hold a few ps worse than the flow's estimate, so hold is
-# repaired to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# HOLD MARGINS
+# Hold is repaired in three steps, each to a margin set from the gap between
+# its estimate and sign-off's hold at FF, endpoint by endpoint, on release
+# 1.2 (layout growth record). After global routing sign-off read from 20.7 ps
+# below the estimate to 17 ps above it, but more than 4.2 ps below it at only
+# a twentieth of the flop to flop endpoints (bus inputs 4.8 ps, pipe inputs
+# 9.0, SRAM inputs 6.7, scan 2.3). The ECO on the routed database reads the
+# extracted parasitics, and its worst hold was 1.1 ps above sign-off's. A
+# margin that covered the worst gap at global routing (21 ps) put a hold
+# buffer on 1,971 endpoints there, most of them good at sign-off, so the
+# repair after global routing keeps 5 ps and the ECO repairs what is left
+# with 5 ps on extracted wires. After the tree the estimate moves by up to
+# 23 ps at global routing, and a margin of 5 ps there left 743 endpoints for
+# the repair after global routing (2,232 buffers); 12 ps balanced the two.
+export HOLD_SLACK_MARGIN = 5
+export SC_CTS_HOLD_MARGIN = 12
+export SC_ECO_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTE

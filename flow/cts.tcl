@@ -127,9 +127,10 @@ set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS OFF
 # Left on clk, the tree builder puts the nine macros on a tree of their own,
-# clocked well ahead of the registers. Their pins are taken off here and hung
-# on the register tree after it is built (post_cts.tcl), so that they land at
-# the registers' latency.
+# clocked well ahead of the registers. Each macro clock pin is driven by its
+# own clock gate, whose clock pin is taken off here and hung on the register
+# tree after it is built (post_cts.tcl), so that the macros land at the
+# registers' latency.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -137,14 +138,25 @@ foreach inst [$block getInsts] {
   }
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
       utl::error FLW 941 "[$inst getName]/$pin has no clock net."
     }
-    lappend ::sram_clock_pins $iterm
-    $iterm disconnect
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      utl::error FLW 945 "[$inst getName]/$pin is not driven by a clock gate of its own."
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend ::sram_clock_pins [list $iterm $gate]
+    $gate_clock disconnect
   }
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off"
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock gates taken off"
 
 # Nets below a clock net that reach register clock pins through tree buffers
 # alone. Branches behind clock gates are left out, since the SRAMs run on the
@@ -181,13 +193,16 @@ proc register_leaves {root} {
 # SRAM CLOCK PINS ON
 # An SRAM clock pin loads 25 fF, as much as some fifty register clock pins, so
 # a leaf that took it on as well broke the 60 ps clock slew limit at TT. Each
-# pin gets a buffer of its own instead, fed from the input net of the nearest
-# register leaf's driver, so that the pin sits as many buffers deep as the
-# leaf's registers. The buffer takes the leaf driver's cell, but at least a
-# BUFx8: at SS the pin took a BUFx6f to 59 ps and a BUFx4 to 86 ps, over the
-# SDC's clock slew limit, while a BUFx8 stays under 50 ps with about the delay
-# of a BUFx4 leaf. The buffer stands just outside the macro's halo, in front
-# of the pin, and is legalized with the rest after the repair.
+# pin's clock gate drives it alone, an ICGx8DC, which gives the pin about
+# 38 ps at SS where an ICGx4 gave 72 ps and an ICGx5 60 ps. The gate's own
+# clock pin loads 5.7 fF, and hung straight on the net above a register leaf
+# with the wire to the macro it read 105 ps at SS, so a buffer (the leaf
+# driver's cell, at least a BUFx8) drives the gate. That buffer is fed one
+# net further up, from the input of the nearest register leaf's parent, so
+# that the pin sits as many cells deep as the leaf's registers. Buffer and
+# gate stand just outside the macro's halo, in front of the pin, and are
+# legalized with the rest after the repair.
+set ::sram_clock_gate_cell ICGx8DC_ASAP7_75t_L
 set ::sram_clock_floor BUFx8_ASAP7_75t_L
 
 proc hang_sram_clock_pins {} {
@@ -196,7 +211,9 @@ proc hang_sram_clock_pins {} {
   if {[llength $leaves] == 0} {
     utl::error FLW 942 "No register leaf found below clk."
   }
-  foreach iterm $::sram_clock_pins {
+  set gate_master [[ord::get_db] findMaster $::sram_clock_gate_cell]
+  foreach entry $::sram_clock_pins {
+    lassign $entry iterm gate
     set macro [$iterm getInst]
     set box [$macro getBBox]
     set halo [$macro getHalo]
@@ -236,6 +253,11 @@ proc hang_sram_clock_pins {} {
     if {$parent eq "NULL"} {
       utl::error FLW 943 "Leaf driver [$leaf_driver getName] has no input net."
     }
+    set parent_driver [clock_net_driver $parent]
+    if {$parent_driver eq "" || [[$parent_driver findITerm A] getNet] eq "NULL"} {
+      utl::error FLW 948 "The net [$parent getName] above leaf driver [$leaf_driver getName] has no buffer with an input net."
+    }
+    set feed [[$parent_driver findITerm A] getNet]
 
     set name "[string map {[ _ ] {} . _ \\ {}} [$macro getName]]_[[$iterm getMTerm] getName]"
     set master [$leaf_driver getMaster]
@@ -246,19 +268,25 @@ proc hang_sram_clock_pins {} {
     set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect $net
+    [$iterm getNet] setSigType CLOCK
     if {$facing_east} {
       set x [expr {$pin_x + $halo_x}]
+      set buffer_x [expr {$x + [$gate_master getWidth]}]
     } else {
-      set x [expr {$pin_x - $halo_x - [$master getWidth]}]
+      set x [expr {$pin_x - $halo_x - [$gate_master getWidth]}]
+      set buffer_x [expr {$x - [$master getWidth]}]
     }
-    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $gate setLocation $x [expr {$pin_y - [$gate_master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    $buffer setLocation $buffer_x [expr {$pin_y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s/%s on %s through %s (%s), leaf driver %.1f um away" \
-      [$macro getName] [[$iterm getMTerm] getName] [$parent getName] [$buffer getName] \
-      [$master getName] [expr {$best_distance / 1000.0}]]
+    puts [format "Clock tree: %s/%s on %s through %s (%s) and %s (%s), leaf driver %.1f um away" \
+      [$macro getName] [[$iterm getMTerm] getName] [$feed getName] [$buffer getName] [$master getName] \
+      [$gate getName] $::sram_clock_gate_cell [expr {$best_distance / 1000.0}]]
   }
 }
 
@@ -359,23 +387,46 @@ proc advance_entry_leaves {levels} {
   # each half of the leaves, with BUFx12f leaf drivers, came 6 ps later than
   # one: the wire from the tree to the band sets the delay, and a second
   # trunk and larger leaf inputs only load it more.
+  # The trunk's long wire to the west band is driven by a buffer of its own,
+  # a twin of the branch buffer on that net and fed from the same net above
+  # it, so the stage keeps its depth. On the branch net itself the wire
+  # pushed the net's slew over the ECO's mark at SS, and the ECO's split
+  # buffer then put 43 ps into the entry clock and the stage back at the
+  # mean arrival, where hdr_in needed a hold buffer on every bit.
   set master [[ord::get_db] findMaster $::entry_trunk_cell]
-  set trunk [odb::dbInst_create $block $master entry_clock_trunk]
-  set trunk_net [odb::dbNet_create $block entry_clock]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $net
-  [$trunk findITerm Y] connect $trunk_net
+  set branch [clock_net_driver $net]
+  set above [[$branch findITerm A] getNet]
+  set root [odb::dbInst_create $block [$branch getMaster] entry_clock_root]
+  set root_net [odb::dbNet_create $block entry_clock_feed]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $above
+  [$root findITerm Y] connect $root_net
+  lassign [$branch getLocation] branch_x branch_y
   set sum_x 0
   set sum_y 0
   foreach leaf_driver $entry_drivers {
-    set input [$leaf_driver findITerm A]
-    $input disconnect
-    $input connect $trunk_net
     lassign [$leaf_driver getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
-  $trunk setLocation [expr {$sum_x / [llength $entry_drivers]}] [expr {$sum_y / [llength $entry_drivers]}]
+  set trunk_x [expr {$sum_x / [llength $entry_drivers]}]
+  set trunk_y [expr {$sum_y / [llength $entry_drivers]}]
+  # Halfway to the trunk, so that the net above and the feed share the wire:
+  # standing at the branch buffer, the feed reached 79 ps at SS.
+  $root setLocation [expr {($branch_x + $trunk_x) / 2}] [expr {($branch_y + $trunk_y) / 2}]
+  $root setPlacementStatus PLACED
+
+  set trunk [odb::dbInst_create $block $master entry_clock_trunk]
+  set trunk_net [odb::dbNet_create $block entry_clock]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm Y] connect $trunk_net
+  foreach leaf_driver $entry_drivers {
+    set input [$leaf_driver findITerm A]
+    $input disconnect
+    $input connect $trunk_net
+  }
+  $trunk setLocation $trunk_x $trunk_y
   $trunk setPlacementStatus PLACED
 
   # A leaf that took registers over drives them with the next larger clock
@@ -417,7 +468,7 @@ proc advance_entry_leaves {levels} {
     }
   }
   puts "Clock tree: $moved_leaves entry leaves fed from [join [dict keys $roots] {, }], $levels buffers higher,\
- through [$master getName] entry_clock_trunk; $moved_registers other registers moved to [dict size $receiving]\
+ through entry_clock_root ([[$root getMaster] getName]) and [$master getName] entry_clock_trunk; $moved_registers other registers moved to [dict size $receiving]\
  normal leaves, $upsized of whose drivers were upsized; $removed buffers left without load removed"
 }
 

@@ -95,7 +95,8 @@ proc clock_net_slews {block} {
 # Setup is repaired to a margin of 25 ps. This session's extraction read
 # the worst setup path 6 to 8 ps below sign-off's in the release runs, and
 # the worst paths (bank pipelines' change flags, deep OA332 chains on gated
-# branches) sat at +10 ps here when left at a margin of 0.
+# branches) sat at +10 ps here when left at a margin of 0. Hold is repaired
+# to SC_ECO_HOLD_MARGIN, the last of the three hold repairs (config.mk).
 remove_fillers
 global_route -start_incremental
 set clock_fixes 0
@@ -125,6 +126,11 @@ foreach entry [clock_net_slews $block] {
     if {[llength $far] == [llength $by_slew]} {
       set far [lrange $by_slew 0 [expr {[llength $by_slew] / 2 - 1}]]
     }
+    if {[llength $far] == 0} {
+      puts [format "ECO clock: %s at %.1f ps has one load and its largest driver, left as it is" \
+        [$net getName] $net_worst]
+      continue
+    }
     set pins {}
     set sum_x 0
     set sum_y 0
@@ -145,8 +151,24 @@ foreach entry [clock_net_slews $block] {
   incr clock_fixes
 }
 puts "ECO clock: $clock_fixes clock nets over [format %.1f $clock_slew_mark] ps mended"
+# The bus inputs, kept out of the repairs on estimated wires (post_cts.tcl),
+# are repaired here on extracted ones if they need it.
+set bus_nets 0
+foreach port [$block getBTerms] {
+  if {[string match {hdr_in*} [$port getName]]} {
+    [$port getNet] setDoNotTouch 0
+    incr bus_nets
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_hdr\.entry_q\\?\[} [$inst getName]]} {
+    [[$inst findITerm D] getNet] setDoNotTouch 0
+    incr bus_nets
+  }
+}
+puts "ECO: $bus_nets bus input nets open to repair"
 repair_design
-repair_timing -setup -hold -setup_margin 25 -verbose
+repair_timing -setup -hold -setup_margin 25 -hold_margin $::env(SC_ECO_HOLD_MARGIN) -verbose
 
 # PLACE NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that only new and resized cells move, and

@@ -46,6 +46,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
 set die_height [expr {round($die_height / $height_grid) * $height_grid}]
+
+# The outline of release 1.0 is held (SC_DIE_HEIGHT), so that a smaller
+# netlist leaves the die, the floorplan and the pins where they are.
+if {[info exists ::env(SC_DIE_HEIGHT)] && $::env(SC_DIE_HEIGHT) ne ""} {
+  puts [format "Floorplan: the netlist gives a die height of %.2f um, held at %.2f um" \
+    $die_height $::env(SC_DIE_HEIGHT)]
+  set die_height $::env(SC_DIE_HEIGHT)
+}
 set die_width [expr {2.0 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]

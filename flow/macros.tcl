@@ -75,6 +75,17 @@ set row_bottom [snap [expr {$row_top - $bank_height}] 2.16]
 set free_width [expr {$core_right - $core_left - 8 * $bank_width - $event_width}]
 set centre_share [expr {[dict get $area centre] / ([dict get $area centre] + [dict get $area banks])}]
 set channel_width [expr {max(14.0, $free_width * (1.0 - $centre_share) / 8.0)}]
+puts [format "Macro placement: from the unit areas, row at y %.2f um, channels %.2f um" $row_bottom $channel_width]
+
+# The row and channels that the unit areas gave up to release 1.2 are held
+# (SC_BANK_ROW_Y, SC_BANK_CHANNEL), so that a change of the logic leaves the
+# floorplan, the bus bands and the pin phases that routed as they are.
+if {[info exists ::env(SC_BANK_ROW_Y)] && $::env(SC_BANK_ROW_Y) ne ""} {
+  set row_bottom $::env(SC_BANK_ROW_Y)
+}
+if {[info exists ::env(SC_BANK_CHANNEL)] && $::env(SC_BANK_CHANNEL) ne ""} {
+  set channel_width $::env(SC_BANK_CHANNEL)
+}
 set centre_width [expr {$free_width - 8 * $channel_width}]
 puts [format "Macro placement: row at y %.2f um, channels %.2f um, centre column %.2f um" \
   $row_bottom $channel_width [expr {$centre_width + $event_width}]]

@@ -15,7 +15,32 @@ source $::env(SC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BUS INPUT HOLD
+# The entry register is clocked ahead of the mean arrival so that hdr_in
+# meets hold without buffers (plan, Header bus). On the release 1.2 layout
+# every hdr_in bit had at least 22.6 ps of hold slack at FF without its hold
+# buffer, and sign-off read at most 6.4 ps less than the repair's estimate
+# (layout growth record), while the 20 ps repair margin had put a buffer on
+# 480 bits. The nets from the pins through the port buffers to the entry
+# flops are therefore kept out of the repairs, here, after global routing
+# and in the ECO.
+set bus_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_hdr\.entry_q\\?\[} [$inst getName]]} {
+    [[$inst findITerm D] getNet] setDoNotTouch 1
+    incr bus_nets
+  }
+}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[string match {hdr_in*} [$port getName]]} {
+    [$port getNet] setDoNotTouch 1
+    incr bus_nets
+  }
+}
+puts "Bus input: $bus_nets nets from hdr_in to the entry register kept out of repair"
+
 # REPAIR AT BOTH CORNERS
+set ::env(HOLD_SLACK_MARGIN) $::env(SC_CTS_HOLD_MARGIN)
 repair_timing_helper
 report_tns
 report_wns
