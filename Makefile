@@ -379,6 +379,7 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory combine-check combine-check-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FLOW_SDC) || status=1; \
@@ -386,7 +387,11 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory bus-figures || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory polarity-proofs || status=1; \
 	$(MAKE) --no-print-directory cell-account || status=1; \
+	$(MAKE) --no-print-directory register-load power-account || status=1; \
+	$(MAKE) --no-print-directory gate-report ODB=$(ECO_RESULTS)/6_final.odb \
+	  GATE_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest SIGNOFF_LOG=$(SIGNOFF_OUTPUT) || status=1; \
 	exit $$status
 
@@ -453,7 +458,7 @@ CI_CORES ?= 8
 CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
-ci: ci-self-tests ci-function sim-bench reset-check ci-flow ci-audit ci-equivalence early
+ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-flow ci-audit ci-equivalence early
 
 ci-function:
 	signoff run signoff/saurashtra_sc.toml --only lock,design,bench,coverage,mutants \
