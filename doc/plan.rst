@@ -499,13 +499,55 @@ of t+1, so ``hdr_out`` in cycle t+2 equals ``hdr_in`` of cycle t. These
 Clocks, scan and floorplan
 --------------------------
 
-``clk`` is one tree from the north pin, with clock gates for each profile,
-the register block and idle bank stages. The SRAM clock pins are balanced
-with the register tree: each of the 18 pins has a buffer of its own, fed
-from the net above the nearest register leaf, so it sits as many buffers
-deep as that leaf's flops. A pin loads about as much as fifty register clock
-pins, and on a shared leaf it broke the clock-pin slew limit. ``reg_clk``
-has its own small tree. In scan shift
+``clk`` is one tree from the north pin. Register groups that load in few
+cycles have a clock gate (ICGx1, test enable ``scan_en``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+   * - Profile table, one gate per field of each profile
+     - 48
+     - the register write of that field
+   * - Register block configuration and counters
+     - 2
+     - a write, an increment
+   * - Bank pipeline stages R, P1, P2, C, W, history and profile copy
+     - 56
+     - the stage takes an operation
+   * - Queue slots, one gate per slot of each bank queue
+     - 64
+     - the slot is valid, or may take a new entry this cycle
+   * - Update copies, one per pipe in each bank queue
+     - 32
+     - the pipe's arrival bit is loaded with 1
+   * - Suppression flags, one per slice
+     - 8
+     - a write to the slice, or reset
+   * - Event buffers, one per bank
+     - 8
+     - the bank stores an event
+   * - SRAM ports, one per read and write port of each macro
+     - 18
+     - the port reads or writes in this cycle
+
+The last five rows came with release 1.3, from the power account of release
+1.2: those groups changed value in a small share of the workload's cycles
+while their flops were clocked in every cycle, and the SRAM view charges
+1.345 pJ for every edge at each clock pin whether the port is used or not.
+A slot's gate takes its enable from registers alone. With count c and n
+arrivals, new entries land in slots below c + n, so slot j may be filled
+only if it is valid or slot j - n is, for some n up to the arrival count,
+and the enable covers every placement with joins and takes included.
+
+The SRAM port gates are balanced with the register tree: each is fed from
+the net above the nearest register leaf and stands in front of its pin, so
+the pin sits as many cells deep as that leaf's flops. A pin loads about as
+much as fifty register clock pins, and on a shared leaf it broke the
+clock-pin slew limit, so the gate is an ICGx8DC, which drives it at about
+38 ps at SS. ``reg_clk`` has its own small tree. In scan shift
 mode both clocks run at 10 ns with ``scan_en`` = 1. Scan uses 16 chains, 15
 on ``clk`` balanced and one on ``reg_clk``. The chains are cut into strips
 and stitched by location after the first placement, and reordered after
@@ -603,7 +645,7 @@ register in one along the east edge. Each flop stands in the row of its
 own pin, or the next row where two bits already fill that one, with its
 port buffer between it and the pin. A placement script puts the flops
 there before global placement and the port buffers after it, both found by
-name (``u_hdr.entry_q``, ``u_hdr.exit_q`` and the cell on each bus pin's
+name (``u_hdr.entry_q``, ``u_hdr.exit_q_n`` and the cell on each bus pin's
 net), and they stay fixed for the rest of the flow. The 576 pins of a side
 fall in 309 rows, 1.87 bits a row, so a row holds two bits. Each band is
 sized from the cells that a row of two bits puts in it:
@@ -638,10 +680,13 @@ reads the final layout in ``make signoff``, the placement in CI, and fails
 on a layout with one entry flop moved to the middle of the block.
 
 The crossing runs from the entry register to the exit register within one
-cycle, some 225 um. Each bit's QN drives the inverter that synthesis put
-there and two more inverters that the timing-driven placement and repair
-add, spread along the crossing (1,761 cells for the 576 bits in the
-release 1.1 run). The router takes the crossing straight across on the
+cycle, some 225 um. Up to release 1.2 each bit's QN drove the inverter that
+synthesis put there and two more inverters that the timing-driven placement
+and repair added, spread along the crossing (1,761 cells for the 576 bits in
+the release 1.1 run). Since release 1.3 the exit register stores the
+complement (``exit_q_n``), so the entry flop's QN drives the crossing and
+the exit flop's QN drives the port buffer, and neither stage needs the
+inverter that the band table above still leaves room for. The router takes the crossing straight across on the
 horizontal layers, half of its wire on M6 and a third on M4, and on M6
 over the macros, which block M1 to M4.
 

@@ -258,6 +258,12 @@ A fix before buffering:
   Clocking the first flop of each chain from the tree's first levels, as
   done for the header bus entry register, would also do it.
 
+The first two loosen a port budget that the specification fixes: the
+minimum input delay of ``desc_*`` is 0 from the mean arrival, and that of
+``scan_in`` is 0 in shift mode as well, where hold does not depend on the
+period. Neither was taken, so under the specified budgets these hold
+buffers are needed.
+
 Cells that settings put there
 -----------------------------
 
@@ -295,7 +301,8 @@ Recommendations
   compare the count and setup slack before adopting it.
 * Port chains: set minimum input delays for ``desc_*`` and ``scan_in``
   from the neighbours' launch before the repair runs, instead of 0 from the
-  mean arrival.
+  mean arrival. This one is not open to the block: the specification fixes
+  those budgets at 0 (above).
 
 What was not measured
 ---------------------
