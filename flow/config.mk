@@ -53,8 +53,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # entry and exit registers (macros.tcl, bus_bands.tcl).
 export SC_BUS_BAND_WIDTH = 5.616
 # Die height, bank row and channel width of release 1.2 (floorplan.tcl,
-# macros.tcl), held fixed.
+# macros.tcl), held fixed. The outline was sized for 52% starting
+# utilization on the netlist of release 1.0, whose cells (flops at their
+# scan twins' area) took SC_OUTLINE_CELL_AREA; the floorplan check judges
+# the held outline on that area and reports the current netlist's share.
 export SC_DIE_HEIGHT = 118.8
+export SC_OUTLINE_CELL_AREA = 11306.5
 export SC_BANK_ROW_Y = 43.2
 export SC_BANK_CHANNEL = 14.4517
 

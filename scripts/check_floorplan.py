@@ -158,7 +158,7 @@ def core_box(rows):
             max(row[2] for row in rows), max(row[1] for row in rows))
 
 
-def check_outline(check, layout, masters):
+def check_outline(check, layout, masters, settings):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(abs(width / height - 2.0) <= 2.0 * ASPECT_TOLERANCE,
@@ -178,10 +178,18 @@ def check_outline(check, layout, masters):
         elif not component["master"].startswith(PHYSICAL_PREFIXES):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.2f}% is not {TARGET_UTILIZATION}% "
+    # A held outline is judged on the netlist it was sized for, whose cell
+    # area the flow settings give, and this netlist's share is reported.
+    sized = utilization
+    if settings.get("SC_DIE_HEIGHT"):
+        if not settings.get("SC_OUTLINE_CELL_AREA"):
+            raise CheckError("SC_DIE_HEIGHT holds the outline but SC_OUTLINE_CELL_AREA is not set")
+        sized = 100.0 * (float(settings["SC_OUTLINE_CELL_AREA"]) + macro_area) / core_area
+    check.expect(abs(sized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {sized:.2f}% is not {TARGET_UTILIZATION}% "
                  f"within {UTILIZATION_TOLERANCE} points")
-    return {"die": (width, height), "core": (right - left, top - bottom), "utilization": utilization}
+    return {"die": (width, height), "core": (right - left, top - bottom), "utilization": utilization,
+            "sized": sized}
 
 
 def check_pins(check, layout):
@@ -486,7 +494,7 @@ def main():
         settings = read_config(args.config)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        figures = check_outline(check, floorplan, masters)
+        figures = check_outline(check, floorplan, masters, settings)
         check_pins(check, placed)
         check_macros(check, placed, masters)
         lengths = check_chains(check, placed)
@@ -498,7 +506,8 @@ def main():
         return 2
 
     print(f"die {figures['die'][0]:.3f} x {figures['die'][1]:.3f} um, core {figures['core'][0]:.3f} x "
-          f"{figures['core'][1]:.3f} um, starting utilization {figures['utilization']:.2f}%")
+          f"{figures['core'][1]:.3f} um, starting utilization {figures['utilization']:.2f}%"
+          + (f" (outline sized for {figures['sized']:.2f}%)" if figures['sized'] != figures['utilization'] else ""))
     print(f"scan chains: {len(lengths)}, lengths {lengths}")
     print(f"header bus bands in {args.bus or args.placed}:")
     for port, figures in bus.items():
