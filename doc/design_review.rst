@@ -202,3 +202,57 @@ every survivor with its place and change.
    * - 4, 29
      - Queue take term ``slot_valid_q[0]`` stuck at 1
      - Unreachable: the bank takes only from a valid head (README)
+
+Power and area recovery
+-----------------------
+
+Release 1.3 gates rarely loaded registers and the SRAM clocks, stores the
+complement in 2,136 flops and repairs hold to smaller margins. Each risk
+that this takes on, and what answers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Risk
+     - Answer
+     - Checked by
+   * - A clock gate's enable arrives after the gate's clock, which comes
+       one or more levels above the flops' leaves, so a pulse is cut or a
+       load lost
+     - Every enable is timed by sign-off against the gate's propagated
+       clock, in both modes at every corner. Slot gates take their enable
+       from registers alone. The worst enable has 105.7 ps of setup slack
+       at SS (a bank's R stage gate)
+     - Sign-off ``slack``; ``make gate-report`` (release 1.3 record)
+   * - A slot gate that misses a placement loses a queue entry (a mutant of
+       the slot enable survived the locked system bench)
+     - The enable covers every placement by construction (specification,
+       Clocks, scan and floorplan)
+     - ``make combine-check``: one to four fresh arrivals at every fill
+       level of every queue; ``combine-check-bad`` fails on the survivor
+   * - Gated registers clocked late against free ones, so hold and skew
+       grow
+     - The tree balances the gated branches: registers behind gates arrive
+       within 7 ps of each other's group means at SS
+     - Project clock report (skew, slew at every clock pin); sign-off hold
+   * - A register that stores the complement breaks a reader, the scan
+       patterns or equivalence
+     - Names ending in ``_n`` hold the complement; the chains' inversions
+       are counted from the netlist, and the scan chain list gives the
+       flop names
+     - ``make polarity-proofs`` (register by register, either polarity);
+       sign-off ``equiv`` and ``rtl``; scan shift through every chain
+   * - Hold repaired to 12, 5 and 5 ps in place of 20 ps leaves a path
+       short at sign-off
+     - Margins from the measured gap of each step's estimate against
+       sign-off (layout growth record); the ECO repairs on extracted wires
+     - Sign-off ``slack`` (hold at SS and FF in both modes)
+   * - ``hdr_in`` kept out of the hold repairs on estimated wires
+     - The entry register's trunk has a driver of its own, so the stage
+       stays ahead of the mean; the ECO may still repair these nets
+     - Sign-off hold of the ``hdr_in`` ports (``make bus-figures``)
+   * - An SRAM port gate changes what the macro reads or writes
+     - The gate stops only edges of a port that is not enabled, which the
+       macro ignores
+     - System bench, every bank; gate simulation of both netlists

@@ -301,10 +301,11 @@ its side of hold directly.
   The entry register stands in a 5.6 um band along the west core edge and
   the exit register in one along the east edge, each flop in its pin's row
   and within 5.1 um of its pin, with the bit's port buffer between the two
-  (specification, Header bus). ``hdr_in`` passes its port buffer and, on
-  most bits, one hold buffer before the entry flop; ``hdr_out`` leaves the
-  exit flop through one inverter and its port buffer. Each bit crosses the
-  block once, from entry to exit, in the cycle between.
+  (specification, Header bus). ``hdr_in`` passes only its port buffer
+  before the entry flop, and ``hdr_out`` leaves the exit flop's QN through
+  its port buffer, since the exit register stores the complement of the
+  entry register. Each bit crosses the block once, from entry to exit, in
+  the cycle between.
 * The parsers keep their 500 ps before ``hdr_in`` and the packet buffer
   its 500 ps after ``hdr_out``. The block's share of each end is now a few
   microns of wire and fixed by the floorplan rather than by where a flop
@@ -379,6 +380,12 @@ flops have only QN, so whether a chain inverts differs from chain to chain
 and does not follow its length. The pattern generator must take the
 inversion from the netlist or from the ``inverts`` column of the chain
 list. The chain list gives the lengths, traced on the package's netlist.
+
+Since release 1.3 registers whose names end in ``_n`` (``u_hdr.exit_q_n``
+and nine registers of each bank, such as ``p1_word_n``, and
+``u_decide.lookup_length_n``) store the complement of the value that the
+RTL's plain register held. A pattern generator that maps RTL values onto
+flops must load and expect their complement there.
 
 Power
 -----

@@ -601,7 +601,15 @@ accepted count, comes nearest the planned 53,000 cells. The block stays
 above the plan because about 15,500 of its cells are inverters behind the
 kit's flops, whose only output is inverted, and it stays within the size
 check's allowance of 1.5 times the plan (79,500). With the command
-registers of the register block the synthesized count is 72,139.
+registers of the register block the synthesized count was 72,139.
+
+Release 1.3 takes out what the cell and power accounts of release 1.2
+showed to be free. The header bus exit register, nine registers of each
+bank pipeline and one of the decision stage, 2,136 flops, store the
+complement of their value, so that their readers take QN without the
+inverter that follows it (the library has QN flops only). Each profile
+field has its own clock gate in place of a select in front of every
+profile flop. The synthesized count is 66,937 cells.
 
 Outline
 ~~~~~~~
@@ -617,6 +625,12 @@ the floorplan:
   1.08 um grid of four rows;
 * the die is therefore 237.6 by 118.8 um and the core 233.28 by 114.48 um,
   a starting utilization of 51.6%.
+
+The outline and the bank row are held since. With the netlist of release
+1.3 (cells 11,051 um2) the same rule gives a die 117.72 um high, and the
+flow keeps 118.8 um, the bank row at y = 43.2 um and its channels at
+14.45 um, so that the floorplan, the bus bands and the pin phases stay as
+they routed. The starting utilization is 50.7%.
 
 The bank row spans y = 43.2 to 76.8 um. Its height is the macros' 33.6 um,
 and its position leaves the area above it in proportion to the north
@@ -709,11 +723,20 @@ step. At the clock tree
 step, bit 300's flop was clocked 20 ps later with its leaf fed straight
 from the second level, 8 ps later through one trunk from the second level,
 and the stage 6 ps later with two trunks and larger leaf drivers. With the
-stage that early, the data stands a few picoseconds short of the flow's
-20 ps hold repair margin, and 480 of the 576 bits still take one hold
-buffer (release 1.1 run), against 1,423 buffers on the input paths of release
-1.0. The sign-off configuration lists the entry register as clocked apart
-for pin timing.
+stage that early, the data stood a few picoseconds short of the flow's
+20 ps hold repair margin, and 480 of the 576 bits took one hold buffer
+(release 1.1 run), against 1,423 buffers on the input paths of release
+1.0. Since release 1.3 the trunk is fed by a buffer of its own, a twin of
+the first-level buffer on the net above it, placed halfway to the trunk.
+Hung on the first-level net itself, the trunk's long wire pushed that net
+over the ECO's slew mark, and the buffer that the ECO split off put 43 ps
+into the entry clock, so that the stage came back to the mean arrival and
+every bit needed hold buffers. The nets from the ``hdr_in`` pins to the
+entry flops are kept out of the hold repairs on estimated wires, which read
+these paths up to 23 ps apart from one step to the next, and are opened to
+the ECO, which repairs them on extracted wires if they need it. The
+sign-off configuration lists the entry register as clocked apart for pin
+timing.
 
 The exit register stays on the tree's own leaves, near the mean arrival.
 ``hdr_out`` has a minimum output delay of 0 from the mean, so the exit
@@ -732,6 +755,20 @@ of a bank queue through the join adders into the queue's byte count. The
 ten worst endpoints lie in the combining queues and bank 7, so every other
 path, the decision lookup, the recurrence of stage C and the profile trip
 included, has at least that margin at placement.
+
+Hold is repaired three times: after the tree on placement estimates, after
+global routing on its estimates, and in the ECO on extracted wires. Each
+margin comes from the gap between that step's estimate and sign-off's hold
+at FF, endpoint by endpoint, on the release 1.2 layout. After global
+routing sign-off read at most 20.7 ps below the estimate, and more than
+4.2 ps below it at only a twentieth of the flop to flop endpoints, while
+the ECO's worst hold was 1.1 ps above sign-off's. The repair after global
+routing keeps 5 ps and the ECO, on extracted wires, another 5 ps. After
+the tree the estimate moved by up to 23 ps at global routing: a margin of
+5 ps there left 743 endpoints for the repair after global routing, and
+12 ps balanced the two steps. A margin of 21 ps after global routing, the
+worst gap, put buffers on 1,971 endpoints there, most of which met hold at
+sign-off without them.
 
 After routing, the worst paths at SS are the banks' change flags
 (``w_byte_changed``, ``w_packet_changed``): a fanout of 55 behind the
@@ -897,3 +934,11 @@ report, a review or a failing test. One change followed: the command
 registers of the register block, for the exception audit's 1,689 crossing
 endpoints (see Timing exceptions). The synthesized netlist grew from 71,733
 to 72,139 cells and the outline stayed the same.
+
+Release 1.3 changed the RTL for power and area with the function
+unchanged: the clock gates of Clocks, scan and floorplan from the power
+account, the stored complement and the profile field gates from the cell
+account (Cell count). The locked system bench passes, the registers that
+store the complement are proved equal to the old ones register by register
+(polarity proofs), and a testbench of the combining stage checks the queue
+slot gates at every fill level. The outline stayed the same.
