@@ -212,6 +212,8 @@ sim-bench:
 # Four-state reset check on the RTL, or on a netlist given as RESET_NETLIST
 RESET_NETLIST ?=
 RESET_CELL_MODELS := $(POPPY_DIR)/cell_models.v
+# The kit models its clock gates in RVT only; the SRAM clock gates are LVT.
+LVT_GATE_MODEL := models/clock_gate_lvt.v
 
 $(RESET_CELL_MODELS): $(LIB_DIR)/lib.mk
 	mkdir -p $(POPPY_DIR)
@@ -223,7 +225,7 @@ reset-check: $(if $(RESET_NETLIST),$(RESET_CELL_MODELS) $(RESET_NETLIST))
 	mkdir -p $(POPPY_DIR)
 	$(POPPY) sim --top reset_check_tb --seed 1 --timescale $(BENCH_TIMESCALE) \
 	    $(if $(RESET_NETLIST),-nospecify $(RESET_CELL_MODELS) $(RESET_NETLIST),$(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES)) \
-	    -v $(KIT_SEQ_MODEL) $(filter models/%,$(BENCH_FILES)) tests/reset_check_tb.sv \
+	    -v $(KIT_SEQ_MODEL) $(if $(RESET_NETLIST),-v $(LVT_GATE_MODEL)) $(filter models/%,$(BENCH_FILES)) tests/reset_check_tb.sv \
 	    > $(POPPY_DIR)/reset_check.log 2>&1 || status=$$?; \
 	    tail -n 15 $(POPPY_DIR)/reset_check.log; \
 	    tail -n 1 $(POPPY_DIR)/reset_check.log | grep -qx 'BENCH PASS' && exit $${status:-0}; exit 1
@@ -232,13 +234,13 @@ reset-check: $(if $(RESET_NETLIST),$(RESET_CELL_MODELS) $(RESET_NETLIST))
 # Shift check of a layout netlist: the chains are traced from scan_in to
 # scan_out, and the simulator shifts a random stream through all of them with
 # the traced lengths and inversions. The kit's sequential models supply the
-# clock gates, which the generated models leave out, and its empty models the
-# tap cells.
+# clock gates, which the generated models leave out (the LVT one through
+# LVT_GATE_MODEL), and its empty models the tap cells.
 SCAN_NETLIST ?=
 SCAN_DIR := $(BUILD)/scan
 SCAN_TRACE = $(PYTHON) scripts/scan_chains.py $(addprefix --lef ,$(KIT_LEFS))
 scan_bench = $(POPPY) sim --top scan_shift_tb --seed 1 --threads $(THREADS) --timescale $(BENCH_TIMESCALE) \
-    -I $(SCAN_DIR) -nospecify $(RESET_CELL_MODELS) $(1) -v $(KIT_SEQ_MODEL) \
+    -I $(SCAN_DIR) -nospecify $(RESET_CELL_MODELS) $(1) -v $(KIT_SEQ_MODEL) -v $(LVT_GATE_MODEL) \
     -v $(PLATFORM_DIR)/verilog/stdcell/empty.v $(filter models/%,$(BENCH_FILES)) tests/scan_shift_tb.sv
 
 .PHONY: scan-shift scan-shift-bad
