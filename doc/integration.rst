@@ -198,10 +198,10 @@ left out, as they were when the views were written. Path delays keep the
 clock latency, because a Liberty arc cannot ignore it. Any difference in
 slack is then the model's error. The views hold the block's extracted
 delays as tables of slew and load, so what remains is interpolation at the
-5 fF load and rounding. In the release 1.2 run the largest difference was
-0.52 ps at SS, 0.27 ps at TT and 0.26 ps at FF.
+5 fF load and rounding. In the release 1.3 run the largest difference was
+0.76 ps at SS, 0.25 ps at TT and 0.22 ps at FF.
 
-The tolerance is 2 ps. That is about four times the worst difference
+The tolerance is 2 ps. That is more than twice the worst difference
 and 0.2% of the period, well inside the 8 ps hold and 30 ps setup
 uncertainty. It is also a tenth of the smallest real fault
 the check guards against, a missed 5% derate on a 400 ps clock-to-output
@@ -212,9 +212,11 @@ Clocks and resets
 
 * ``clk`` runs at 1.0 GHz and enters on M5 at the centre of the north
   edge. The block's tree starts at that pin. Its insertion delay at SS is
-  243.4 ps at SS (release 1.2 run). Its skew, 115.1 ps, counts the
+  257.2 ps at SS (release 1.3 run). Its skew, 131.9 ps, counts the
   header bus's entry register, clocked ahead on purpose; the other flops
-  span 37.8 ps. The chip's tree must
+  span 35.9 ps. Since release 1.3 most register groups and every SRAM port
+  sit behind clock gates inside the block (specification, Clocks, scan and
+  floorplan), which changes nothing at the block's clock pin. The chip's tree must
   reach the pin earlier than the pipes' registers by the insertion delay,
   which the views give at each corner as clock-tree arcs of the pin.
 * ``reg_clk`` runs at up to 250 MHz with no phase relation to ``clk``. It
@@ -309,16 +311,16 @@ its side of hold directly.
 * The parsers keep their 500 ps before ``hdr_in`` and the packet buffer
   its 500 ps after ``hdr_out``. The block's share of each end is now a few
   microns of wire and fixed by the floorplan rather than by where a flop
-  landed: in the release 1.2 run every ``hdr_in`` bit has at least +258.5 ps (median +265.8 ps) of
-  setup slack at SS against the 500 ps input delay, and every ``hdr_out``
-  bit at least
-  +249.5 ps (median +303.1 ps) against the 500 ps output delay. With minimum delays of
-  0 on both, hold at FF holds with at least +20.2 ps at the inputs and
-  at least +54.1 ps at the outputs.
+  landed: in the release 1.3 run every ``hdr_in`` bit has at least
+  +276.0 ps (median +293.8 ps) of setup slack at SS against the 500 ps
+  input delay, and every ``hdr_out`` bit at least +284.8 ps (median
+  +341.3 ps) against the 500 ps output delay. With minimum delays of 0 on
+  both, hold at FF holds with at least +16.9 ps at the inputs, with no hold
+  buffer, and at least +46.7 ps at the outputs.
 * The entry register is clocked ahead of the block's mean register
-  arrival, by about 48 ps at FF and about 95 ps at SS (late arrivals against
-  the other flops' mean, release 1.2 run), so that ``hdr_in``'s hold
-  needs few buffers. Port budgets still count from the mean arrival, as
+  arrival, by about 56 ps at FF and about 108 ps at SS (late arrivals against
+  the other flops' mean, release 1.3 run), so that ``hdr_in``'s hold
+  needs no buffer. Port budgets still count from the mean arrival, as
   the package SDCs state, and the views carry the early latency in their
   ``hdr_in`` arcs.
 * In shift mode both clocks run at 10 ns and each port has 40% of the
@@ -334,7 +336,7 @@ Supply
 The block's supply pins are its M9 straps, VDD and VSS side by side and
 1.6 um wide, a pair every 10.8 um, running north to south over the core.
 The chip's grid must strap onto all of them. The block's static drop was
-1.53% on VDD and 1.57% on VSS of 0.63 V at SS in the release 1.2 run,
+1.31% on VDD and 1.46% on VSS of 0.63 V at SS in the release 1.3 run,
 against a budget of 3% per rail. It was measured from ideal sources on
 the block's M9 straps, so it holds only when all straps are fed.
 
@@ -390,8 +392,10 @@ flops must load and expect their complement there.
 Power
 -----
 
-The block takes 99.5 mW on the workload at SS in the release 1.2 run, of
-which 75.7 mW is in the SRAM macros. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
+The block takes 59.1 mW on the workload at SS in the release 1.3 run, of
+which 40.2 mW is in the SRAM macros (99.5 and 75.7 mW in release 1.2).
+Each SRAM port's clock runs only in the cycles that it reads or writes,
+since the macro view charges every clock edge. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
 their timing and power are estimates as well. Their power is what their
 Liberty and the specification state (3 mW for each bank macro and 2 mW
 for the event macro). The flow and sign-off derate the macros by 10% both
@@ -404,9 +408,8 @@ None of these fails a check, but each bears on integration.
 
 * The SRAM views are typical only, so paths through the macros, power and
   drop are estimates.
-* The RTL check of the final netlist is not a full proof. The next states
-  of 356 of 14,529 registers and 54 of 1,312 SRAM inputs rest on 64 random
-  runs of 20,000 cycles (release 1.2 run).
+* The RTL check of the final netlist is not a full proof: 453 of 45,531
+  compare points rest on random runs of 20,000 cycles (release 1.3 run).
 * The equivalence run pairs registers freely and holds ``scan_en`` at 0.
   The scan paths are covered by the shift simulation through all chains,
   not by equivalence.
@@ -415,16 +418,17 @@ None of these fails a check, but each bears on integration.
   Three others are proved unobservable, and twelve are argued from states
   that legal stimulus cannot reach (queue entry overflow, the host holding
   its request, the length of the core reset). The project's run record of
-  the five draws lists them. Three branches stay uncovered, among them the
-  saturation of a 32-bit register counter, which no bench run reaches.
+  the five draws lists them. Four branches stay uncovered, among them the
+  saturation of a 32-bit register counter, which no bench run reaches. In
+  release 1.3 the default draw leaves one new survivor, a constant of a queue slot's
+  clock gate enable, which the system bench does not reach and the
+  combining stage's own check catches (README).
 * DRC ran on 58 of the die's 288 windows, as the sign-off command draws
   them. It does not judge 14 rules that stock blocks also break, and the
-  release 1.2 run found 39,771 markers in them. The chip's DRC of the merged
+  release 1.3 run found 44,852 markers in them. The chip's DRC of the merged
   layout will show them.
-* 480 of the 576 ``hdr_in`` bits carry one hold buffer between their
-  port buffer and the entry flop. The entry stage is clocked as early as
-  the 108 um wire from the tree's first level to the west band allows,
-  which left these bits a few picoseconds short of the flow's 20 ps hold
-  repair margin at the tree step. On the final layout the project's cell
-  account estimates at least +22.6 ps at FF for each of them without its
-  buffer.
+* The gate-level netlist uses ``ICGx8DC_ASAP7_75t_L`` before each SRAM
+  clock pin. The kit models its clock gates in RVT only, so a chip
+  simulation of the netlist needs a model of that cell; the project's
+  (``models/clock_gate_lvt.v``) takes the RVT cell's logic.
+* Registers whose names end in ``_n`` store the complement (Scan).

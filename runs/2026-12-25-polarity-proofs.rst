@@ -46,7 +46,7 @@ is compared as well (below).
 
 * ``hdr_polarity`` and ``bank_polarity`` are the whole change of their
   module. The ``sc_bank`` patch is the two polarity patches of the bank
-  reversed, so the old side keeps this job's ``scan_en`` connection to the
+  reversed, so the old side keeps release 1.3's ``scan_en`` connection to the
   SRAM wrapper.
 * ``decide_polarity`` reverses only ``lookup_length_n``, with registers
   paired.
@@ -121,7 +121,7 @@ Not proved
   registers, so the other six banks are argued, not proved.
 * The proofs are at module level. The synthesized netlist of the block
   was not compared with the new RTL here (``make equivalence``).
-* The clock gates that this job added to ``sc_ram_128x64`` are on both
+* The clock gates that release 1.3 added to ``sc_ram_128x64`` are on both
   sides of the bank proof and are not compared with release 1.2 here.
 * With ``scan_en`` held at 0 the proofs say nothing of scan shift, which
   the scan shift check covers on the layout netlist.

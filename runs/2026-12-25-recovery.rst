@@ -73,7 +73,7 @@ Changes and their reasons
      - Project clock report, candidate 10
    * - Outline, bank row and channels held at release 1.2's
      - The smaller netlist sized the die 117.72 um high and moved the bank
-       row, and the floorplan is held by the job
+       row, and the recovery holds the floorplan
      - Floorplan script's log, candidate 3
 
 Two changes were tried and taken back. Splitting the tie nets into sets of
@@ -164,7 +164,7 @@ Area
 ----
 
 The standard-cell area came down by 327 um2 to 11,972.6 um2, short of the
-11,700 um2 that the job asked for. Four attempts, each from a different
+11,700 um2 that the recovery aimed at. Four attempts, each from a different
 cause, reached 12,296 (gates and polarity), 12,192 (placement repairs off,
 hold margins, profile field gates), 11,970 (hold at its causes) and 11,976
 um2 (power recovery). What limits it: the 14,519 scan flops take 5,293 um2,
