@@ -12,7 +12,7 @@ Runs named here:
 * ``release-1.2``: commit ``5a1d0df`` cloned afresh, ``make signoff
   SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` (release 1.2 run record);
 * ``release-1.3``: commit ``4a12cfd`` cloned afresh, the same command,
-  {RUNTIME} minutes, with a CI trial beside it for its first 20;
+  70 minutes, with a CI trial beside it for its first 20;
 * ``release-1.3-trial``: commit ``f1c3c4f`` cloned afresh, the same
   command, run before the two fixes below;
 * ``ci-1.3``: commit ``4a12cfd`` cloned afresh, ``.ci/run`` with an empty
@@ -23,14 +23,30 @@ Result
 
 ``release-1.3`` ended in SIGNOFF PASS::
 
-   {VERDICT}
+   SIGNOFF PASS saurashtra_sc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every package check and project check passed and failed on its bad input,
 the mutant and polarity proofs ended as listed, and the target exited 0::
 
-   {PROOFS}
+   hdr_polarity (sc_hdr_pass): equivalent as expected, 2 s
+   decide_polarity (sc_decide): equivalent as expected, 7 s
+   decide_polarity_gate (sc_decide): equivalent as expected, 6 s
+   bank_polarity (sc_bank): equivalent as expected, 14 s
+   hdr_output_plain (sc_hdr_pass): different as expected, 22 s
+   decide_charge_plain (sc_decide): different as expected, 56 s
+   decide_gate_no_reset (sc_decide): different as expected, 10 s
+   bank_burst_plain (sc_bank): different as expected, 42 s
+   build/handoff/MANIFEST.txt: 22 files, 4a12cfdcd5a8 (tree not clean), SIGNOFF PASS saurashtra_sc: 28 passed; ...
 
-``ci-1.3`` ended with ``{CI}``.
+The manifest calls the tree not clean because the run wrote its new
+figures to ``runs/signoff.csv``, which this record's commit carries. The
+mutant proofs of release 1.2 ended as listed as well. ``ci-1.3`` ended
+with ``ci: 8 passed, 0 failed`` after 27 minutes.
+
+The layout is that of ``release-1.3-trial`` byte for byte (synthesized and
+final netlists, DEF and SPEF), and every figure of ``report.json`` is
+equal but the bench's simulation time (29.3 s there, 35.1 s here, with the
+CI trial running beside it; the bench may take 40 s).
 
 The trial run and its two fixes
 -------------------------------
@@ -126,8 +142,8 @@ SLVT share                             2.7%              4.3%
 final utilization                      55.8%             54.6%
 coverage lines, branches               100%, 98.6%       100%, 98.1%
 mutants all, control                   27/30, 18/20      28/30, 17/20
-RTL simulation of the bench (s)        17.2              {RTLSIM}
-whole run (min)                        78                {RUNTIME}
+RTL simulation of the bench (s)        17.2              35.1
+whole run (min)                        78                70
 =====================================  ================  ================
 
 The entry register is now 107.6 ps ahead of the other flops' mean at SS
@@ -159,7 +175,7 @@ the gate and of its registers:
 ==========================================  =====  =========  =====  ========  =========
 group                                       gates  registers  setup  gate arr  regs arr
 ==========================================  =====  =========  =====  ========  =========
-bank stages (seven a bank)                   56     66-178     105.7  175       284
+bank stages (seven a bank)                  56     66-178     105.7  175       284
 bank SRAM ports                             16     1          151.8  251       287
 queue slots                                 64     38         345.2  205       283
 update copies                               32     19         149.7  199       283

@@ -17,3 +17,4 @@ dev-2,eco and whole sign-off in a working tree,0.017,0.000,0.016,,0,14711,cda2ca
 candidate-1,make signoff from a clean checkout (electrical failed),0.035,0.000,0.015,258 (total congestion),0,14838,cdc6433,2026-12-24,2026-12-24-release-1.1.rst
 release-1.1,make signoff from a clean checkout,0.037,0.000,0.014,258 (total congestion),0,14781,ffc7276,2026-12-24,2026-12-24-release-1.1.rst
 release-1.2,make signoff from a clean checkout,0.037,0.000,0.014,258 (total congestion),0,14781,5a1d0df,2026-12-24,2026-12-24-release-1.2.rst
+release-1.3,make signoff from a clean checkout,0.036,0.000,0.012,302 (total congestion),0,14454,4a12cfd,2026-12-25,2026-12-25-release-1.3.rst

@@ -17,7 +17,7 @@ SIGNOFF_CORES=8` from a clean checkout of that commit ended in SIGNOFF PASS:
 levels, faults, and record, whose figures that run wrote to
 `runs/signoff.csv`). The same target built the hand-off package, and the
 package checks and every project check passed and failed on their bad
-inputs as intended. The run took {RUNTIME} minutes and is recorded in
+inputs as intended. The run took 70 minutes and is recorded in
 `runs/2026-12-25-release-1.3.rst` (`release-1.3` in `runs/runs.csv`).
 Release 1.3 recovers power and area with the function unchanged. It gates
 the clocks of the register groups that load rarely and of each SRAM port,
