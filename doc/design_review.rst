@@ -285,3 +285,110 @@ that this takes on, and what answers it:
        own root, ECO mark 54 ps (specification, Clock transition)
      - Project clock report at SS, TT and FF in both modes, with the ten
        slowest pins (release 1.4 record)
+
+Monitor mode in metal
+---------------------
+
+Release 1.5's plan (specification, Monitor mode and Monitor change in
+metal) was reviewed before the RTL patch by a reviewer who had no part in
+it and had only the requirements and the plan. Each row gives the failing
+case, its severity, the answer and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The hold term ``OAI21(wsel | rst, QN, NAND2(wsel, wdata))`` gives 1
+       with ``rst``, ``wsel`` and ``wdata`` all 1, where the RTL gives 0,
+       and a register-by-register proof would see ``wsel`` and ``rst`` as
+       free
+     - high
+     - ``wsel`` is the decode of a CONTROL write, which release 1.4 gates
+       with the reset synchronizer's output, so the case cannot arise. The
+       plan now names the net, and one bit in each register cluster uses
+       the form with the reset outermost, ``NOR2(rst, AOI21(...))``
+     - Sign-off ``equiv`` and ``rtl``; bench: core reset in the decode
+       cycle of a CONTROL write
+   * - M2
+     - A CONTROL read decoded in a reset cycle returns MONITOR
+     - high
+     - The read decode is gated by the reset as well, and the read-back
+       now changes a term of the read multiplexer only while CONTROL is
+       selected
+     - Sign-off ``equiv`` and ``rtl``
+   * - M3
+     - Nets the equations assume may not exist, and a forward gate may
+       feed more than its ``forward_q``
+     - medium
+     - The patch table names every release 1.4 net and its signal, the
+       patch stops on a missing instance, pin or master, and each edited
+       forward gate drives only its ``forward_q``
+     - Patch stage; sign-off ``equiv``
+   * - M4
+     - New clock pins and wire raise the leaf's slew at SS past 55 ps
+     - high
+     - Leaves read at SS before the clusters were chosen. With flops 15 to
+       20 um from their leaf, leaf 3 read 56.8 ps, so the flops moved
+       beside sinks of their leaves
+     - Project clock report at SS, TT and FF, both modes
+   * - M5
+     - A flop's QN running 80 um north exceeds the slew limit
+     - medium
+     - A BUFx2, or an XOR2x2 with a tied-high input, drives each bit north;
+       QN stays local
+     - Sign-off ``electrical``; patch path report (slew at each used
+       spare's output)
+   * - M6
+     - Old wires stay on pins that change nets and short the old net to
+       the new driver
+     - high
+     - Every net that loses a pin loses its wires and is routed again
+     - Sign-off ``routing``; router's DRC report of the patch session
+   * - M7
+     - Nets that gain a pin, the clock leaves among them, are rerouted
+       whole and shift every sink's latency
+     - high
+     - Such nets keep their wires, and detailed routing adds only the
+       branches
+     - Net comparison (old segments kept on every grown net); clock report;
+       sign-off ``frozen``
+   * - M8
+     - The spare check fails on the used spares, and the map does not say
+       which are used
+     - medium
+     - The check reads the patch table: used spares are held to their
+       table connections, the rest to the old rules, and the map gives each
+       spare's role
+     - ``make check-spares`` with its bad inputs
+   * - M9
+     - The chain map and shift test are not specified, and each splice
+       flips the inversion downstream
+     - medium
+     - Splices between flops joined directly, listed with their chain; the
+       shift check traces the chains of the final netlist afresh
+     - ``make scan-shift`` on the final netlist; the package's chain map
+   * - M10
+     - The clusters' places belong to one placement, and a rebuilt base
+       may differ from release 1.4
+     - medium
+     - The rebuilt base's DEF, netlist, parasitics and GDS (dates zeroed)
+       are compared with release 1.4's hashes before the patch, and the
+       patch checks each instance's master
+     - ``make base-hashes`` and its bad input
+   * - M11
+     - The active flag's path to ``forward_q`` detours through the
+       decision stage's cluster with no budget
+     - low
+     - Slack read on the patched layout
+     - Patch path report; sign-off ``slack``
+   * - M12
+     - Writing the change into release 1.4's results mixes the releases
+     - low
+     - The change has its own results folder and flow variant
+     - Makefile (``monitor`` variant)

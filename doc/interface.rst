@@ -196,7 +196,8 @@ not listed returns 0.
    * - 0x001
      - CONTROL
      - RW
-     - [0] metering enable, [1] interrupt enable
+     - [0] metering enable, [1] interrupt enable, [5:2] MONITOR, one bit
+       for each pipe (from release 1.5)
    * - 0x002
      - STATUS
      - RO

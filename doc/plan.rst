@@ -146,6 +146,29 @@ forwarded, nothing is charged and the sweeper does not run. A write that
 sets the enable bit during the initialization sweep takes effect only when
 the sweep has ended in all banks.
 
+Monitor mode
+~~~~~~~~~~~~
+
+From release 1.5, CONTROL has a MONITOR bit for each pipe (bit 2+p for
+pipe p). While MONITOR[p] is 1, every valid descriptor of pipe p is
+forwarded, whatever its meter's state, and everything else goes on as
+with the bit at 0: the charge bit, the combining stage and its drop
+counts, the banks, the events, the counters and the sweeper. Software can
+so watch what storm control would suppress on a pipe before it enforces
+there. MONITOR changes nothing while metering is inactive, and an invalid
+slot still returns 0.
+
+The bits are registers in the register block. A core reset clears them,
+a register port reset alone keeps them, and a CONTROL write loads them at
+the end of its decode cycle k together with the other CONTROL bits. A
+read of CONTROL returns them in [5:2].
+
+The decision reads MONITOR[p] in cycle t+2 of a descriptor that stood at
+the pins in cycle t, the same cycle in which it reads the active flag. A
+CONTROL write whose decode cycle k is at most t+1 therefore applies to
+that descriptor, and one with k of t+2 or later does not. The decision
+latency stays four cycles.
+
 Decision stage
 --------------
 
@@ -159,9 +182,11 @@ pins in cycle t gets its decision at ``dec_forward`` in cycle t+4.
   loaded at the end of t+1. The suppression value used for the descriptor
   is therefore the slice flop as it stands in cycle t+1.
 * Cycle t+2: per pipe, an 8:1 multiplexer on the bank number gives the
-  suppression bit ``s``. With ``a`` the metering-active flag in cycle t+2,
-  the forward bit is ``valid & !(a & s)`` and the charge bit is
-  ``valid & a & !s``. Both are loaded at the end of t+2.
+  suppression bit ``s``. With ``a`` the metering-active flag and ``m`` the
+  pipe's MONITOR bit in cycle t+2, the forward bit is
+  ``valid & !(a & s & !m)`` and the charge bit is ``valid & a & !s``.
+  Both are loaded at the end of t+2. Releases 1.0 to 1.4 have no
+  MONITOR, which reads as ``m`` = 0.
 * Cycle t+3: the output register beside the pins loads the forward bit at
   the end of t+3 and drives ``dec_forward`` in cycle t+4.
 
@@ -721,6 +746,105 @@ final netlist and DEF against the list that placement writes: every
 spare of its master, in its cluster (within 8 um of the centre), inputs
 tied, outputs open, on no chain or tree, and every row within 20 um of a
 cluster. The package carries the spare cell map.
+
+Monitor change in metal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds MONITOR (Monitor mode) as a metal-only change on release
+1.4's base layers. The frozen RTL, bench, flow scripts and configuration
+stay as they are, so make still rebuilds release 1.4's database, and its
+DEF, netlist, parasitics and GDS are compared with release 1.4's hashes
+before the change is made. The RTL, model and bench changes are patches in
+eco/ that make applies to a copy, and the change itself is a stage on the
+rebuilt database, driven by the patch table (eco/monitor_patch.csv), which
+names every pin that moves, its new net and the RTL signal of that net.
+
+The RTL change is small. The register block gets ``monitor[3:0]`` in its
+configuration group, on the configuration clock gate beside
+``control_enable``, loaded from ``command_wdata[5:2]`` on a CONTROL write,
+cleared by the core reset and read back in CONTROL[5:2]. The decision
+stage takes it as an input and loads ``valid & !(active & s & !monitor)``
+into ``forward_q``.
+
+Each MONITOR bit is a spare SDFHx1 that stores the bit as the RTL does (QN
+is the complement), so that the proofs can pair it with the synthesized
+register. The enable of the configuration gate is ``rst | decode |
+done_any | inject_taken``, which covers every CONTROL write and every reset
+cycle, so the flop needs a hold term. With ``wsel`` the CONTROL write
+decode (release 1.4 net ``_045158_``, which is 0 in reset because the
+decode is gated by the reset synchronizer) the input is either
+
+* ``NOR2(rst, AOI21(wsel, wdata, NOR2(wsel, QN)))``, or
+* ``OAI21(wsel | rst, QN, NAND2(wsel, wdata))`` with ``wsel | rst`` an
+  inverted NOR2,
+
+whichever fits the cluster's cells. Both give 0 in reset with no
+assumption on ``wsel``.
+
+The read-back cannot go onto the read data flop's input: two x1 stages
+and their wires cost about 80 ps there, and bit 5 has 79.5 ps of slack at
+SS. While CONTROL is read, ``read_value[k]`` is 0 for k = 2 to 5, so each
+of the AND terms whose product gives ``!read_value[k]`` is 1. One such
+term with slack to spare takes the factor ``!(select_control &
+monitor)``, as ``INV(OAI21(!select_control, QN, term))``. For any other
+address ``select_control`` is 0 and the term is unchanged, and with no read
+decoded the read data flop holds whatever the term is. The terms chosen
+have 186.9 to 270.7 ps of slack at SS, and their gates stand beside
+clusters ``spare_c14``, ``spare_c09`` and ``spare_c16``.
+
+The forward flop of pipes 0 and 3 is an OA21 whose first input is
+``!active``, which becomes ``NAND2(active, !monitor)``. Pipes 1 and 2 use an
+AOI21 whose second input is ``active``, which becomes ``NOR2(!active,
+monitor)``. Each of these gates drives only its ``forward_q``. The run north
+from the register block is about 80 um, too long for a flop's QN at x1, so
+a BUFx2 drives ``!monitor`` for pipes 0 and 3 and an XOR2x2 with one input
+on a TIEHI drives ``monitor`` for pipes 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place (um)
+     - Cells
+   * - ``spare_c50``
+     - 107.7, 2.7
+     - MONITOR[0] and [1] with their hold terms and drivers north
+   * - ``spare_c14``
+     - 95.0, 17.6
+     - MONITOR[2] with its hold term and driver north, read-back of
+       bits 2 and 3
+   * - ``spare_c38``
+     - 129.4, 2.7
+     - MONITOR[3] with its hold term and driver north
+   * - ``spare_c09``
+     - 83.8, 36.7
+     - read-back of bit 4
+   * - ``spare_c16``
+     - 120.7, 26.2
+     - read-back of bit 5, and a BUFx2 for ``!select_control``
+   * - ``spare_c26``
+     - 127.3, 65.3
+     - the four forward terms
+
+That is 36 cells. MONITOR[0] to [2] hang on leaf 0 of the configuration
+gate, which also clocks the read data flops, and MONITOR[3] on its leaf 3.
+Both leaves were read at SS before the clusters were chosen: with the
+flops 15 um and more from their leaf the slowest pin of leaf 3 read
+56.8 ps, so each flop now stands beside sinks of its leaf. Each is spliced
+into a scan chain between two flops of its leaf that follow each other on
+the chain: its scan input takes the first flop's output, the second flop's
+scan input takes its output, and its scan enable joins the second flop's.
+A chain so grows by one flop and changes its inversion.
+
+The patch nets are the new nets and every net that gains or loses a pin.
+A net that loses a pin loses its wires, since they still reach that pin.
+A net that only gains pins, such as a clock leaf, keeps its wires and gets
+branches. The router moves neighbouring wires and clock trunks when it
+repairs a net, so the patch nets are routed in a separate session from
+the DEF in which every other net is special, with its wires as fixed
+shapes, and their wiring is spliced back into the patched DEF. The flow's
+final report and GDS run on the spliced database in the change's own
+results folder, where the layer map finds the LEFs.
 
 Header bus
 ~~~~~~~~~~
