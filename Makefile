@@ -2,6 +2,7 @@ BUILD ?= build
 NUM_CORES = 4
 
 include tools/tools.mk
+include tools/monitor.mk
 -include $(LIB_DIR)/lib.mk
 
 SHELL := /bin/bash
@@ -139,9 +140,10 @@ $(FLOW_RESULTS)/%.def $(FLOW_RESULTS)/%.v: $(FLOW_RESULTS)/%.odb
 # constraints are resolved with all three corners loaded, so that their port
 # budgets name one reference register for every corner.
 HANDOFF = $(BUILD)/handoff
+PACKAGE_RESULTS = $(ECO_RESULTS)
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
-HANDOFF_DATABASE = HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$(ECO_RESULTS)/6_final.spef
+HANDOFF_DATABASE = HANDOFF_ODB=$(PACKAGE_RESULTS)/6_final.odb HANDOFF_SPEF=$(PACKAGE_RESULTS)/6_final.spef
 HANDOFF_SESSION = HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/views.sdc $(HANDOFF_DATABASE)
 HANDOFF_MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 HANDOFF_FILES = saurashtra_sc.gds saurashtra_sc_macros.txt saurashtra_sc.lef \
@@ -172,10 +174,10 @@ endef
 HANDOFF_AUDIT = rm -rf $(HANDOFF)/audit && mkdir -p $(HANDOFF)/audit && cp $(FLOW_WORK)/audit/*.txt $(HANDOFF)/audit/ \
   && $(PYTHON) scripts/handoff.py audit $(HANDOFF)/audit --out $(HANDOFF)/audit/summary.txt
 
-$(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
+$(PACKAGE_RESULTS)/6_final.spef: $(PACKAGE_RESULTS)/6_final.odb ;
 
 .PHONY: handoff handoff-check handoff-manifest
-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef
+handoff: $(PACKAGE_RESULTS)/6_final.gds $(PACKAGE_RESULTS)/6_final.v $(PACKAGE_RESULTS)/6_final.def $(PACKAGE_RESULTS)/6_final.spef
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/library $(HANDOFF_WORK)
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_WORK)/views.sdc
@@ -184,15 +186,15 @@ handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_fi
 	$(call handoff_view,FF,0)
 	$(call handoff_sdc,func,$(FLOW_SDC))
 	$(call handoff_sdc,shift,$(SHIFT_SDC))
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/saurashtra_sc.gds
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/saurashtra_sc.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/saurashtra_sc.spef
-	$(HANDOFF_PYTHON) scripts/handoff.py gds-note $(HANDOFF)/saurashtra_sc.gds --def $(ECO_RESULTS)/6_final.def \
+	cp $(PACKAGE_RESULTS)/6_final.gds $(HANDOFF)/saurashtra_sc.gds
+	cp $(PACKAGE_RESULTS)/6_final.v $(HANDOFF)/saurashtra_sc.v
+	cp $(PACKAGE_RESULTS)/6_final.spef $(HANDOFF)/saurashtra_sc.spef
+	$(HANDOFF_PYTHON) scripts/handoff.py gds-note $(HANDOFF)/saurashtra_sc.gds --def $(PACKAGE_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(HANDOFF_MACRO_LEFS)) --out $(HANDOFF)/saurashtra_sc_macros.txt
 	$(SCAN_TRACE) --table $(HANDOFF_WORK)/chains.txt $(HANDOFF)/saurashtra_sc.v > $(HANDOFF_WORK)/scan_chains.log \
 	  || { tail -n 20 $(HANDOFF_WORK)/scan_chains.log; exit 1; }
 	$(PYTHON) scripts/handoff.py scan $(HANDOFF_WORK)/chains.txt --out $(HANDOFF)/saurashtra_sc_scan_chains.txt
-	$(SPARE_CHECK) --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+	$(SPARE_CHECK) --netlist $(PACKAGE_RESULTS)/6_final.v --def $(PACKAGE_RESULTS)/6_final.def \
 	  --map $(HANDOFF)/saurashtra_sc_spare_cells.csv > $(HANDOFF_WORK)/spare_cells.log || true
 	tail -n 1 $(HANDOFF_WORK)/spare_cells.log
 	test -s $(HANDOFF)/saurashtra_sc_spare_cells.csv
@@ -213,9 +215,9 @@ handoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_fi
 HANDOFF_CHECK = $(BUILD)/handoff_check
 HANDOFF_KIT_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
   $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))) $(MACRO_LIBS)
-HANDOFF_ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --def $(ECO_RESULTS)/6_final.def
+HANDOFF_ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --def $(PACKAGE_RESULTS)/6_final.def
 HANDOFF_MODEL_CHECK = $(PYTHON) scripts/check_timing_model.py --router "$(OPENROAD_EXE)" --threads $(NUM_CORES) \
-  --odb $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef --sdc $(HANDOFF)/saurashtra_sc_func.sdc \
+  --odb $(PACKAGE_RESULTS)/6_final.odb --spef $(PACKAGE_RESULTS)/6_final.spef --sdc $(HANDOFF)/saurashtra_sc_func.sdc \
   --netlist $(HANDOFF)/saurashtra_sc.v --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(HANDOFF)/saurashtra_sc.lef
 HANDOFF_SDC_CHECK = $(PYTHON) scripts/check_sdc.py --router "$(OPENROAD_EXE)" --threads $(NUM_CORES) \
   --netlist $(HANDOFF)/saurashtra_sc.v --spef $(HANDOFF)/saurashtra_sc.spef \
@@ -276,13 +278,15 @@ handoff-check-bad:
 SIGNOFF_REPORT ?= $(BUILD)/signoff/saurashtra_sc/report.json
 SIGNOFF_PARASITICS = $(BUILD)/signoff/saurashtra_sc/parasitics
 SIGNOFF_LOG ?=
+HANDOFF_BASE ?=
 
 handoff-manifest:
 	@test -d $(HANDOFF) || { echo "no package in $(HANDOFF): make handoff first"; exit 1; }
 	@test -f $(SIGNOFF_REPORT) || { echo "no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
 	$(HANDOFF_AUDIT)
 	$(PYTHON) scripts/handoff.py manifest $(HANDOFF) --report $(SIGNOFF_REPORT) \
-	  $(if $(SIGNOFF_LOG),--signoff-log $(SIGNOFF_LOG)) --require $(HANDOFF_FILES)
+	  $(if $(SIGNOFF_LOG),--signoff-log $(SIGNOFF_LOG)) $(if $(HANDOFF_BASE),--base $(HANDOFF_BASE)) \
+	  --require $(HANDOFF_FILES)
 
 # CHECKS
 # CI holds the placed design to its constraints, macros and supplies, and to
@@ -368,7 +372,9 @@ check-floorplan-outline-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floor
 # on the final layout in make signoff and on the placement in CI. The check
 # must fail on a netlist with one spare removed and on one with a spare's
 # output connected (tests/cases/spares).
-SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(FLOW_RESULTS)/spare_cells.csv --lef $(CHECK_LEFS)
+SPARE_USED ?=
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(FLOW_RESULTS)/spare_cells.csv --lef $(CHECK_LEFS) \
+  $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SPARE_DEF ?= $(ECO_RESULTS)/6_final.def
 
@@ -526,7 +532,7 @@ CI_CORES ?= 8
 CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
-ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-flow ci-audit ci-equivalence early
+ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-monitor ci-flow ci-audit ci-equivalence early
 
 ci-function:
 	signoff run signoff/saurashtra_sc.toml --only lock,design,bench,coverage,mutants \
@@ -542,3 +548,199 @@ ci-self-tests:
 	python3 scripts/reduce_library.py --self-test tests/cases/reduce_library
 	python3 scripts/check_spares.py --self-test tests/cases/spares --lef $(CHECK_LEFS)
 	python3 scripts/audit_netlist.py --self-test tests/cases/audit_netlist
+
+# MONITOR CHANGE
+# Release 1.5 adds MONITOR in metal on release 1.4's base layers. The RTL,
+# bench, flow scripts and base configuration stay as they were, so the
+# targets above still rebuild release 1.4. The change's RTL and bench are
+# patches in eco/ that are applied to a copy here, and the layout change is
+# a stage of its own on release 1.4's final database, driven by the patch
+# table.
+MONITOR_BUILD = $(BUILD)/monitor
+MONITOR_DESIGN = $(MONITOR_BUILD)/design.json
+MONITOR_RTL_FILES = $(patsubst rtl/%,$(MONITOR_BUILD)/rtl/%,$(RTL_FILES))
+MONITOR_BENCH_FILES = $(patsubst tb/%,$(MONITOR_BUILD)/tb/%,$(BENCH_FILES))
+MONITOR_SYNTH = $(MONITOR_BUILD)/synth/saurashtra_sc.v
+MONITOR_TABLE = eco/monitor_patch.csv
+MONITOR_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/monitor
+MONITOR_REPORTS = $(FLOW_WORK)/reports/asap7/saurashtra_sc/monitor
+MONITOR_NETS = $(MONITOR_RESULTS)/patch_nets.txt
+MONITOR_NETLIST = $(MONITOR_RESULTS)/6_final.v
+MONITOR_DEF = $(MONITOR_RESULTS)/6_final.def
+
+.PHONY: monitor-sources monitor-synth monitor-bench monitor
+monitor-sources: $(MONITOR_DESIGN)
+
+$(MONITOR_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) eco/monitor_rtl.patch eco/monitor_bench.patch
+	rm -rf $(MONITOR_BUILD)/rtl $(MONITOR_BUILD)/tb
+	mkdir -p $(MONITOR_BUILD)
+	cp -r rtl tb $(MONITOR_BUILD)/
+	patch -s --batch -d $(MONITOR_BUILD)/rtl -p2 < eco/monitor_rtl.patch
+	patch -s --batch -d $(MONITOR_BUILD)/tb -p2 < eco/monitor_bench.patch
+	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
+	  move = lambda path: '$(MONITOR_BUILD)/' + path if path.startswith(('rtl/', 'tb/')) else path; \
+	  design['files'] = [move(path) for path in design['files']]; \
+	  design['bench']['files'] = [move(path) for path in design['bench']['files']]; \
+	  design['model'] = move(design['model']); \
+	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $@
+
+monitor-synth: $(MONITOR_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MONITOR_BUILD)/synth RTL_FILES="$(MONITOR_RTL_FILES)"
+
+# The patched bench on the patched RTL in the project's simulator
+monitor-bench: $(MONITOR_DESIGN)
+	$(MAKE) --no-print-directory sim-bench RTL_FILES="$(MONITOR_RTL_FILES)" BENCH_FILES="$(MONITOR_BENCH_FILES)" \
+	  POPPY_DIR=$(MONITOR_BUILD)/poppy
+
+# LAYOUT CHANGE
+# The patch nets are the nets whose pins change and the new ones. They lose
+# their wires and are routed in a session of their own from the patched DEF,
+# in which every other net is special, and their wiring is spliced back into
+# the patched DEF. The final report and the GDS are the flow's own, on the
+# spliced database.
+MONITOR_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_CONFIG) $(MONITOR_TABLE) \
+  flow/monitor_patch.tcl flow/monitor_route.tcl flow/monitor_load.tcl flow/global_route.tcl scripts/splice_def.py \
+  $(TOOL_HOOKS)
+
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_final.odb ;
+
+$(eval $(call stamp,monitor,$(MONITOR_INPUTS)))
+
+monitor: $(MONITOR_RESULTS)/6_final.gds
+
+$(MONITOR_RESULTS)/6_final.odb: $(FLOW_STAMPS)/monitor.sha256
+	rm -rf $(MONITOR_RESULTS) $(MONITOR_REPORTS)
+	mkdir -p $(MONITOR_RESULTS) $(MONITOR_REPORTS)
+	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(abspath flow/monitor_patch.tcl) RUN_LOG_NAME_STEM=8_1_patch \
+	  SC_PATCH_SOURCE=$(ECO_RESULTS)/6_final.odb SC_PATCH_TABLE=$(abspath $(MONITOR_TABLE)) SC_PATCH_NETS=$(MONITOR_NETS) \
+	  SC_PATCH_ODB=$(MONITOR_RESULTS)/8_1_patch.odb SC_PATCH_DEF=$(MONITOR_RESULTS)/8_1_patch.def \
+	  SC_PATCH_VERILOG=$(MONITOR_RESULTS)/8_1_patch.v
+	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(abspath flow/monitor_route.tcl) RUN_LOG_NAME_STEM=8_2_patch_route \
+	  SC_ROUTE_LEFS="$(CHECK_LEFS)" SC_ROUTE_DEF=$(MONITOR_RESULTS)/8_1_patch.def SC_PATCH_NETS=$(MONITOR_NETS) \
+	  SC_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) SC_ROUTE_REPORTS=$(MONITOR_REPORTS) \
+	  SC_ROUTED_DEF=$(MONITOR_RESULTS)/8_2_patch_route.def
+	$(PYTHON) scripts/splice_def.py splice --patched $(MONITOR_RESULTS)/8_1_patch.def \
+	  --routed $(MONITOR_RESULTS)/8_2_patch_route.def --nets $(MONITOR_NETS) --out $(MONITOR_RESULTS)/8_3_splice.def
+	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(abspath flow/monitor_load.tcl) RUN_LOG_NAME_STEM=8_3_splice \
+	  SC_ROUTE_LEFS="$(CHECK_LEFS)" SC_SPLICED_DEF=$(MONITOR_RESULTS)/8_3_splice.def \
+	  SC_SPLICED_ODB=$(MONITOR_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(MONITOR_RESULTS)/6_1_fill.sdc
+	$(FLOW) FLOW_VARIANT=monitor do-6_report
+
+$(MONITOR_RESULTS)/6_final.def $(MONITOR_RESULTS)/6_final.v $(MONITOR_RESULTS)/6_final.spef: $(MONITOR_RESULTS)/6_final.odb ;
+
+$(MONITOR_RESULTS)/6_final.gds: $(MONITOR_RESULTS)/6_final.odb
+	$(FLOW) FLOW_VARIANT=monitor do-gds
+
+# MONITOR CHECKS
+# The rebuilt base against release 1.4's hashes (eco/release_1.4.sha256,
+# written by scripts/base_hashes.py from the release 1.4 run), the nets
+# outside the patch and the power nets below M8 against the base, and the
+# GDS layers that differ, which are the masks to order. Each check but the
+# mask report also runs on a bad input and must fail on it.
+BASE_HASHES = eco/release_1.4.sha256
+BASE_FILES = $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds
+MONITOR_CHECK = $(MONITOR_BUILD)/checks
+
+.PHONY: base-hashes base-hashes-bad monitor-nets monitor-nets-bad monitor-power-nets monitor-power-nets-bad monitor-masks
+base-hashes: $(BASE_FILES)
+	$(PYTHON) scripts/base_hashes.py check $(BASE_FILES) --list $(BASE_HASHES)
+
+base-hashes-bad: $(BASE_FILES)
+	mkdir -p $(MONITOR_CHECK)/base_cell_moved
+	sed -f tests/cases/eco/base_cell_moved.sed $(ECO_RESULTS)/6_final.def > $(MONITOR_CHECK)/base_cell_moved/6_final.def
+	cmp -s $(ECO_RESULTS)/6_final.def $(MONITOR_CHECK)/base_cell_moved/6_final.def && { echo "bad input not made"; exit 1; } || true
+	$(PYTHON) scripts/base_hashes.py check $(MONITOR_CHECK)/base_cell_moved/6_final.def --list $(BASE_HASHES) \
+	  > $(MONITOR_CHECK)/base_cell_moved.log && status=0 || status=$$?; \
+	  grep '^FAIL' $(MONITOR_CHECK)/base_cell_moved.log; \
+	  test $$status -eq 1 && grep -q '^FAIL.*6_final.def' $(MONITOR_CHECK)/base_cell_moved.log
+
+monitor-nets: $(MONITOR_DEF)
+	$(PYTHON) scripts/splice_def.py compare --start $(ECO_RESULTS)/6_final.def --final $(MONITOR_DEF) --nets $(MONITOR_NETS)
+
+monitor-nets-bad: $(MONITOR_DEF)
+	mkdir -p $(MONITOR_CHECK)
+	sed -f tests/cases/eco/net_outside_patch_moved.sed $(MONITOR_DEF) > $(MONITOR_CHECK)/net_outside_patch_moved.def
+	cmp -s $(MONITOR_DEF) $(MONITOR_CHECK)/net_outside_patch_moved.def && { echo "bad input not made"; exit 1; } || true
+	$(PYTHON) scripts/splice_def.py compare --start $(ECO_RESULTS)/6_final.def \
+	  --final $(MONITOR_CHECK)/net_outside_patch_moved.def --nets $(MONITOR_NETS) \
+	  > $(MONITOR_CHECK)/net_outside_patch_moved.log && status=0 || status=$$?; \
+	  grep '^FAIL' $(MONITOR_CHECK)/net_outside_patch_moved.log; \
+	  test $$status -eq 1 && grep -q '^FAIL net .* differs outside the patch' $(MONITOR_CHECK)/net_outside_patch_moved.log
+
+monitor-power-nets: $(MONITOR_DEF)
+	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_DEF) --below M8
+
+monitor-power-nets-bad: $(MONITOR_DEF)
+	mkdir -p $(MONITOR_CHECK)
+	sed -f tests/cases/eco/power_via_removed.sed $(MONITOR_DEF) > $(MONITOR_CHECK)/power_via_removed.def
+	cmp -s $(MONITOR_DEF) $(MONITOR_CHECK)/power_via_removed.def && { echo "bad input not made"; exit 1; } || true
+	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_CHECK)/power_via_removed.def --below M8 \
+	  > $(MONITOR_CHECK)/power_via_removed.log && status=0 || status=$$?; \
+	  grep '^FAIL' $(MONITOR_CHECK)/power_via_removed.log | head -n 5; \
+	  test $$status -eq 1
+
+monitor-masks: $(MONITOR_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(MONITOR_CHECK)
+	$(HANDOFF_PYTHON) scripts/gds_layer_diff.py $(ECO_RESULTS)/6_final.gds $(MONITOR_RESULTS)/6_final.gds \
+	  --csv $(MONITOR_CHECK)/masks.csv | tee $(MONITOR_CHECK)/masks.txt
+
+# MONITOR SIGN-OFF
+# Builds release 1.4 through its ECO and compares it with release 1.4's
+# hashes, makes the change, writes both packages, runs the change's
+# sign-off configuration and the project's checks on the changed layout,
+# and writes the change's manifest, which marks the files that differ from
+# the base package. Each check runs even when an earlier one failed.
+MONITOR_SIGNOFF_OUTPUT = $(BUILD)/signoff_monitor.log
+MONITOR_SIGNOFF_DIR = $(BUILD)/signoff/saurashtra_sc-monitor
+MONITOR_HANDOFF = $(BUILD)/handoff_monitor
+MONITOR_PACKAGE = PACKAGE_RESULTS=$(MONITOR_RESULTS) HANDOFF=$(MONITOR_HANDOFF) \
+  HANDOFF_WORK=$(BUILD)/handoff_monitor_work SPARE_USED=$(MONITOR_TABLE)
+MONITOR_ODB = $(MONITOR_RESULTS)/6_final.odb
+MONITOR_SPEF = $(MONITOR_RESULTS)/6_final.spef
+
+.PHONY: signoff-monitor
+signoff-monitor: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
+	status=0; \
+	$(MAKE) --no-print-directory base-hashes base-hashes-bad || status=1; \
+	$(MAKE) --no-print-directory monitor monitor-sources monitor-synth || status=1; \
+	$(MAKE) --no-print-directory audit AUDIT_STAGES="$(AUDIT_STAGES) $(MONITOR_DEF)" || status=1; \
+	$(MAKE) --no-print-directory handoff; \
+	$(MAKE) --no-print-directory handoff $(MONITOR_PACKAGE); \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc_monitor.toml 2>&1 | tee $(MONITOR_SIGNOFF_OUTPUT) || status=1; \
+	$(MAKE) --no-print-directory handoff-check $(MONITOR_PACKAGE) HANDOFF_CHECK=$(BUILD)/handoff_monitor_check || status=1; \
+	$(MAKE) --no-print-directory monitor-nets monitor-nets-bad monitor-power-nets monitor-power-nets-bad || status=1; \
+	$(MAKE) --no-print-directory monitor-masks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan BUS_DEF=$(MONITOR_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-spares check-spares-bad SPARE_USED=$(MONITOR_TABLE) \
+	  SPARE_NETLIST=$(MONITOR_NETLIST) SPARE_DEF=$(MONITOR_DEF) || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(MONITOR_NETLIST) SCAN_DIR=$(MONITOR_BUILD)/scan || status=1; \
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(MONITOR_RTL_FILES)" POPPY_DIR=$(MONITOR_BUILD)/poppy || status=1; \
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(MONITOR_NETLIST) POPPY_DIR=$(MONITOR_BUILD)/poppy || status=1; \
+	$(MAKE) --no-print-directory monitor-bench || status=1; \
+	$(MAKE) --no-print-directory clock-report ODB=$(MONITOR_ODB) CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(MONITOR_SPEF) \
+	  CLOCK_DIR=$(MONITOR_BUILD)/clock || status=1; \
+	$(MAKE) --no-print-directory clock-report-slew-bad ODB=$(MONITOR_ODB) CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(MONITOR_SPEF) \
+	  CLOCK_DIR=$(MONITOR_BUILD)/clock || status=1; \
+	$(MAKE) --no-print-directory patch-paths PATCH_ODB=$(MONITOR_ODB) PATCH_SPEF=$(MONITOR_SPEF) \
+	  PATCH_DIR=$(MONITOR_BUILD)/patch_paths || status=1; \
+	$(MAKE) --no-print-directory worst-paths ODB=$(MONITOR_ODB) WORST_DIR=$(MONITOR_BUILD)/worst_paths \
+	  WORST_SPEF_SS=$(MONITOR_SIGNOFF_DIR)/parasitics/SS.spef WORST_SPEF_FF=$(MONITOR_SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory handoff-manifest $(MONITOR_PACKAGE) HANDOFF_BASE=$(HANDOFF) \
+	  SIGNOFF_REPORT=$(MONITOR_SIGNOFF_DIR)/report.json SIGNOFF_LOG=$(MONITOR_SIGNOFF_OUTPUT) || status=1; \
+	exit $$status
+
+# PICTURE OF THE CHANGE
+picture-monitor: $(MONITOR_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(MONITOR_DEF) PICTURE=$(FLOW_WORK)/layout_monitor.png \
+	  openroad -exit -no_splash flow/picture.tcl
+	convert $(FLOW_WORK)/layout_monitor.png -colors 16 -set comment "generated by flow/picture.tcl (make picture-monitor)" \
+	  PNG8:doc/layout_monitor.png
+
+# CONTINUOUS INTEGRATION OF THE CHANGE
+# Release 1.5's patched bench on its patched RTL, in sign-off's simulator
+# and in the project's own
+.PHONY: ci-monitor
+ci-monitor: $(MONITOR_DESIGN)
+	signoff run signoff/saurashtra_sc_monitor.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/monitor
+	$(MAKE) --no-print-directory monitor-bench

@@ -309,9 +309,26 @@ def manifest(args):
         f"report    {args.report}, release {str(report.get('release', False)).lower()}",
         f"changed   {', '.join(changed_inputs) if changed_inputs else 'no source the run read'}",
         "",
-        "sha256                                                            file",
     ]
-    lines += [f"{sha256(os.path.join(args.package, name))}  {name}" for name in files]
+    if args.base:
+        # Against the package of the base layout, for a change made on it.
+        if not os.path.isdir(args.base):
+            raise HandoffError(f"{args.base}: no base package")
+        lines += [f"base      {os.path.abspath(args.base)}", ""]
+        lines.append("sha256                                                            against base  file")
+        for name in files:
+            digest = sha256(os.path.join(args.package, name))
+            base_file = os.path.join(args.base, name)
+            if not os.path.isfile(base_file):
+                state = "new"
+            elif sha256(base_file) == digest:
+                state = "same"
+            else:
+                state = "differs"
+            lines.append(f"{digest}  {state:<12}  {name}")
+    else:
+        lines.append("sha256                                                            file")
+        lines += [f"{sha256(os.path.join(args.package, name))}  {name}" for name in files]
     with open(out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"{out}: {len(files)} files, {commit[:12]}{'' if not changes else ' (tree not clean)'}, {line}")
@@ -353,6 +370,7 @@ def main():
     command.add_argument("--signoff-log", help="saved output of the sign-off run")
     command.add_argument("--repo", default=".")
     command.add_argument("--require", nargs="*", default=[])
+    command.add_argument("--base", help="package of the base layout, for a change made on it")
     command.set_defaults(run=manifest)
 
     args = parser.parse_args()

@@ -1,0 +1,120 @@
+include = "signoff/saurashtra_sc.limits.toml"
+name = "saurashtra_sc-monitor"
+design = "build/monitor/design.json"
+patience = 3
+
+[files]
+synth = "build/monitor/synth/saurashtra_sc.v"
+def = "build/flow/results/asap7/saurashtra_sc/monitor/6_final.def"
+gds = "build/flow/results/asap7/saurashtra_sc/monitor/6_final.gds"
+
+# METAL-ONLY CHANGE
+[frozen]
+start = "build/flow/results/asap7/saurashtra_sc/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_c50_flop0", "spare_c50_flop1", "spare_c14_flop0", "spare_c38_flop0"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.5 connects 36 spare cells of release 1.4 in metal; the four spare flops that hold MONITOR join leaves of the configuration clock gate"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 65
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/saurashtra_sc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saurashtra_sc_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "core reset, asserted at any time and released through its own two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_bridge.u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "register port reset, asserted at any time and released through its own two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift, and no chain passes a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.state[0]"]
+to = ["u_regs.u_request_sync.sync_q"]
+reason = "request level of the four-phase handshake, driven straight from the bridge's state flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_level", "u_regs.irq_level"]
+to = ["u_bridge.u_acknowledge_sync.sync_q", "u_bridge.u_irq_sync.sync_q"]
+reason = "acknowledge and interrupt levels from the register block, each from one flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address", "u_bridge.hold_write", "u_bridge.hold_wdata"]
+to = ["u_regs.command_address", "u_regs.command_write", "u_regs.command_wdata"]
+reason = "held from the request until the acknowledge falls, and copied into the core's command registers only while the synchronized request is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_bridge.reg_rdata"]
+reason = "held by the core while the acknowledge is high, and loaded by the bridge on the synchronized acknowledge"
+
+# PORT TIMING
+[[timing.offset]]
+name = ["u_hdr.entry_q*"]
+reason = "the header bus's entry register is clocked ahead of the mean register arrival, from the tree's first level through a trunk of its own, so that hdr_in's hold against the mean arrival needs few hold buffers (plan, Header bus)"
+
+# POWER
+[power]
+workload = "test=workload"
