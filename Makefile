@@ -560,7 +560,7 @@ MONITOR_BUILD = $(BUILD)/monitor
 MONITOR_DESIGN = $(MONITOR_BUILD)/design.json
 MONITOR_RTL_FILES = $(patsubst rtl/%,$(MONITOR_BUILD)/rtl/%,$(RTL_FILES))
 MONITOR_BENCH_FILES = $(patsubst tb/%,$(MONITOR_BUILD)/tb/%,$(BENCH_FILES))
-MONITOR_SYNTH = $(MONITOR_BUILD)/synth/saurashtra_sc.v
+MONITOR_SYNTH = $(MONITOR_BUILD)/graft/saurashtra_sc.v
 MONITOR_TABLE = eco/monitor_patch.csv
 MONITOR_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/monitor
 MONITOR_REPORTS = $(FLOW_WORK)/reports/asap7/saurashtra_sc/monitor
@@ -584,8 +584,19 @@ $(MONITOR_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) eco/monitor_rtl.patch
 	  design['model'] = move(design['model']); \
 	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $@
 
+# The patched copy is synthesized whole, and the input cones of the
+# registers that the RTL patch changes are grafted from it onto release 1.4's
+# synthesis, which is the netlist that equivalence compares the layout with.
+# Synthesized whole, the copy's SECDED check bits come out as parity trees
+# of another grouping in five banks, which no proof pairs with the layout's
+# (sign-off left 19 SRAM inputs undecided at both time-outs tried).
+MONITOR_CHANGED_REGISTERS = u_regs.monitor* u_regs.read_data[[][2345][]]* u_decide.forward_q*
+
 monitor-synth: $(MONITOR_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MONITOR_BUILD)/synth RTL_FILES="$(MONITOR_RTL_FILES)"
+	mkdir -p $(dir $(MONITOR_SYNTH))
+	$(PYTHON) scripts/graft_netlist.py $(SYNTH_NETLIST) $(MONITOR_BUILD)/synth/saurashtra_sc.v \
+	  $(foreach pattern,$(MONITOR_CHANGED_REGISTERS),--register '$(pattern)') --out $(MONITOR_SYNTH)
 
 # The patched bench on the patched RTL in the project's simulator
 monitor-bench: $(MONITOR_DESIGN)
@@ -704,7 +715,7 @@ signoff-monitor: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_R
 	status=0; \
 	$(MAKE) --no-print-directory base-hashes base-hashes-bad || status=1; \
 	$(MAKE) --no-print-directory monitor monitor-sources monitor-synth || status=1; \
-	$(MAKE) --no-print-directory audit AUDIT_STAGES="$(AUDIT_STAGES) $(MONITOR_DEF)" || status=1; \
+	$(MAKE) --no-print-directory audit AUDIT_STAGES="$(AUDIT_STAGES) $(MONITOR_SYNTH) $(MONITOR_DEF)" || status=1; \
 	$(MAKE) --no-print-directory handoff; \
 	$(MAKE) --no-print-directory handoff $(MONITOR_PACKAGE); \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc_monitor.toml 2>&1 | tee $(MONITOR_SIGNOFF_OUTPUT) || status=1; \

@@ -4,7 +4,7 @@ design = "build/monitor/design.json"
 patience = 3
 
 [files]
-synth = "build/monitor/synth/saurashtra_sc.v"
+synth = "build/monitor/graft/saurashtra_sc.v"
 def = "build/flow/results/asap7/saurashtra_sc/monitor/6_final.def"
 gds = "build/flow/results/asap7/saurashtra_sc/monitor/6_final.gds"
 
