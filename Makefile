@@ -371,7 +371,10 @@ check-floorplan-outline-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floor
 # and off the scan chains and clock trees; the clusters cover the rows. Run
 # on the final layout in make signoff and on the placement in CI. The check
 # must fail on a netlist with one spare removed and on one with a spare's
-# output connected (tests/cases/spares).
+# output connected (tests/cases/spares). With SPARE_USED, the patch table of
+# a change, the spares it uses are held to its connections instead, and the
+# check must also fail on a used pin moved to another net and on one left on
+# its tie.
 SPARE_USED ?=
 SPARE_CHECK = $(PYTHON) scripts/check_spares.py --list $(FLOW_RESULTS)/spare_cells.csv --lef $(CHECK_LEFS) \
   $(if $(SPARE_USED),--used $(SPARE_USED))
@@ -385,7 +388,9 @@ check-spares:
 check-spares-bad:
 	mkdir -p $(FLOW_WORK)/spares
 	status=0; \
-	for case in spare_removed:'^FAIL present: spare_c00_inv0 is missing' spare_connected:'^FAIL open: .*spare_c00_nand0/Y drives'; do \
+	for case in spare_removed:'^FAIL present: spare_c00_inv0 is missing' spare_connected:'^FAIL open: .*spare_c00_nand0/Y drives' \
+	  $(if $(SPARE_USED),used_pin_moved:'^FAIL used: .*spare_c26_nand0/A is on net net29469' \
+	  used_pin_tied:'^FAIL used: .*spare_c26_nand0/A is still on tie net'); do \
 	  name=$${case%%:*}; message=$${case#*:}; \
 	  sed -f tests/cases/spares/$$name.sed $(SPARE_NETLIST) > $(FLOW_WORK)/spares/$$name.v; \
 	  if cmp -s $(SPARE_NETLIST) $(FLOW_WORK)/spares/$$name.v; then echo "bad input $$name not made"; status=1; continue; fi; \
@@ -680,13 +685,14 @@ monitor-nets-bad: $(MONITOR_DEF)
 	  test $$status -eq 1 && grep -q '^FAIL net .* differs outside the patch' $(MONITOR_CHECK)/net_outside_patch_moved.log
 
 monitor-power-nets: $(MONITOR_DEF)
-	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_DEF) --below M8
+	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_DEF) --below M8 --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 monitor-power-nets-bad: $(MONITOR_DEF)
 	mkdir -p $(MONITOR_CHECK)
 	sed -f tests/cases/eco/power_via_removed.sed $(MONITOR_DEF) > $(MONITOR_CHECK)/power_via_removed.def
 	cmp -s $(MONITOR_DEF) $(MONITOR_CHECK)/power_via_removed.def && { echo "bad input not made"; exit 1; } || true
 	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_CHECK)/power_via_removed.def --below M8 \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  > $(MONITOR_CHECK)/power_via_removed.log && status=0 || status=$$?; \
 	  grep '^FAIL' $(MONITOR_CHECK)/power_via_removed.log | head -n 5; \
 	  test $$status -eq 1

@@ -24,11 +24,12 @@ SHOWN = 10  # failure lines printed for each check
 
 LIST_HEADER = ["name", "master", "cluster", "anchor", "cluster_x_um", "cluster_y_um"]
 MAP_HEADER = ["name", "master", "cluster", "anchor", "x_um", "y_um", "orientation"]
+PATCH_HEADER = ["instance", "master", "cluster", "pin", "net", "signal"]
 SPARE_NAME = re.compile(r"^spare_c(\d{2})_([a-z]+?)(\d*)$")
 KINDS = {"flop": "SDF", "nand": "NAND", "nor": "NOR", "inv": "INV", "buf": "BUF",
          "aoi": "AOI", "oai": "OAI", "xor": "XOR", "tiehi": "TIEHI", "tielo": "TIELO"}
 TIES = ("tiehi", "tielo")
-CHECKS = ("list", "present", "tied", "open", "placed", "chain", "coverage")
+CHECKS = ("list", "present", "tied", "open", "placed", "chain", "coverage", "used")
 ROTATED = {"E", "W", "FE", "FW"}
 
 
@@ -91,6 +92,38 @@ def read_list(path):
     if not spares:
         raise InputError(f"{path}: no spare cells listed")
     return spares
+
+
+# Rows of existing cells (cluster '-') are left to the equivalence check.
+def read_patch(path):
+    try:
+        with open(path, newline="", encoding="utf-8") as stream:
+            rows = [row for row in csv.reader(stream) if not (row and row[0].startswith("#"))]
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"{path}: {error}")
+    if not rows or [field.strip() for field in rows[0]] != PATCH_HEADER:
+        raise InputError(f"{path}: header is not {','.join(PATCH_HEADER)}")
+    used = {}
+    for number, row in enumerate(rows[1:], 2):
+        if not any(field.strip() for field in row):
+            continue
+        if len(row) != len(PATCH_HEADER):
+            raise InputError(f"{path}:{number}: {len(row)} fields, {len(PATCH_HEADER)} expected")
+        instance, master, cluster, pin, net, signal = (field.strip() for field in row)
+        if cluster == "-":
+            continue
+        if not SPARE_NAME.match(instance):
+            raise InputError(f"{path}:{number}: {instance} in cluster {cluster} is not a spare cell name")
+        entry = used.setdefault(instance, {"master": master, "cluster": cluster, "pins": {}, "line": number})
+        if (entry["master"], entry["cluster"]) != (master, cluster):
+            raise InputError(f"{path}:{number}: {instance} has another master or cluster than on line "
+                             f"{entry['line']}")
+        if pin in entry["pins"]:
+            raise InputError(f"{path}:{number}: pin {instance}/{pin} is listed twice")
+        entry["pins"][pin] = (net, signal)
+    if not used:
+        raise InputError(f"{path}: no used spare cell")
+    return used
 
 
 def read_sites(paths):
@@ -327,19 +360,35 @@ def signal_pins(directions, master):
 # for each net that reaches a spare, all terminals on it as
 # (kind, name, pin, direction), kind being cell, port or constant.
 class View:
-    def __init__(self, title):
+    def __init__(self, title, master_of, find=None):
         self.title = title
         self.masters = {}
         self.pin_nets = {}
         self.terms = {}
+        self.master_of = master_of  # any instance of the view
+        self.find = find
+
+    def tie_source(self, net):
+        if net.startswith("1'b"):
+            return ("constant", net, None, "output")
+        for term in self.terms.get(net, []):
+            kind, name, _, direction = term
+            if kind == "constant" or (kind == "cell" and direction == "output"
+                                      and is_tie(self.master_of(name) or "")):
+                return term
+        return None
 
     def net(self, instance, pin):
         return self.pin_nets.get((instance, pin))
 
+    def root(self, net):
+        return self.find(net) if self.find else net
+
 
 def netlist_view(design, directions):
-    view = View("netlist")
     netlist = design.netlist
+    names = {scan_chains.display(instance): instance for instance in netlist.instances}
+    view = View("netlist", lambda name: design.master(names[name]) if name in names else None, netlist.find)
     wanted = set()
     for instance, (master, pins) in netlist.instances.items():
         name = scan_chains.display(instance)
@@ -376,7 +425,7 @@ def netlist_view(design, directions):
 
 
 def def_view(layout, directions):
-    view = View("DEF")
+    view = View("DEF", layout.masters.get)
     for name in layout.spare_names:
         view.masters[name] = layout.components[name][0]
     for net, terminals in layout.nets.items():
@@ -446,13 +495,13 @@ def check_present(report, spares, view):
         report.fail("present", f"{name} in the {view.title} is not listed")
 
 
-def check_wiring(report, spares, view, directions):
+def check_wiring(report, spares, view, directions, used=()):
     listed = {spare["name"]: spare for spare in spares}
     cluster_of = {name: spare.get("number") for name, spare in listed.items()}
     tie_nets = defaultdict(list)
     crossings = 0
 
-    for name in sorted(view.masters):
+    for name in sorted(set(view.masters) - set(used)):
         master = view.masters[name]
         for pin, direction in sorted(signal_pins(directions, master).items()):
             net = view.net(name, pin)
@@ -502,12 +551,47 @@ def check_wiring(report, spares, view, directions):
     return crossings
 
 
-def check_chains(report, design):
+def check_used(report, used, spares, view, directions):
+    listed = {spare["name"]: spare for spare in spares}
+    checked = 0
+    for name, entry in sorted(used.items()):
+        spare = listed.get(name)
+        if view.title == "netlist":
+            if spare is None:
+                report.fail("used", f"{name} of the patch table is not in the spare list")
+            elif (spare["master"], spare["cluster"]) != (entry["master"], entry["cluster"]):
+                report.fail("used", f"{name} is {entry['master']} in {entry['cluster']} in the patch table, "
+                                    f"{spare['master']} in {spare['cluster']} in the spare list")
+        if name not in view.masters:
+            continue
+        pins = signal_pins(directions, view.masters[name])
+        for pin in sorted(set(entry["pins"]) - set(pins)):
+            report.fail("used", f"{view.title}: {name} ({view.masters[name]}) has no pin {pin} of the patch table")
+        for pin in sorted(pins):
+            net = view.net(name, pin)
+            shown = "open" if net is None else f"on net {scan_chains.display(net)}"
+            if pin not in entry["pins"]:
+                report.fail("used", f"{view.title}: {name}/{pin} is {shown} and has no row in the patch table")
+                continue
+            wanted, signal = entry["pins"][pin]
+            checked += 1
+            # A tie net is wrong unless a used tie cell of the table drives it.
+            tie = net and view.tie_source(net)
+            if tie and not (tie[0] == "cell" and tie[1] in used):
+                shown = f"still on tie net {scan_chains.display(net)} of {describe(tie)}"
+            elif net is not None and scan_chains.display(net) == scan_chains.display(view.root(wanted)):
+                continue
+            report.fail("used", f"{view.title}: {name}/{pin} is {shown}, "
+                                f"the patch table names net {wanted} ({signal})")
+    return checked
+
+
+def check_chains(report, design, used=()):
     netlist = design.netlist
     flops = {}
     for instance, (master, _) in netlist.instances.items():
         name = scan_chains.display(instance)
-        if name.startswith("spare_") and scan_chains.SCAN_FLOP.match(master):
+        if name.startswith("spare_") and name not in used and scan_chains.SCAN_FLOP.match(master):
             flops[instance] = name
     findings = Counter()
 
@@ -660,12 +744,12 @@ def decimals(units):
     return places
 
 
-def write_map(path, spares, layout):
+def write_map(path, spares, layout, roles=None):
     listed = {spare["name"]: spare for spare in spares}
     places = decimals(layout.units)
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream, lineterminator="\n")
-        writer.writerow(MAP_HEADER)
+        writer.writerow(MAP_HEADER + (["role"] if roles is not None else []))
         for name in sorted(layout.spare_names):
             master, status, x, y, orientation, _ = layout.components[name]
             spare = listed.get(name, {})
@@ -674,7 +758,7 @@ def write_map(path, spares, layout):
             placed = x is not None
             writer.writerow([name, master, cluster, spare.get("anchor", ""),
                              f"{x:.{places}f}" if placed else "", f"{y:.{places}f}" if placed else "",
-                             orientation or ""])
+                             orientation or ""] + ([roles.get(name, "")] if roles is not None else []))
 
 
 def print_failures(report):
@@ -693,6 +777,8 @@ def run(args):
 
     directions, masters, sites = read_library(args.lef)
     spares = read_list(args.list)
+    used = read_patch(args.used) if args.used else {}
+    unused = [spare for spare in spares if spare["name"] not in used]
     blocks = {name for name, master in masters.items() if master["class"] == "BLOCK"}
     design = read_design(args.netlist, args.top, directions)
     layout = read_def(args.def_file, blocks)
@@ -705,16 +791,30 @@ def run(args):
     check_present(report, spares, physical)
 
     # CONNECTIONS
-    crossings = check_wiring(report, spares, logic, directions)
-    check_wiring(report, spares, physical, directions)
-    flops, traced, findings = check_chains(report, design)
+    crossings = check_wiring(report, unused, logic, directions, used)
+    check_wiring(report, unused, physical, directions, used)
+    flops, traced, findings = check_chains(report, design, used)
+    pins = check_used(report, used, spares, logic, directions)
+    check_used(report, used, spares, physical, directions)
 
     # PLACEMENT AND COVERAGE
+    # With used spares, coverage counts only the clusters that still hold an
+    # unused spare other than a tie cell. The distance over all clusters is
+    # reported beside it.
     displacement = check_placed(report, spares, layout, masters, args.radius)
-    worst = check_coverage(report, clusters, layout, masters, sites, args.coverage)
+    if used:
+        open_clusters = {spare.get("number") for spare in unused if spare.get("kind") not in TIES}
+        every = check_coverage(Report(), clusters, layout, masters, sites, args.coverage)
+        covering = {number: centre for number, centre in clusters.items() if number in open_clusters}
+    worst = check_coverage(report, covering if used else clusters, layout, masters, sites, args.coverage)
 
     if args.map:
-        write_map(args.map, spares, layout)
+        roles = None
+        if used:
+            roles = {name: "used: " + "; ".join(signal for pin, (_, signal) in sorted(entry["pins"].items())
+                                                if directions.get(entry["master"], {}).get(pin) == "output")
+                     for name, entry in used.items()}
+        write_map(args.map, spares, layout, roles)
 
     # SUMMARY
     per_master = Counter(spare["master"] for spare in spares)
@@ -729,13 +829,21 @@ def run(args):
     if displacement[1]:
         print(f"largest displacement from a cluster centre: {displacement[0]:.2f} um ({displacement[1]}), "
               f"limit {args.radius:g} um")
+    if used:
+        print(f"used spares: {len(used)} in {len({entry['cluster'] for entry in used.values()})} clusters, "
+              f"{pins} pins checked against the patch table; {len(unused)} unused spares, "
+              f"{len(covering)} clusters with unused spares")
+        if every:
+            print(f"largest coverage distance over all clusters: {every[0]:.2f} um")
     if worst:
         distance, x, y, row, nearest = worst
-        print(f"largest coverage distance: {distance:.2f} um at ({x:.2f}, {y:.2f}) um on row {row}, "
+        print(f"largest coverage distance{' over clusters with unused spares' if used else ''}: "
+              f"{distance:.2f} um at ({x:.2f}, {y:.2f}) um on row {row}, "
               f"nearest cluster c{nearest}, limit {args.coverage:g} um")
     chains = "no scan ports to trace" if traced is None else f"{len(traced)} flops on the traced scan chains"
     kinds = ("on a scan chain", "QN on a net", "SI on the scan path", "CLK on a clock net")
-    print(f"spare flops: {flops}, " + ", ".join(f"{findings[kind]} {kind}" for kind in kinds) + f" ({chains})")
+    print(f"{'unused ' if used else ''}spare flops: {flops}, "
+          + ", ".join(f"{findings[kind]} {kind}" for kind in kinds) + f" ({chains})")
     if crossings:
         print(f"note: {crossings} spare inputs are tied by another cluster's tie cell")
     if report.count():
@@ -747,9 +855,14 @@ def run(args):
 
 
 # SELF-TEST
+USED_CASES = {"used_pin_moved.sed": "FAIL used: netlist: spare_c00_nand0/B is on net din",
+              "used_pin_tied.sed": "FAIL used: netlist: spare_c00_nand0/B is still on tie net"}
+
+
 def self_test(cases, lefs):
     good = {kind: os.path.join(cases, f"spare_fixture.{kind}") for kind in ("csv", "v", "def")}
-    for path in good.values():
+    patched = {kind: os.path.join(cases, f"spare_fixture_used.{kind}") for kind in ("csv", "v", "def")}
+    for path in list(good.values()) + list(patched.values()):
         if not os.path.isfile(path):
             print(f"FAIL self-test: {path} is missing")
             return 1
@@ -757,14 +870,16 @@ def self_test(cases, lefs):
     lef_arguments = [argument for lef in lefs for argument in ("--lef", lef)]
     failures = 0
 
-    def attempt(title, wanted, netlist=good["v"], definition=good["def"], extra=()):
+    def attempt(title, wanted, netlist=good["v"], definition=good["def"], extra=(), message=None):
         nonlocal failures
         result = subprocess.run(command + ["--list", good["csv"], "--netlist", netlist, "--def", definition]
                                 + lef_arguments + list(extra), capture_output=True, text=True, timeout=600)
         lines = result.stdout.strip().splitlines()
         reasons = [line for line in lines if line.startswith("FAIL")]
+        if message:
+            reasons = [line for line in reasons if line.startswith(message)] or reasons
         detail = reasons[0] if reasons else (lines[-1] if lines else result.stderr.strip()[-200:])
-        ok = result.returncode == wanted
+        ok = result.returncode == wanted and (message is None or detail.startswith(message))
         failures += not ok
         print(f"{'ok  ' if ok else 'FAIL'} {title}: exit {result.returncode}, wanted {wanted} ({detail})")
 
@@ -775,18 +890,34 @@ def self_test(cases, lefs):
             print("FAIL good fixture: no spare map written")
             failures += 1
         for script in sorted(name for name in os.listdir(cases) if name.endswith(".sed")):
+            # The used_ cases are made from the patched fixture and run with its patch table.
+            if script.startswith("used_"):
+                source, definition, extra = patched["v"], patched["def"], ("--used", patched["csv"])
+                message = USED_CASES.get(script, "FAIL used: ")
+            else:
+                source, definition, extra, message = good["v"], good["def"], (), None
             bad = os.path.join(folder, script.replace(".sed", ".v"))
             with open(bad, "w") as stream:
-                subprocess.run(["sed", "-f", os.path.join(cases, script), good["v"]], stdout=stream, check=True)
-            with open(bad) as changed, open(good["v"]) as original:
+                subprocess.run(["sed", "-f", os.path.join(cases, script), source], stdout=stream, check=True)
+            with open(bad) as changed, open(source) as original:
                 if changed.read() == original.read():
                     print(f"FAIL {script}: the sed script changed nothing")
                     failures += 1
                     continue
-            attempt(script, 1, netlist=bad)
+            attempt(script, 1, netlist=bad, definition=definition, extra=extra, message=message)
         attempt("radius 0.5 um", 1, extra=("--radius", "0.5"))
         attempt("coverage 5 um", 1, extra=("--coverage", "5"))
         attempt("missing DEF", 2, definition=os.path.join(folder, "absent.def"))
+
+        # USED SPARES
+        attempt("patched fixture", 0, netlist=patched["v"], definition=patched["def"],
+                extra=("--used", patched["csv"], "--map", spare_map))
+        with open(spare_map) as stream:
+            roles = [row[-1] for row in csv.reader(stream)]
+        if roles[0] != "role" or sum(role.startswith("used: ") for role in roles) != 5:
+            print("FAIL patched fixture: the spare map has no role column with 5 used spares")
+            failures += 1
+        attempt("patched fixture without --used", 1, netlist=patched["v"], definition=patched["def"])
     print("self-test " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
@@ -797,7 +928,11 @@ def main():
     parser.add_argument("--netlist", help="final Verilog netlist")
     parser.add_argument("--def", dest="def_file", help="final DEF")
     parser.add_argument("--lef", action="extend", nargs="+", default=[], help="technology, cell and macro LEFs")
-    parser.add_argument("--map", help="spare-cell map to write")
+    parser.add_argument("--map", help="spare-cell map to write; with --used it gains a last column role, "
+                                      "empty for an unused spare, else 'used: ' and the signals of its outputs")
+    parser.add_argument("--used", metavar="PATCH_TABLE",
+                        help="ECO patch table (instance,master,cluster,pin,net,signal): its spares are checked "
+                             "as used, connected as the table says, and the rest as unused spares")
     parser.add_argument("--radius", type=float, default=RADIUS, help="um from the cluster centre")
     parser.add_argument("--coverage", type=float, default=COVERAGE, help="um from any row to a cluster centre")
     parser.add_argument("--top", default=scan_chains.TOP)
