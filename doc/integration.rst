@@ -19,6 +19,21 @@ and register port keep their places relative to the edges' centres and
 quarters. A top floorplan that placed release 1.3's abstract must place
 this one again and route to the new pin positions.
 
+Release 1.5 adds MONITOR, CONTROL[5:2], one bit for each pipe: while a
+pipe's bit is set, every valid descriptor of that pipe is forwarded, and
+everything else behaves as before (*Saurashtra-SC interface*, Register
+map). It is a metal-only change on release 1.4's base layers, made with 36
+of the spare cells. The die, pins, abstract and every cell place are those
+of release 1.4. The masks to order again are the 13 GDS layers that
+differ from release 1.4's: M1 to M7 (19/0, 20/0, 30/0, 40/0, 50/0, 60/0,
+70/0) and V1 to V6 (21/0, 25/0, 35/0, 45/0, 55/0, 65/0). Every other layer
+is unchanged, V0, V7, M8, V8, M9 and the pin and label layers included. The
+package of the change is written by ``make signoff-monitor`` to
+``build/handoff_monitor/``, and its manifest marks each file that differs
+from release 1.4's package: GDS, netlist, parasitics, timing views, the
+scan chain list (three chains one or two flops longer) and the spare cell
+map. The constraints are the same.
+
 Package
 -------
 
@@ -428,6 +443,10 @@ clock is tied, so they are on no tree and do not enter the timing views
 or the scan chain list. The map in the package gives each spare's place.
 A change that uses a spare flop hangs its clock pin on the nearest leaf
 of ``clk`` and must be timed again, since the views hold no such flop.
+Release 1.5 uses 36 spares in six clusters (``spare_c09``, ``c14``, ``c16``,
+``c26``, ``c38`` and ``c50``), and its map gives each used spare's role.
+Its four MONITOR flops sit on leaves of the register block's configuration
+clock gate and on scan chains 6, 7 and 8.
 
 Known weaknesses
 ----------------
