@@ -340,8 +340,8 @@ case, its severity, the answer and what covers it.
    * - M5
      - A flop's QN running 80 um north exceeds the slew limit
      - medium
-     - A BUFx2, or an XOR2x2 with a tied-high input, drives each bit north;
-       QN stays local
+     - A BUFx2, or an XOR2x2 with its other input on the tie-low, drives
+       each bit north; QN stays local
      - Sign-off ``electrical``; patch path report (slew at each used
        spare's output)
    * - M6

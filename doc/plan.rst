@@ -797,8 +797,11 @@ The forward flop of pipes 0 and 3 is an OA21 whose first input is
 AOI21 whose second input is ``active``, which becomes ``NOR2(!active,
 monitor)``. Each of these gates drives only its ``forward_q``. The run north
 from the register block is about 80 um, too long for a flop's QN at x1, so
-a BUFx2 drives ``!monitor`` for pipes 0 and 3 and an XOR2x2 with one input
-on a TIEHI drives ``monitor`` for pipes 1 and 2.
+a BUFx2 drives ``!monitor`` north for pipes 0 and 3, and for pipes 1 and 2
+an XOR2x2 whose other input stays on the cluster's tie-low does, with an
+inverter beside the forward gate. A TIEHI would have served as well, but a
+tie cell that had no connection counts as an added cell in the frozen
+comparison.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +827,7 @@ on a TIEHI drives ``monitor`` for pipes 1 and 2.
      - read-back of bit 5, and a BUFx2 for ``!select_control``
    * - ``spare_c26``
      - 127.3, 65.3
-     - the four forward terms
+     - the four forward terms and two inverters
 
 That is 36 cells. MONITOR[0] to [2] hang on leaf 0 of the configuration
 gate, which also clocks the read data flops, and MONITOR[3] on its leaf 3.

@@ -11,7 +11,6 @@ OAI = 'OAI21x1_ASAP7_75t_R'
 AOI = 'AOI21x1_ASAP7_75t_R'
 BUF = 'BUFx2_ASAP7_75t_R'
 XOR = 'XOR2x2_ASAP7_75t_R'
-TIEHI = 'TIEHIx1_ASAP7_75t_R'
 
 # NETS OF RELEASE 1.4
 WRITE_SELECT = '_045158_'      # write_decode & select_control, 0 in reset
@@ -37,8 +36,9 @@ FLOPS = {
 }
 
 # DRIVERS NORTH
-# Pipes 0 and 3 take !monitor through a buffer, pipes 1 and 2 take monitor
-# through an XOR whose other input is tied high.
+# Each bit runs north as !monitor, through the cluster's buffer or through
+# its XOR, whose other input stays on the cluster's tie-low net. Pipes 1 and
+# 2 invert it again at the decision stage.
 NORTH = {0: ('spare_c50', 'buffer'), 1: ('spare_c50', 'xor'), 2: ('spare_c14', 'xor'), 3: ('spare_c38', 'buffer')}
 
 # READ-BACK TERMS
@@ -112,10 +112,9 @@ for pipe, (cluster, kind) in NORTH.items():
         add(f'{cluster}_buf0', BUF, cluster, 'A', f'monitor_n_{pipe}', f'!monitor[{pipe}]')
         add(f'{cluster}_buf0', BUF, cluster, 'Y', f'monitor_north_n_{pipe}', f'!monitor[{pipe}] to the decision stage')
     else:
-        add(f'{cluster}_tiehi', TIEHI, cluster, 'H', f'{cluster}_high', '1')
         add(f'{cluster}_xor0', XOR, cluster, 'A', f'monitor_n_{pipe}', f'!monitor[{pipe}]')
-        add(f'{cluster}_xor0', XOR, cluster, 'B', f'{cluster}_high', '1')
-        add(f'{cluster}_xor0', XOR, cluster, 'Y', f'monitor_north_{pipe}', f'monitor[{pipe}] to the decision stage')
+        add(f'{cluster}_xor0', XOR, cluster, 'B', f'{cluster}_low', '0')
+        add(f'{cluster}_xor0', XOR, cluster, 'Y', f'monitor_north_n_{pipe}', f'!monitor[{pipe}] to the decision stage')
 
 # READ-BACK TERMS
 add('spare_c16_buf0', BUF, 'spare_c16', 'A', SELECT_N, '!select_control')
@@ -141,6 +140,9 @@ for pipe, (cell, gate, gate_master, gate_pin) in FORWARD.items():
         add(f'{cluster}_{cell}', NAND, cluster, 'Y', f'monitor_forward_{pipe}', f'!active | monitor[{pipe}]')
         add(gate, gate_master, '-', gate_pin, f'monitor_forward_{pipe}', f'!active | monitor[{pipe}]')
     else:
+        inverter = f'{cluster}_inv{cell[-1]}'
+        add(inverter, INV, cluster, 'A', f'monitor_north_n_{pipe}', f'!monitor[{pipe}]')
+        add(inverter, INV, cluster, 'Y', f'monitor_north_{pipe}', f'monitor[{pipe}]')
         add(f'{cluster}_{cell}', NOR, cluster, 'A', ACTIVE_N, '!active')
         add(f'{cluster}_{cell}', NOR, cluster, 'B', f'monitor_north_{pipe}', f'monitor[{pipe}]')
         add(f'{cluster}_{cell}', NOR, cluster, 'Y', f'monitor_forward_{pipe}', f'active & !monitor[{pipe}]')

@@ -48,8 +48,9 @@ close $table
 # CONNECTIONS
 # Every pin of the table leaves its old net, a spare's tie included, and
 # joins the named net, which is made when it does not exist yet. Both nets
-# are patch nets. The spare gates and their tie nets are dont_touch, which
-# is lifted only for the move.
+# are patch nets. A pin that the table leaves on its net, such as a spare's
+# input kept on its tie as a constant, is not moved. The spare gates and
+# their tie nets are dont_touch, which is lifted only for the move.
 set patch_nets [dict create]
 set cut_nets [dict create]
 set new_nets 0
@@ -67,12 +68,15 @@ foreach row $rows {
     error "patch table: $master has no pin $pin"
   }
   set net [$block findNet $net_name]
+  set old [$iterm getNet]
+  if {$old ne "NULL" && $net ne "NULL" && [$old getName] eq $net_name} {
+    continue
+  }
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
     $net setSigType SIGNAL
     incr new_nets
   }
-  set old [$iterm getNet]
   set inst_kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   if {$old ne "NULL"} {

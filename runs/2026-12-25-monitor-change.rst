@@ -47,15 +47,15 @@ Three layouts
    * - Worst setup through the read-back (ps)
      - -96.4 (bit 5)
      - -7.9 (bit 3)
-     - +134.0
+     - +129.9
    * - Worst slew on a patch net (ps, limit 320)
      - 360.2 (MONITOR[1] north)
      - 367.5 (``!select_control``)
-     - 221.1 (MONITOR[2]'s QN)
+     - 216.1 (MONITOR[2]'s QN)
    * - Hold at FF through the patch (ps)
      - +48.2
      - +48.2
-     - +50.5
+     - +50.1
 
 Layout A followed the reviewed plan: flops in four clusters 15 to 20 um
 from their leaves, the read-back as two cells on each read data flop's
@@ -66,7 +66,7 @@ two x1 cells with their wires took 82 to 176 ps of it. Each flop's QN
 reached 316 to 360 ps of transition.
 
 Layout B put the flops beside sinks of their leaves and drove the bits
-north with a BUFx2 or an XOR2x2 tied as an inverter. The read-back moved
+north with a BUFx2 or an XOR2x2 with its other input tied. The read-back moved
 into one AND term of the read multiplexer's product for each bit, a term
 that is 1 whenever CONTROL is read and has 183 to 193 ps of slack. Bit 3's
 term stood 19 um from its cluster and lost 191 ps; the shared
@@ -78,6 +78,17 @@ into ``spare_c16``, where a BUFx2 drives
 ``!select_control``, and clocks MONITOR[2] from ``spare_c14`` on leaf 0.
 Every path through the patch has positive slack in both modes at SS and
 FF, and no patch net breaks a slew, load or fanout limit.
+
+A first version of layout C drove pipes 1 and 2 north through an XOR2x2
+with its other input on the cluster's TIEHI. Its whole sign-off run in the
+working build passed every check but two: ``record``, which had no row for
+the new configuration yet, and the goal ``cells_added``, which read 2. The
+two TIEHI cells had no connection in release 1.4, and the frozen
+comparison counts a cell that gains its first connection as added, though
+``base_layers`` found every cell in its place. The XOR's other input now
+stays on the cluster's tie-low, the XOR passes ``!monitor`` on, and an
+inverter at the decision stage gives ``monitor`` to the forward term, so
+the change still uses 36 spares.
 
 Equivalence
 -----------

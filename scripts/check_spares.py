@@ -520,13 +520,20 @@ def check_wiring(report, spares, view, directions, used=()):
                     report.fail("open", f"{view.title}: output {name}/{pin} drives net "
                                         f"{scan_chains.display(net)} ({others} other pin{'' if others == 1 else 's'})")
 
-    # A tie net may hold exactly one listed tie cell and spare inputs.
+    # A tie net may hold exactly one listed tie cell and spare inputs, and
+    # inputs of used spares that the patch table keeps on it as constants.
+    def kept_on(term, net):
+        if term[0] != "cell" or term[1] not in used or term[3] != "input":
+            return False
+        wanted = used[term[1]]["pins"].get(term[2])
+        return wanted is not None and scan_chains.display(view.root(wanted[0])) == scan_chains.display(net)
+
     for net in sorted(tie_nets):
         terms = view.terms.get(net, [])
         ties = [term for term in terms if term[0] == "cell" and term[1] in listed
                 and is_tie(view.masters[term[1]]) and term[3] == "output"]
         others = [term for term in terms if term not in ties and not (
-            term[0] == "cell" and term[1] in listed and term[3] == "input")]
+            term[0] == "cell" and term[1] in listed and term[3] == "input") and not kept_on(term, net)]
         shown = scan_chains.display(net)
         inputs = tie_nets[net]
         at = f" (at {inputs[0]}{f' and {len(inputs) - 1} more' if len(inputs) > 1 else ''})" if inputs else ""
@@ -575,9 +582,11 @@ def check_used(report, used, spares, view, directions):
                 continue
             wanted, signal = entry["pins"][pin]
             checked += 1
-            # A tie net is wrong unless a used tie cell of the table drives it.
+            # A tie net is wrong unless a used tie cell of the table drives it
+            # or the table names that tie net for the pin, as a constant input.
             tie = net and view.tie_source(net)
-            if tie and not (tie[0] == "cell" and tie[1] in used):
+            named = net is not None and scan_chains.display(net) == scan_chains.display(view.root(wanted))
+            if tie and not (tie[0] == "cell" and tie[1] in used) and not named:
                 shown = f"still on tie net {scan_chains.display(net)} of {describe(tie)}"
             elif net is not None and scan_chains.display(net) == scan_chains.display(view.root(wanted)):
                 continue
