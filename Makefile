@@ -756,8 +756,8 @@ picture-monitor: $(MONITOR_DEF) flow/picture.tcl
 
 # CONTINUOUS INTEGRATION OF THE CHANGE
 # Release 1.5's patched bench on its patched RTL, in sign-off's simulator
-# and in the project's own
+# and in the project's own, and on the patched RTL with a fault
 .PHONY: ci-monitor
 ci-monitor: $(MONITOR_DESIGN)
 	signoff run signoff/saurashtra_sc_monitor.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/monitor
-	$(MAKE) --no-print-directory monitor-bench
+	$(MAKE) --no-print-directory monitor-bench monitor-bench-bad
