@@ -392,3 +392,48 @@ case, its severity, the answer and what covers it.
      - low
      - The change has its own results folder and flow variant
      - Makefile (``monitor`` variant)
+
+The change takes on these risks, each answered and checked in the
+release 1.5 run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Risk
+     - Answer
+     - Checked by
+   * - MONITOR at mode changes and resets: a write landing in a
+       descriptor's decision, metering turned on or off, a core reset or a
+       port reset alone
+     - Read in cycle t+2 with the active flag; cleared by the core reset
+       only; no effect while metering is inactive (specification, Monitor
+       mode)
+     - Patched bench: writes at t to t+4, both resets, metering inactive;
+       ``make monitor-bench-bad``
+   * - The patch is not the RTL
+     - The table names the RTL signal of every net; the layout is proved
+       against the patched RTL and against the grafted synthesis
+     - Sign-off ``rtl`` and ``equiv``; gate simulation of both netlists
+   * - A clock leaf slows past the mark with the new pins
+     - Each MONITOR flop stands beside sinks of its leaf; the leaves'
+       enable covers every CONTROL write and every reset cycle
+     - Project clock report at every corner in both modes (53.2 ps worst at
+       SS, leaf 0 52.7 ps)
+   * - A rewired scan chain breaks or loses its inversion count
+     - Splices between flops joined directly; the chain map is traced
+       afresh from the final netlist
+     - ``make scan-shift`` and its bad input; package chain list
+   * - Hold on the patch's nets, with no cell to add
+     - Flops on the same leaves as their neighbours; long runs north are
+       driven from the cluster
+     - ``make patch-paths`` (+50.1 ps worst at FF); sign-off ``slack``
+   * - Wires outside the patch move
+     - Every other net is special in the routing session, and their
+       entries are compared with release 1.4's
+     - ``make monitor-nets``, ``make monitor-power-nets`` and their bad
+       inputs; sign-off ``frozen`` (65 nets rerouted, all patch nets)
+   * - The used spares are wired wrongly or the rest lose their ties
+     - The spare check holds used spares to the table and the rest to
+       their ties, and the map gives each spare's role
+     - ``make check-spares`` with ``SPARE_USED`` and its four bad inputs

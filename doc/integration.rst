@@ -31,8 +31,13 @@ is unchanged, V0, V7, M8, V8, M9 and the pin and label layers included. The
 package of the change is written by ``make signoff-monitor`` to
 ``build/handoff_monitor/``, and its manifest marks each file that differs
 from release 1.4's package: GDS, netlist, parasitics, timing views, the
-scan chain list (three chains one or two flops longer) and the spare cell
-map. The constraints are the same.
+scan chain list (chains 6, 7 and 8 one or two flops longer) and the spare
+cell map. Both SDCs carry the same constraints, but their port budgets
+count from another register nearest the mean clock arrival
+(``u_combine.g_queue[2].slot_bytes_q[113]`` in place of
+``g_bank[7].u_bank.p2_word[7]``). The abstract lists the supply pins in
+another order and is otherwise the same, so a top that placed release
+1.4's abstract needs no new floorplan.
 
 Package
 -------

@@ -27,3 +27,8 @@ dev-3,make eco (clock slew 54.6 ps at SS),,,,460 (total congestion),0,,none,2026
 trial-3,make signoff in the working build (spare check failed on coverage),0.050,0.000,0.011,460 (total congestion),0,14537,none,2026-12-25,2026-12-25-outline-spares.rst
 dev-4,make eco (60 spare clusters; clock slew 53.2 ps at SS),,,,409 (total congestion),0,,none,2026-12-25,2026-12-25-outline-spares.rst
 release-1.4,make signoff from a clean checkout,0.040,0.000,0.011,409 (total congestion),0,14567,46a0bff,2026-12-25,2026-12-25-release-1.4.rst
+monitor-a,make monitor (plan as reviewed; leaf 3 56.8 ps at SS; read-back -96.4 ps),,,,0 (patch nets),0,,none,2026-12-25,2026-12-25-monitor-change.rst
+monitor-b,make monitor (flops beside their leaves; read-back -7.9 ps),,,,0 (patch nets),0,,none,2026-12-25,2026-12-25-monitor-change.rst
+monitor-c1,signoff run of the change in the working build (goal cells_added 2; record had no row),0.040,0.000,0.011,0 (patch nets),0,14567,none,2026-12-25,2026-12-25-monitor-change.rst
+release-1.5-trial,make signoff-monitor from a clean checkout (sign-off refused a folder that a stopped run had left),,,,0 (patch nets),0,,1553320,2026-12-25,2026-12-25-release-1.5.rst
+release-1.5,make signoff-monitor from a clean checkout,0.040,0.000,0.011,0 (patch nets),0,14567,70f9e69,2026-12-25,2026-12-25-release-1.5.rst

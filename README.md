@@ -9,9 +9,33 @@ bus from the parsers to the packet buffer in exactly two cycles. The block,
 `saurashtra_sc`, is built flat on ASAP7 with a reduced, yield-approved cell
 list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
 
-![Final layout after the ECO: bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout.png)
+![Final layout of release 1.5, the metal-only change on release 1.4's layout: bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout_monitor.png)
 
-**Release 1.4 is commit `46a0bff`.** `make signoff SIGNOFF_ARGS=--record
+**Release 1.5 is commit `70f9e69`.** It adds MONITOR, CONTROL[5:2], one
+bit for each pipe: while a pipe's bit is set, every valid descriptor of that
+pipe is forwarded, and everything else behaves as with the bit at 0, so
+software can watch what storm control would suppress before it enforces
+(`doc/plan.rst`, Monitor mode). The change is made in metal only on release
+1.4's base layers, with 36 of its spare cells. `make signoff-monitor
+SIGNOFF_ARGS=--record SIGNOFF_CORES=8` from a clean checkout of that commit
+rebuilt release 1.4 through its ECO, found its DEF, netlist, parasitics and
+GDS (dates zeroed) equal to release 1.4's by `eco/release_1.4.sha256`, made
+the change, and ended in SIGNOFF PASS for the change's configuration
+`signoff/saurashtra_sc_monitor.toml`: 29 checks passed, `frozen`,
+`equiv` and `rtl` among them, and five had nothing to judge. The change's
+package and its checks and every project check passed and failed on their
+bad inputs. The run took 64 minutes and is recorded in
+`runs/2026-12-25-release-1.5.rst` (`release-1.5` in `runs/runs.csv`); its
+development is in `runs/2026-12-25-monitor-change.rst`. The RTL, bench,
+flow scripts and base configuration are release 1.4's, so `make signoff`
+still rebuilds and signs off release 1.4, whose sign-off stands for the
+base. The masks to order are the 13 GDS layers M1 to M7 and V1 to V6
+(`doc/integration.rst`). The later commits add faulty copies of the
+patched RTL to CI (`make monitor-bench-bad`, which passed `.ci/run` from a
+clean clone) and change documents, run records, `runs/signoff.csv` and
+the layout picture, which was drawn from the release 1.5 run.
+
+**Release 1.4 was commit `46a0bff`.** `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_CORES=8` from a clean checkout of that commit ended in SIGNOFF PASS:
 28 checks passed and six had nothing to judge (frozen, antenna, rebuilt,
 levels, faults, and record, whose figures that run wrote to
@@ -28,7 +52,7 @@ the pin positions changed (`doc/integration.rst`). The later commits
 change only the CI check of the spare flops' clock pins (`72dd17d`, which
 passed `.ci/run` from a clean clone), documents, run records,
 `runs/signoff.csv` and the layout picture, which was drawn from the
-release 1.4 run.
+release 1.4 run (`doc/layout.png`).
 Release 1.3 was commit `4a12cfd` (`runs/2026-12-25-release-1.3.rst`),
 which recovered power and area, release 1.2 was commit `5a1d0df`
 (`runs/2026-12-24-release-1.2.rst`), which strengthened the bench,
@@ -39,8 +63,10 @@ from `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure comes from the release 1.4 run. Timing rests on the
-typical-only SRAM views and is an estimate for paths through the macros.
+Every figure in this table comes from the release 1.4 run; release 1.5's
+sign-off figures are the same within 0.1 ps, 0.01 mW and 0.01 points, and
+its own targets follow below. Timing rests on the typical-only SRAM views
+and is an estimate for paths through the macros.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -93,10 +119,35 @@ Release 1.4 had targets of its own, against the release 1.3 run:
 | Worst paths in the release record | none | ten setup at SS, ten hold at FF, one of each in shift | done |
 | Bank queue check with joins, next-slot mutation caught | no joins | caught by the check and by the system bench | done |
 
+Release 1.5 had targets of its own, against the release 1.4 run
+(`release-1.4`), each figure from `release-1.5` unless named otherwise:
+
+| Target | Release 1.4 | Release 1.5 | Status |
+|---|---|---|---|
+| Base rebuilt from committed files equal to release 1.4 | release 1.4's DEF, netlist, SPEF and GDS | same SHA-256 for all four (GDS with its dates zeroed), `make base-hashes` | met |
+| SIGNOFF PASS of the change's configuration, pending list empty, with `frozen`, `equiv` and `rtl` | not applicable | SIGNOFF PASS, 29 passed; `signoff/pending` empty | met |
+| Metal only: no cell added, removed, moved or resized; nets rerouted at most the patch's | not applicable | 0, 0, 0, 0; 65 nets rerouted, all of them patch nets; `base_layers` unchanged; V7, M8, V8 and M9 unchanged | met |
+| Wires outside the patch and power nets below M8 unchanged | not applicable | 79,628 nets outside the patch unchanged (`make monitor-nets`); VDD and VSS below M8 unchanged, 42,118 shapes (`make monitor-power-nets`) | met |
+| Setup and hold not negative, both modes, every corner | setup SS +39.7 ps, hold FF +10.5 ps | setup SS +39.7 ps (TT +313.2, FF +366.5), hold FF +10.6 ps (TT +16.1, SS +32.1); shift setup +5.63 ns, hold +10.6 ps | met |
+| Paths through the patch | not applicable | worst setup at SS +129.9 ps, worst hold at FF +50.1 ps, both modes (`make patch-paths`) | met |
+| Decision latency, throughput, refill interval | 4, 4, 1,024 | 4, 4, 1,024 | met |
+| Port budgets, header bus bands and slacks | sign-off's port budgets met; 0 bus flops out of band; `hdr_in` +265.3 / +13.2 ps, crossing +357.4 / +49.3 ps, `hdr_out` +302.5 / +49.1 ps (setup SS / hold FF) | port budgets met (sign-off `slack`, `constrained`); 0 bus flops out of band (floorplan check on the final DEF); `hdr_in` +266.1 / +13.4 ps, crossing +357.1 / +49.3 ps, `hdr_out` +301.8 / +48.9 ps, read by `scripts/bus_figures.py` from the run's sign-off folder after the run | met |
+| Every clock pin at least 5 ps under 60 ps at SS | 53.2 ps | 53.2 ps worst; MONITOR flops on leaf 0 and leaf 3 of the configuration gate, slowest pin 52.7 ps | met |
+| IR drop within 3% per rail; SLVT within 35% | 1.50%, 5.6% | 1.50%, 5.6% | met |
+| Cell audit on every netlist, the change's included | pass | pass on nine netlists, the grafted synthesis and the final layout included | met |
+| Coverage and mutants bars on the patched copy | 100%, 98.1%; 28/30, 17/20 | 100%, 98.1%; 28/30, 16/20 | met |
+| Spares used, as few as the function needs | none | 36 in six clusters (`spare_c09`, `c14`, `c16`, `c26`, `c38`, `c50`) | done |
+| Masks that change | none | 13: M1 to M7 and V1 to V6 | done |
+| Power on the workload at SS | 59.09 mW | 59.09 mW | reported |
+
 ## Hand-off package
 
 `make signoff` writes it to `build/handoff/`, all from the database after
-the ECO, and `doc/integration.rst` describes each file and its checks:
+the ECO, and `doc/integration.rst` describes each file and its checks.
+`make signoff-monitor` writes release 1.4's package there and release
+1.5's, the same files from the changed layout, to `build/handoff_monitor/`,
+whose manifest marks each file as the same as release 1.4's or differing
+from it:
 
 * `saurashtra_sc.gds` and `saurashtra_sc_macros.txt`, the note on the
   SRAM macros, which the GDS holds as empty cells;
@@ -201,9 +252,66 @@ Closed in release 1.4 (`runs/2026-12-25-outline-spares.rst`,
 * `make worst-paths` gives the ten worst setup paths at SS and hold paths
   at FF, and the worst of each in shift, in the release record.
 
+Closed in release 1.5 (`runs/2026-12-25-monitor-change.rst`,
+`runs/2026-12-25-release-1.5.rst`):
+
+* MONITOR, CONTROL[5:2]: the specification and register map give the
+  function, the cycle of a descriptor's decision in which the bit is read
+  (t+2, with the active flag) and what a CONTROL write does to descriptors
+  in flight. The plan of the change was reviewed before the RTL patch (12
+  findings, `doc/design_review.rst`).
+* `eco/monitor_rtl.patch` and `eco/monitor_bench.patch`, applied by make to
+  a copy (`make monitor-sources`). The patched bench keeps every existing
+  check and adds each pipe monitored alone, a meter shared by two pipes
+  with one monitored, a CONTROL write in each cycle from t to t+4 of a
+  descriptor in flight, read-back of every CONTROL bit, core and port
+  resets, and the same traffic at MONITOR 0, all ones and a partial mask
+  giving the same events, counters and meter state. CI runs it on the
+  patched RTL in both simulators and on four faulty copies
+  (`make monitor-bench-bad`).
+* The metal-only change: the patch table `eco/monitor_patch.csv` (written
+  by `eco/monitor_patch.py`) names each of the 126 pins that move, its new
+  net and the RTL signal; `make monitor` applies it to release 1.4's final
+  database, routes the 65 patch nets alone with every other net special,
+  splices their wiring back and runs the flow's final report and GDS in the
+  `monitor` variant. The MONITOR flops sit on leaves 0 and 3 of the
+  register block's configuration clock gate and on scan chains 6, 7 and 8.
+* `signoff/saurashtra_sc_monitor.toml`: the locked limits, `[frozen]` on
+  release 1.4's rebuilt database (ports, pins, pin order, outline, base
+  layers, clock tree but the four MONITOR flops; V7, M8, V8, M9) and goals
+  of no cell added, removed, moved or resized and at most the 65 patch nets
+  rerouted. `make signoff-monitor` runs it with the project's checks:
+  base hashes, nets outside the patch, power nets below M8, the GDS layers
+  that changed, the spare check with the used spares and their roles, the
+  paths through the patch (`make patch-paths`), scan shift, the reset
+  check, the clock report and the worst paths, each on its bad input where
+  it has one.
+
 Open: nothing in `signoff/pending`.
 
 Known weaknesses, none of which fails a check:
+
+* Release 1.5's `equiv` compares the layout with release 1.4's synthesis
+  into which the input cones of the 12 registers that the RTL patch changes
+  were grafted from the patched copy's whole synthesis
+  (`scripts/graft_netlist.py`), not with that whole synthesis. Against the
+  whole synthesis, sign-off left 19 SRAM inputs undecided at two
+  time-outs: the SECDED check bits of five banks, which that synthesis
+  builds as parity trees of another grouping (monitor change record). The
+  whole synthesis is still built and audited, and `rtl` proves the layout
+  against the patched RTL but for the same kind of SECDED points that rest
+  on random runs in release 1.4.
+* The patched bench changes three expected values of the locked bench's
+  registers run: it writes all ones to CONTROL, and the read-back now
+  carries MONITOR in [5:2] (0x3C, 0x3E and 0x3D for 0, 2 and 1). Every other
+  existing check is unchanged.
+* The mutant draw on the patched copy placed no mutant in the MONITOR
+  logic; the faulty copies of `make monitor-bench-bad` stand in for it.
+* MONITOR[2]'s flop is the slowest pin of leaf 0 of the configuration
+  gate, 52.7 ps at SS in the flow's extraction, inside the 55 ps mark
+  with 2.3 ps to spare.
+* The change adds 13 markers to two DRC rules that the sign-off command
+  does not judge (M4.S.5 and V5.M6.AUX.2, 43,912 markers in all).
 
 * The standard-cell area target of release 1.3 (11,700 um2) was missed
   there after four attempts (12,296, 12,192, 11,970 and 11,976 um2,
@@ -270,7 +378,8 @@ The test command is
 which runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the bench in the four-state simulator, the
 four-state reset check, the bank queue check and its bad inputs, the
-library, audit and spare check self-tests, the flow through
+library, audit and spare check self-tests, release 1.5's patched bench on
+its patched RTL in both simulators and on four faulty copies, the flow through
 global placement with its constraint, macro, supply, floorplan, scan and
 spare cell checks and their bad inputs, the equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed layout. `make signoff` rebuilds everything from a
@@ -291,7 +400,11 @@ clock gate report (`make gate-report`), the spare cell check with its
 bad inputs (`make check-spares check-spares-bad`) and the worst-path
 tables (`make worst-paths`). It writes the
 package's manifest last and exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. The block is flat, so no timing across levels is
+renews `runs/signoff.csv`. `make signoff-monitor` builds release 1.4 the
+same way, compares it with `eco/release_1.4.sha256`, makes release 1.5's
+change, writes both packages and runs `signoff/saurashtra_sc_monitor.toml`
+with the change's checks (`doc/plan.rst`, Monitor change in metal, and
+`tools/README.rst`). The block is flat, so no timing across levels is
 needed.
 
 Needed on the machine: the sign-off command `signoff` (its verdict is the
