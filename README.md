@@ -420,11 +420,12 @@ not committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the two SRAM macros, and of the LVT clock gate for the project's netlist simulations |
 | `tb/` | reference model and testbench |
+| `eco/` | release 1.5's RTL and bench patches, its patch table with the script that writes it, and release 1.4's hash list |
 | `tests/` | own check benches and their good and bad inputs |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout configuration and hook scripts |
 | `scripts/` | library reduction, audit and layout checks |
 | `tools/` | tool-specific scripts, make include and versions |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations (release 1.4's base and release 1.5's change), locked limits, pending items |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table and run records |
