@@ -49,6 +49,10 @@ exited 0. The new checks read::
 The manifest calls the tree not clean because the run wrote its figures to
 ``runs/signoff.csv``, which the record's commit carries.
 
+``ci-1.5`` ended with ``ci: 9 passed, 0 failed`` in 35 minutes, the
+patched bench on the patched RTL and on its four faulty copies among them.
+Its commit adds only those faulty copies to CI after ``70f9e69``.
+
 ``release-1.5-trial`` ran on the commit before the tools README. Its
 change and project checks all passed, but the sign-off command refused to
 start: a run of the earlier table, stopped by hand in the same folder, had

@@ -32,3 +32,4 @@ monitor-b,make monitor (flops beside their leaves; read-back -7.9 ps),,,,0 (patc
 monitor-c1,signoff run of the change in the working build (goal cells_added 2; record had no row),0.040,0.000,0.011,0 (patch nets),0,14567,none,2026-12-25,2026-12-25-monitor-change.rst
 release-1.5-trial,make signoff-monitor from a clean checkout (sign-off refused a folder that a stopped run had left),,,,0 (patch nets),0,,1553320,2026-12-25,2026-12-25-release-1.5.rst
 release-1.5,make signoff-monitor from a clean checkout,0.040,0.000,0.011,0 (patch nets),0,14567,70f9e69,2026-12-25,2026-12-25-release-1.5.rst
+ci-1.5,.ci/run from a clean clone with an empty HOME (ci: 9 passed),,,,,,,19326e2,2026-12-25,2026-12-25-release-1.5.rst
