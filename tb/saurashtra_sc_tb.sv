@@ -20,8 +20,6 @@ module saurashtra_sc_tb;
   localparam logic [11:0] DROP_COUNT     = 12'h020;
   localparam logic [11:0] PROFILE_BASE   = 12'h100;
 
-  localparam int CORE_RESET_CYCLES = 32;   // clk cycles, also 8 reg_clk cycles
-  localparam int PORT_RESET_CYCLES = 64;   // reg_clk cycles, also 256 clk cycles
 
   // PORTS
   logic          clk = 1'b0;
@@ -100,21 +98,101 @@ module saurashtra_sc_tb;
   );
 
   // CLOCKS
-  // reg_clk edges sit 0.3 ns off the clk grid, so no edge of one clock meets an edge of the other.
-  real period_ns;
-  int  clock_count = 0;
+  // Edge times are computed from the start, in picoseconds, so rounding never accumulates and the
+  // testbench can tell ahead of time where each edge falls. reg_clk starts at a given phase and may
+  // drift, and each of its edges is kept at least EDGE_GAP_PS from every clk edge, so the two clocks
+  // never meet and each synchronizer samples on a defined side of every edge.
+  localparam longint EDGE_GAP_PS = 5;
+
+  real    period_ns = 1.0;
+  real    reg_period_ns = 4.0;
+  real    start_phase_ns = 0.3;
+  real    drift_ppm = 0.0;
+  longint clk_edges = 0;        // clk edges so far, rising edges odd
+  longint reg_edges = 0;        // reg_clk edges so far, rising edges odd
+  int     clock_count = 0;
+  int     reg_count = 0;
+
+  function automatic longint clk_edge_ps(input longint n);
+    return longint'($floor(real'(n) * period_ns * 500.0 + 0.5));
+  endfunction
+
+  function automatic longint reg_edge_ps(input longint n);
+    longint edge_ps;
+    longint near;
+    edge_ps = longint'($floor(start_phase_ns * 1000.0 + real'(n - 1) * reg_period_ns * 500.0 + 0.5));
+    near = longint'($floor(real'(edge_ps) / (period_ns * 500.0) + 0.5));
+    for (longint k = near - 1; k <= near + 1; k++) begin
+      if (k >= 1 && edge_ps > clk_edge_ps(k) - EDGE_GAP_PS && edge_ps < clk_edge_ps(k) + EDGE_GAP_PS)
+        edge_ps = clk_edge_ps(k) + EDGE_GAP_PS;
+    end
+    return edge_ps;
+  endfunction
+
+  // rising clk edges in the interval (after_ps, until_ps]
+  function automatic int clk_rises_between(input longint after_ps, input longint until_ps);
+    longint k;
+    int     count;
+    count = 0;
+    k = longint'($floor(real'(after_ps) / (period_ns * 500.0))) - 1;
+    if (k < 1) k = 1;
+    while (clk_edge_ps(k) <= until_ps) begin
+      if (k % 2 == 1 && clk_edge_ps(k) > after_ps) count++;
+      k++;
+    end
+    return count;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // RESET LENGTHS
+  // Each reset is held for the longer of its two minimum lengths in the specification.
+  int core_reset_cycles = 32;   // clk cycles, at least 32 and 8 reg_clk cycles
+  int port_reset_cycles = 64;   // reg_clk cycles, at least 64 and 160 clk cycles
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
-
-  initial begin
-    #0.3;
-    forever #2.0 reg_clk = ~reg_clk;
+    if (!$value$plusargs("phase_ns=%f", start_phase_ns)) start_phase_ns = 0.3;
+    if (!$value$plusargs("drift_ppm=%f", drift_ppm)) drift_ppm = 0.0;
+    reg_period_ns = 4.0 * (1.0 + drift_ppm * 1.0e-6);
+    if (period_ns < 0.5 || period_ns > 2.0 || start_phase_ns < 0.0 || start_phase_ns >= reg_period_ns)
+      $fatal(1, "clock settings out of range: period %0.3f ns, phase %0.3f ns", period_ns, start_phase_ns);
+    while (real'(core_reset_cycles) * period_ns < 8.0 * reg_period_ns - 1.0e-6) core_reset_cycles++;
+    while (real'(port_reset_cycles) * reg_period_ns < 160.0 * period_ns - 1.0e-6) port_reset_cycles++;
+    $display("clk %0.4f ns, reg_clk %0.6f ns from %0.3f ns (%0.1f ppm), resets %0d clk and %0d reg_clk cycles",
+             period_ns, reg_period_ns, start_phase_ns, drift_ppm, core_reset_cycles, port_reset_cycles);
+    fork
+      begin : clk_source
+        longint last_ps;
+        last_ps = 0;
+        forever begin
+          longint next_ps;
+          next_ps = clk_edge_ps(clk_edges + 1);
+          #((next_ps - last_ps) * 1ps);
+          last_ps = next_ps;
+          clk_edges++;
+          clk = ~clk;
+        end
+      end
+      begin : reg_clk_source
+        longint last_ps;
+        last_ps = 0;
+        forever begin
+          longint next_ps;
+          next_ps = reg_edge_ps(reg_edges + 1);
+          #((next_ps - last_ps) * 1ps);
+          last_ps = next_ps;
+          reg_edges++;
+          reg_clk = ~reg_clk;
+        end
+      end
+    join_none
   end
 
   always @(posedge clk) clock_count++;
+  always @(posedge reg_clk) reg_count++;
 
   // CHECKING
   bit    core_checking = 1'b0;
@@ -122,8 +200,10 @@ module saurashtra_sc_tb;
   int    mismatches = 0;
   int    failures = 0;
   string test_name;
+  bit    distances_reported = 1'b0;
 
   task automatic finish_bench();
+    if (!distances_reported) report_distances();
     $display("%s: %0d mismatches, %0d failed checks at %0.1f ns", test_name, mismatches, failures,
              $realtime);
     if (mismatches == 0 && failures == 0) $display("BENCH PASS");
@@ -317,8 +397,15 @@ module saurashtra_sc_tb;
     end
   end
 
+  // Descriptors change only while clk is low, so a rising edge takes each one. A caller woken by
+  // reg_clk may stand in the high phase, and waits for the falling edge first.
+  task automatic align_to_clk();
+    if (clk === 1'b1) @(negedge clk);
+  endtask
+
   // one descriptor in the current cycle, then an idle cycle
   task automatic send(input int pipe, input int meter, input int length);
+    align_to_clk();
     desc_valid = '0;
     desc_valid[pipe] = 1'b1;
     desc_meter[10 * pipe +: 10] = 10'(meter);
@@ -505,6 +592,10 @@ module saurashtra_sc_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  task automatic wait_port_cycles(input int count);
+    repeat (count) @(negedge reg_clk);
+  endtask
+
   task automatic wait_until_cycle(input int target);
     while (model.cycle < target) @(negedge clk);
   endtask
@@ -536,19 +627,82 @@ module saurashtra_sc_tb;
     port_mark = $realtime;
   endtask
 
-  int decode_delay = -1;   // core cycles from raising reg_req on an idle port to the decode cycle
+  // DECODE PREDICTION
+  // A request raised at a falling reg_clk edge on an idle port is taken at the next rising edge, and
+  // decodes a fixed number of core cycles after the first rising clk edge past the take. The fixed part
+  // is measured once, and the clk edges up to the take are counted again for every timed access, so
+  // the prediction holds at any ratio and phase of the clocks.
+  int decode_base = -1;
+
+  function automatic bit at_falling_reg_edge();
+    return reg_edges % 2 == 0 && now_ps() == reg_edge_ps(reg_edges);
+  endfunction
+
+  // core cycles from now to the decode of a request raised ahead falling reg_clk edges from now
+  function automatic int decode_delay_at(input int ahead);
+    longint take;
+    if (!at_falling_reg_edge()) $fatal(1, "decode prediction away from a falling reg_clk edge: edge %0d at %0d ps, now %0d ps", reg_edges, reg_edge_ps(reg_edges), now_ps());
+    take = reg_edge_ps(reg_edges + 2 * ahead + 1);
+    return clk_rises_between(now_ps(), take) + decode_base;
+  endfunction
+
+  function automatic int decode_delay();
+    return decode_delay_at(0);
+  endfunction
 
   task automatic calibrate_decode();
     int start;
     int count;
+    int edges;
     logic [31:0] data;
     wait_port_idle();
     start = model.cycle;
     count = model.decode_count;
+    edges = clk_rises_between(now_ps(), reg_edge_ps(reg_edges + 1));
     read_register(ID, data);
     if (model.decode_count != count + 1) fail("calibration transfer decoded more than once");
-    decode_delay = model.last_decode_cycle - start;
-    $display("decode %0d cycles after the request", decode_delay);
+    decode_base = model.last_decode_cycle - start - edges;
+    $display("decode %0d cycles after the first clk edge past the take", decode_base);
+  endtask
+
+  // DISTANCES
+  // A timed test names the distances it aims at, counts where each access landed, and fails if a
+  // distance it aimed at was never hit. Distances run from -64 to 64 cycles.
+  string distance_labels [$];
+  int    distance_hits [16][129];
+  bit    distance_aimed [16][129];
+
+  function automatic int distance_list(input string label);
+    foreach (distance_labels[i]) if (distance_labels[i] == label) return i;
+    distance_labels.push_back(label);
+    return distance_labels.size() - 1;
+  endfunction
+
+  function automatic void aim_distance(input string label, input int distance);
+    distance_aimed[distance_list(label)][distance + 64] = 1'b1;
+  endfunction
+
+  function automatic void hit_distance(input string label, input int distance);
+    if (distance >= -64 && distance <= 64) distance_hits[distance_list(label)][distance + 64]++;
+  endfunction
+
+  task automatic report_distances();
+    string line;
+    distances_reported = 1'b1;
+    foreach (distance_labels[i]) begin
+      line = "";
+      for (int d = 0; d < 129; d++) begin
+        if (distance_aimed[i][d] || distance_hits[i][d] != 0)
+          line = {line, $sformatf(" %0d:%0d%s", d - 64, distance_hits[i][d], distance_aimed[i][d] ? "" : "(not aimed)")};
+      end
+      $display("distances %s (distance:hits)%s", distance_labels[i], line);
+    end
+    foreach (distance_labels[i]) begin
+      for (int d = 0; d < 129; d++) begin
+        if (distance_aimed[i][d] && distance_hits[i][d] == 0)
+          fail($sformatf("%s: distance %0d never hit", distance_labels[i], d - 64));
+      end
+    end
   endtask
 
   // RESETS
@@ -703,32 +857,43 @@ module saurashtra_sc_tb;
 
   // Place a meter access so that the bank issues it offset cycles before the refill of the meter.
   // The sweep advances one step per core cycle while metering is active.
-  task automatic timed_command(input int meter, input int command, input int offset);
+  task automatic timed_command(input string label, input int meter, input int command, input int offset);
     int target;
     int lead;
+    int waited;
+    int landed;
+    aim_distance(label, offset);
     wait_port_idle();
     target = sweep_index(meter);
+    waited = 0;
     forever begin
-      lead = (target - offset - decode_delay - 1 - int'(model.sweep)) & 1023;
+      lead = (target - offset - decode_delay() - 1 - int'(model.sweep)) & 1023;
       if (lead == 0) break;
+      waited++;
+      if (waited > 4096) begin
+        fail($sformatf("%s: no reg_clk edge places an access %0d cycles before the refill of %03h", label,
+                       offset, meter));
+        return;
+      end
       @(negedge reg_clk);
       port_mark = $realtime;
     end
     write_register(METER_COMMAND, command);
     wait_cycles(10);
-    if (model.refill_cycle[meter] - model.last_access_issue_cycle != offset)
-      fail($sformatf("meter access landed %0d cycles before the refill of %03h, wanted %0d",
-                     model.refill_cycle[meter] - model.last_access_issue_cycle, meter, offset));
+    landed = model.refill_cycle[meter] - model.last_access_issue_cycle;
+    hit_distance(label, landed);
+    if (landed != offset)
+      fail($sformatf("meter access landed %0d cycles before the refill of %03h, wanted %0d", landed, meter,
+                     offset));
   endtask
 
-  // A meter whose refill falls where the register port can place an access offset cycles before it.
-  // Both clocks keep their phase, so the sweep moves four steps between falling reg_clk edges.
+  // A meter whose refill falls where the register port can place an access offset cycles before it,
+  // from a falling reg_clk edge 120 to 375 edges ahead, which leaves time for the transfers between.
   task automatic reachable_meter(input int offset, output int meter);
-    int index;
+    int ahead;
     wait_port_idle();
-    index = $urandom_range(0, 1023);
-    index = (index & ~3) | ((int'(model.sweep) + offset + decode_delay + 1) & 3);
-    meter = meter_at_sweep(index);
+    ahead = $urandom_range(120, 375);
+    meter = meter_at_sweep((int'(model.sweep) + decode_delay_at(ahead) + 1 + offset) & 1023);
   endtask
 
   task automatic write_field(input int profile, input int field, input int value);
@@ -854,7 +1019,7 @@ module saurashtra_sc_tb;
     write_meter(fraction_meter[0], -1000000, -100000, 2, 1'b0, 1'b0);
     meter = fraction_meter[0];
     write_register(METER_INDEX, meter);
-    timed_command(meter, 1, -37);
+    timed_command("refill read", meter, 1, -37);
     refills = model.refill_count[meter];
     read_register(METER_BYTES, data);
     bytes[0] = int'(data);
@@ -890,9 +1055,13 @@ module saurashtra_sc_tb;
       write_field(rate_profiles[i], 0, ~profile_field[rate_profiles[i]][0] & 24'hFFFFFF);
       write_field(rate_profiles[i], 3, ~profile_field[rate_profiles[i]][3] & 20'hFFFFF);
     end
+    // The second read follows the 256th refill after the first at whatever distance the port reaches
+    // first, since at a clock ratio other than four a given distance may not recur in that sweep.
     wait_until_cycle(target);
+    while (model.refill_count[meter] - refills < 256) @(negedge clk);
     write_register(METER_INDEX, meter);
-    timed_command(meter, 1, -37);
+    write_register(METER_COMMAND, 1);
+    hit_distance("refill read", model.refill_cycle[meter] - model.last_access_issue_cycle);
     read_register(METER_BYTES, data);
     bytes[1] = int'(data);
     read_register(METER_PACKETS, data);
@@ -929,6 +1098,14 @@ module saurashtra_sc_tb;
       int refill;
       refill = model.refill_cycle[meter_of(bank, e)];
       if (refill == cycle - 1 || refill == cycle + 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // whether an access to the bank can issue beside one of its refills from a falling reg_clk edge soon
+  function automatic bit beside_reachable(input int bank);
+    for (int ahead = 0; ahead < 64; ahead++) begin
+      if (!(((int'(model.sweep) + decode_delay_at(ahead) + 1 - bank) & 7) inside {[2:6]})) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -1011,7 +1188,7 @@ module saurashtra_sc_tb;
     // Credits stay far from the burst and the floor, so a charge that is off by one byte stays in
     // the meter until it is read back. Each bank's meters are read while the next bank is loaded.
     write_profile(0, 24'hFFFFFF, 24'hFFFFFF, 0, 20'hFFFFF, 20'hFFFFF, 0);
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles);
     wait_init();
     write_register(CONTROL, 3);
     wait_cycles(4 * 1024);
@@ -1046,14 +1223,14 @@ module saurashtra_sc_tb;
     // lengthens the core reset by a cycle and enables metering during the initialization sweep.
     calibrate_decode();
     covered = '0;
-    for (int round = 0; round < 4 && covered != 8'hFF; round++) begin
-      pulse_core_reset(CORE_RESET_CYCLES + round);
+    for (int round = 0; round < 8 && covered != 8'hFF; round++) begin
+      pulse_core_reset(core_reset_cycles + round);
       write_register(CONTROL, 3);
       wait_init();
       for (int b = 0; b < 8; b++) begin
         int entries [$];
         wait_port_idle();
-        if (covered[b] || ((int'(model.sweep) + decode_delay + 1 - b) & 3) == 2) continue;
+        if (covered[b] || !beside_reachable(b)) continue;
         covered[b] = 1'b1;
 
         // Meters take charges only after their first refill of profile 0.
@@ -1067,7 +1244,7 @@ module saurashtra_sc_tb;
         wait_cycles(16);
         repeat (3) begin
           wait_port_idle();
-          while (((int'(model.sweep) + decode_delay + 1 - b) & 7) inside {[2:6]}) begin
+          while (((int'(model.sweep) + decode_delay() + 1 - b) & 7) inside {[2:6]}) begin
             @(negedge reg_clk);
             port_mark = $realtime;
           end
@@ -1238,11 +1415,12 @@ module saurashtra_sc_tb;
     expect_register(PROFILE_RANGE, 0);
 
     // EVENTS AND LOST EVENTS
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles);
     wait_init();
     write_register(CONTROL, 3);
     shuffle_fresh();
     traffic = TRAFFIC_MANUAL;
+    align_to_clk();
     for (int i = 0; i < 100; i++) begin
       desc_valid = 4'hF;
       for (int p = 0; p < 4; p++) begin
@@ -1297,7 +1475,7 @@ module saurashtra_sc_tb;
     // Every counter and read-write register holds a nonzero value when the core reset comes. The
     // second round leaves metering off, so that the armed injection survives until the reset.
     for (int round = 0; round < 2; round++) begin
-      if (round == 0) pulse_core_reset(CORE_RESET_CYCLES);
+      if (round == 0) pulse_core_reset(core_reset_cycles);
       wait_init();
       write_meter(302, -100, -1, 31, 1'b1, 1'b1);
       write_register(ECC_INJECT, 32'h8000_0011 | {5'b0, bank_of(303), 24'b0});
@@ -1309,6 +1487,7 @@ module saurashtra_sc_tb;
       write_register(CONTROL, 3);
       shuffle_fresh();
       traffic = TRAFFIC_MANUAL;
+      align_to_clk();
       for (int i = 0; i < 64; i++) begin
         desc_valid = 4'hF;
         for (int p = 0; p < 4; p++) begin
@@ -1344,7 +1523,7 @@ module saurashtra_sc_tb;
       write_register(METER_PACKETS, round == 0 ? 32'h0055_AA55 : 32'h002A_55AA);
       write_register(METER_STATE, round == 0 ? 32'h31F : 32'h215);
       for (int a = 1; a < 12'h014; a++) read_register(12'(a), data);
-      pulse_core_reset(CORE_RESET_CYCLES);
+      pulse_core_reset(core_reset_cycles);
       expect_register(ID, {24'h534301, 8'(PROFILES)});
       for (int a = 1; a < 12'h015; a++) begin
         if (a == STATUS) read_register(STATUS, data);
@@ -1358,21 +1537,25 @@ module saurashtra_sc_tb;
 
     // PROFILE CHANGE RIGHT BEFORE A REFILL
     // A meter still on the reset word (profile 0, which adds nothing) is written with the last profile
-    // one to five cycles before its refill, and the refill must already add that profile's rates. The
-    // register port reaches one offset per bank for a given sweep phase, so each round lengthens the
-    // core reset by a cycle and enables metering during the initialization sweep to move the phase.
+    // one to five cycles before its refill, and the refill must already add that profile's rates. For a
+    // given phase of the sweep against reg_clk the register port reaches only some offsets in a bank,
+    // so each round lengthens the core reset by a cycle and enables metering during the initialization
+    // sweep to move the phase.
     write_profile(0, 0, 0, 0, 0, 0, 0);
     write_profile(PROFILES - 1, 3000 << 8, 200000, 0, 40 << 8, 2000, 0);
     calibrate_decode();
     profile_covered = '{default: '0};
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       int used [$];
-      int offset;
       int index;
-      pulse_core_reset(CORE_RESET_CYCLES + round);
+      bit done;
+      done = 1'b1;
+      for (int b = 0; b < 8; b++) if (profile_covered[b] != 6'b111110) done = 1'b0;
+      if (done) break;
+      pulse_core_reset(core_reset_cycles + round);
       write_register(CONTROL, 1);
-      bytes = $urandom_range(1, 100000);
-      packets = $urandom_range(1, 1000);
+      bytes = $urandom_range(1, 50000);
+      packets = $urandom_range(1, 300);
       write_register(METER_BYTES, bytes);
       write_register(METER_PACKETS, packets);
       write_register(METER_STATE, PROFILES - 1);
@@ -1380,17 +1563,20 @@ module saurashtra_sc_tb;
 
       // Each read leaves its result in the meter registers, and the next write carries it on.
       for (int b = 0; b < 8; b++) begin
-        wait_port_idle();
-        offset = (b - int'(model.sweep) - decode_delay - 1) & 3;
-        if (offset == 0) offset = 4;
-        for (; offset <= 5; offset += 4) begin
+        for (int offset = 1; offset <= 5; offset++) begin
+          if (profile_covered[b][offset]) continue;
           wait_port_idle();
-          index = (int'(model.sweep) + 48) & ~7 | b;
-          while (meter_at_sweep(index & 1023) inside {used}) index += 8;
-          address = meter_at_sweep(index & 1023);
+          index = -1;
+          for (int ahead = 16; ahead < 80 && index < 0; ahead++) begin
+            int candidate;
+            candidate = (int'(model.sweep) + decode_delay_at(ahead) + 1 + offset) & 1023;
+            if ((candidate & 7) == b && !(meter_at_sweep(candidate) inside {used})) index = candidate;
+          end
+          if (index < 0) continue;
+          address = meter_at_sweep(index);
           used.push_back(address);
           write_register(METER_INDEX, address);
-          timed_command(address, 2, offset);
+          timed_command("profile change", address, 2, offset);
           write_register(METER_COMMAND, 1);
           bytes += 3000;
           packets += 40;
@@ -1561,6 +1747,7 @@ module saurashtra_sc_tb;
     logic [31:0] data;
     int meters [4];
     for (int i = 0; i < queued; i++) meters[i] = fresh_in_bank(i);
+    align_to_clk();
     for (int i = 0; i < queued; i++) begin
       desc_valid[i] = 1'b1;
       desc_meter[10 * i +: 10] = 10'(meters[i]);
@@ -1571,7 +1758,7 @@ module saurashtra_sc_tb;
     wait_quiet();
     wait_port_idle();
     ahead = 8;
-    start = model.cycle + 4 * ahead + decode_delay + delta - 11;
+    start = model.cycle + decode_delay_at(ahead) + delta - 11;
     meter = fresh_in_bank(4 + $urandom_range(0, 3));
     fork
       begin
@@ -1612,11 +1799,11 @@ module saurashtra_sc_tb;
     meter = fresh_meter();
     send(2, meter, 64);
     wait_quiet();
-    wait_cycles(20);
+    wait_port_cycles(5);
     if (event_irq !== 1'b1) fail("event_irq low with one event queued");
     read_register(EVENT, data);
     if (data[31:17] != {1'b1, 10'(meter), 4'b1111}) fail($sformatf("event %08h for meter %03h", data, meter));
-    wait_cycles(16);
+    wait_port_cycles(4);
     if (event_irq !== 1'b0) fail("event_irq high after the only event was read");
 
     // BOTH BUCKETS RELEASED BY ONE REFILL
@@ -1642,12 +1829,13 @@ module saurashtra_sc_tb;
     $display("event races: new events collected from %0d to %0d cycles after the read", race_first, race_last);
 
     // FILL, OVERFLOW AND DRAIN
-    pulse_core_reset(CORE_RESET_CYCLES);
+    pulse_core_reset(core_reset_cycles);
     wait_init();
     write_register(CONTROL, 3);
     shuffle_fresh();
     fork
       begin
+        align_to_clk();
         for (int i = 0; i < 100; i++) begin
           desc_valid = 4'hF;
           for (int p = 0; p < 4; p++) begin
@@ -1669,14 +1857,14 @@ module saurashtra_sc_tb;
     read_register(LOST_EVENTS, data);
     drain_events(count);
     $display("drained %0d events, %0d lost", count, model.lost_events);
-    wait_cycles(20);
+    wait_port_cycles(5);
     if (event_irq !== 1'b0) fail("event_irq high after draining");
     expect_register(STATUS, 32'h3);
 
     // INTERRUPT ENABLE
     write_register(CONTROL, 1);
     send(1, fresh_meter(), 64);
-    wait_cycles(40);
+    wait_port_cycles(10);
     if (event_irq !== 1'b0) fail("event_irq high with the interrupt disabled");
     write_register(CONTROL, 3);
     wait_cycles(20);
@@ -1705,7 +1893,7 @@ module saurashtra_sc_tb;
       write_register(METER_BYTES, 2000);
       write_register(METER_PACKETS, 20);
       write_register(METER_STATE, 1);
-      timed_command(meter, 2, offset);
+      timed_command("bypass write", meter, 2, offset);
       wait_cycles(10);
       check_meter(meter);
     end
@@ -1715,7 +1903,7 @@ module saurashtra_sc_tb;
       reachable_meter(offset, meter);
       write_meter(meter, 100, 1, 2, 1'b1, 1'b0);
       write_register(METER_INDEX, meter);
-      timed_command(meter, 1, offset);
+      timed_command("bypass read", meter, 1, offset);
       read_register(METER_BYTES, state);
       read_register(METER_STATE, state);
     end
@@ -1727,11 +1915,13 @@ module saurashtra_sc_tb;
       write_register(PROFILE_BASE + 12'(8 * 2), 7 << 8);
       wait_port_idle();
       target = sweep_index(meter);
-      while (((target - (offset - 2) - decode_delay - int'(model.sweep)) & 1023) != 0) begin
+      while (((target - (offset - 2) - decode_delay() - int'(model.sweep)) & 1023) != 0) begin
         @(negedge reg_clk);
         port_mark = $realtime;
       end
       write_register(PROFILE_BASE + 12'(8 * 2), 900 << 8);
+      aim_distance("bypass profile", offset);
+      hit_distance("bypass profile", model.refill_cycle[meter] + 2 - model.last_decode_cycle);
       if (model.refill_cycle[meter] + 2 - model.last_decode_cycle != offset)
         fail($sformatf("profile write %0d cycles before P1, wanted %0d",
                        model.refill_cycle[meter] + 2 - model.last_decode_cycle, offset));
@@ -1787,7 +1977,7 @@ module saurashtra_sc_tb;
       begin
         wait_cycles(delay);
         rst_n = 1'b0;
-        wait_cycles(CORE_RESET_CYCLES);
+        wait_cycles(core_reset_cycles);
         rst_n = 1'b1;
       end
     join
@@ -1813,7 +2003,7 @@ module saurashtra_sc_tb;
 
     // RESET IN TRAFFIC, ACCESSES IN THE FIRST CYCLES AFTER IT
     for (int lag = 0; lag < 3; lag++) begin
-      pulse_core_reset(CORE_RESET_CYCLES + lag);
+      pulse_core_reset(core_reset_cycles + lag);
       repeat (lag) @(negedge reg_clk);
       port_mark = $realtime;
       case (lag)
@@ -1841,7 +2031,7 @@ module saurashtra_sc_tb;
         end
         begin
           rst_n = 1'b0;
-          wait_cycles(CORE_RESET_CYCLES);
+          wait_cycles(core_reset_cycles);
           rst_n = 1'b1;
         end
       join
@@ -1888,18 +2078,18 @@ module saurashtra_sc_tb;
     decodes = model.decode_count;
     fork
       begin
-        if (after_core_reset) wait_cycles(CORE_RESET_CYCLES + 2);
+        if (after_core_reset) wait_cycles(core_reset_cycles + 2);
         reg_access(write, address, data, rdata, aborted);
       end
       begin
         if (after_core_reset) begin
           rst_n = 1'b0;
-          wait_cycles(CORE_RESET_CYCLES);
+          wait_cycles(core_reset_cycles);
           rst_n = 1'b1;
         end
         wait_cycles(delay);
         reg_rst_n = 1'b0;
-        repeat (PORT_RESET_CYCLES) @(negedge reg_clk);
+        repeat (port_reset_cycles) @(negedge reg_clk);
         reg_rst_n = 1'b1;
       end
     join
@@ -1924,10 +2114,10 @@ module saurashtra_sc_tb;
     wait_cycles(1000);
 
     // RESET IN TRAFFIC, ACCESS IN THE FIRST CYCLE AFTER IT
-    pulse_port_reset(PORT_RESET_CYCLES);
+    pulse_port_reset(port_reset_cycles);
     port_mark = $realtime;
     read_register(CONTROL, data);
-    pulse_port_reset(PORT_RESET_CYCLES + 3);
+    pulse_port_reset(port_reset_cycles + 3);
     port_mark = $realtime;
     write_register(METER_INDEX, pool[0]);
     write_register(METER_COMMAND, 1);
@@ -1992,12 +2182,12 @@ module saurashtra_sc_tb;
           fork
             begin
               if (order == 1) wait_cycles(17);
-              pulse_core_reset(CORE_RESET_CYCLES);
+              pulse_core_reset(core_reset_cycles);
             end
             begin
               if (order == 2) wait_cycles(20);
               if (order == 3) wait_cycles(250);
-              pulse_port_reset(PORT_RESET_CYCLES);
+              pulse_port_reset(port_reset_cycles);
             end
           join
         end
@@ -2030,14 +2220,14 @@ module saurashtra_sc_tb;
         begin
           wait_cycles($urandom_range(0, 60));
           case (i % 3)
-            0: pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
-            1: pulse_port_reset($urandom_range(PORT_RESET_CYCLES, PORT_RESET_CYCLES + 20));
+            0: pulse_core_reset($urandom_range(core_reset_cycles, 3 * core_reset_cycles));
+            1: pulse_port_reset($urandom_range(port_reset_cycles, port_reset_cycles + 20));
             default: begin
               fork
-                pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 3 * CORE_RESET_CYCLES));
+                pulse_core_reset($urandom_range(core_reset_cycles, 3 * core_reset_cycles));
                 begin
                   wait_cycles($urandom_range(0, 40));
-                  pulse_port_reset($urandom_range(PORT_RESET_CYCLES, PORT_RESET_CYCLES + 20));
+                  pulse_port_reset($urandom_range(port_reset_cycles, port_reset_cycles + 20));
                 end
               join
             end
@@ -2106,11 +2296,11 @@ module saurashtra_sc_tb;
               begin
                 wait_cycles($urandom_range(0, 40));
                 case ($urandom_range(0, 2))
-                  0: pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 60));
-                  1: pulse_port_reset($urandom_range(PORT_RESET_CYCLES, 80));
+                  0: pulse_core_reset($urandom_range(core_reset_cycles, 60));
+                  1: pulse_port_reset($urandom_range(port_reset_cycles, 80));
                   default: fork
-                    pulse_core_reset($urandom_range(CORE_RESET_CYCLES, 60));
-                    pulse_port_reset($urandom_range(PORT_RESET_CYCLES, 80));
+                    pulse_core_reset($urandom_range(core_reset_cycles, 60));
+                    pulse_port_reset($urandom_range(port_reset_cycles, 80));
                   join
                 endcase
               end
