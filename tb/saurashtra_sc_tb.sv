@@ -203,7 +203,10 @@ module saurashtra_sc_tb;
   bit    distances_reported = 1'b0;
 
   task automatic finish_bench();
-    if (!distances_reported) report_distances();
+    if (!distances_reported) begin
+      report_distances();
+      report_transfers();
+    end
     $display("%s: %0d mismatches, %0d failed checks at %0.1f ns", test_name, mismatches, failures,
              $realtime);
     if (mismatches == 0 && failures == 0) $display("BENCH PASS");
@@ -241,13 +244,147 @@ module saurashtra_sc_tb;
     end
   end
 
+  // The cycle-exact comparison of the register port can be turned off (+port_exact=0), which leaves
+  // the transaction check below as the only check of reg_ack and reg_rdata.
+  bit port_exact = 1'b1;
+
+  initial begin
+    int value;
+    if ($value$plusargs("port_exact=%d", value)) port_exact = (value != 0);
+  end
+
   always @(negedge reg_clk) begin
     if (port_checking) begin
-      if (reg_ack !== model_ack) mismatch("reg_ack", model_ack, reg_ack);
-      if (reg_rdata !== model_rdata) mismatch("reg_rdata", model_rdata, reg_rdata);
+      if (port_exact) begin
+        if (reg_ack !== model_ack) mismatch("reg_ack", model_ack, reg_ack);
+        if (reg_rdata !== model_rdata) mismatch("reg_rdata", model_rdata, reg_rdata);
+      end
       if (event_irq !== model_irq) mismatch("event_irq", model_irq, event_irq);
     end
   end
+
+  // REGISTER PORT TRANSACTIONS
+  // Each transfer is followed from the rising reg_clk edge at which reg_req is first seen high to its
+  // reg_ack. Its read data must equal the model's for the same transfer, in order, and reg_ack must rise
+  // at the edge that the window of the specification's register access section allows: with T the clk
+  // period, R the reg_clk period and d the core cycles from the synchronized request to the acknowledge
+  // level (3 for a register, 9 or 10 for a meter access), reg_ack is set at edge n after the take with
+  // 3 + floor(d T / R) <= n <= 2 + ceil((d + 1) T / R), and a request held at the end of a transfer is
+  // taken 3 + floor(2 T / R) + 1 to 3 + ceil(3 T / R) edges after its reg_ack. Transfers that a reset
+  // or the initialization sweep touches are checked for data and completion only.
+  int          port_edge = 0;
+  bit          port_open = 1'b0;
+  bit          port_windowed = 1'b0;
+  int          port_seen_edge = 0;
+  int          port_last_ack = -1000;
+  bit          port_open_write;
+  logic [11:0] port_open_address;
+  logic [31:0] port_open_data;
+  bit          port_open_meter;
+  logic [31:0] dut_results [$];
+  logic [31:0] model_results [$];
+  int          port_transfers = 0;
+  int          port_in_window = 0;
+  int          port_aborted = 0;
+
+  function automatic int floor_ratio(input real cycles);
+    return int'($floor(cycles * period_ns / reg_period_ns));
+  endfunction
+
+  function automatic int ceil_ratio(input real cycles);
+    return int'($ceil(cycles * period_ns / reg_period_ns));
+  endfunction
+
+  // The model updates its port state at the rising edge with blocking assignments, so its outputs
+  // are taken at the falling edge before, where they equal what the DUT's flops hold.
+  bit          model_ack_held = 1'b0;
+  logic [31:0] model_rdata_held = '0;
+  bit          port_reset_held = 1'b1;
+
+  always @(negedge reg_clk) begin
+    model_ack_held = (model_ack === 1'b1);
+    model_rdata_held = model_rdata;
+    port_reset_held = (model.reg_rst_sync[1] !== 1'b1);
+  end
+
+  always @(posedge reg_clk) begin
+    bit          ack;
+    logic [31:0] rdata;
+    bit          model_ack_seen;
+    int          take_first;
+    int          take_last;
+    int          first;
+    int          last;
+    port_edge++;
+    ack = (reg_ack === 1'b1);
+    rdata = reg_rdata;
+    model_ack_seen = model_ack_held;
+    if (port_checking) begin
+      if (!ack && rdata !== '0 && model_rdata_held === '0 && !model_ack_seen && port_edge > 4)
+        fail($sformatf("reg_rdata %08h while reg_ack is low", rdata));
+      if (model_ack_seen) model_results.push_back(model_rdata_held);
+      if (reg_rst_n !== 1'b1 || rst_n !== 1'b1 || model.in_reset !== 1'b0 || model.init_done !== 1'b1)
+        port_windowed = 1'b0;
+      if (ack) begin
+        if (!port_open) fail("reg_ack without a transfer");
+        else begin
+          if (port_open_write && rdata !== '0) fail($sformatf("reg_rdata %08h on the reg_ack of a write", rdata));
+          dut_results.push_back(rdata);
+          port_transfers++;
+          if (port_windowed) begin
+            take_first = port_seen_edge;
+            take_last = port_seen_edge;
+            if (port_last_ack + 4 + floor_ratio(2.0) > take_first) take_first = port_last_ack + 4 + floor_ratio(2.0);
+            if (port_last_ack + 3 + ceil_ratio(3.0) > take_last) take_last = port_last_ack + 3 + ceil_ratio(3.0);
+            first = take_first + 3 + floor_ratio(port_open_meter ? 9.0 : 3.0);
+            last = take_last + 2 + ceil_ratio(port_open_meter ? 11.0 : 4.0);
+            port_in_window++;
+            if (port_edge - 1 < first || port_edge - 1 > last)
+              fail($sformatf("reg_ack of the %s of %03h at reg_clk edge %0d, outside its window %0d to %0d",
+                             port_open_write ? "write" : "read", port_open_address, port_edge - 1, first, last));
+          end
+          port_open = 1'b0;
+          port_last_ack = port_edge - 1;
+        end
+      end
+      while (dut_results.size() != 0 && model_results.size() != 0) begin
+        if (dut_results[0] !== model_results[0])
+          fail($sformatf("transfer read %08h, the model's read %08h", dut_results[0], model_results[0]));
+        void'(dut_results.pop_front());
+        void'(model_results.pop_front());
+      end
+      // A port reset acts two edges after reg_rst_n falls, and a transfer may still be acknowledged
+      // in between. It is cut once the reset acts.
+      if (port_reset_held) begin
+        if (port_open) port_aborted++;
+        port_open = 1'b0;
+        model_results.delete();
+        dut_results.delete();
+        port_last_ack = -1000;
+      end
+      if (port_open && (reg_req !== 1'b1 || reg_write !== port_open_write || reg_addr !== port_open_address
+                        || reg_wdata !== port_open_data) && reg_rst_n === 1'b1)
+        fail("register request changed before its reg_ack");
+      if (!port_open && reg_req === 1'b1 && reg_rst_n === 1'b1 && !port_reset_held && !ack) begin
+        port_open = 1'b1;
+        port_seen_edge = port_edge;
+        port_open_write = reg_write;
+        port_open_address = reg_addr;
+        port_open_data = reg_wdata;
+        port_open_meter = reg_write && reg_addr == METER_COMMAND && (reg_wdata == 1 || reg_wdata == 2);
+        port_windowed = (port_last_ack >= 0 && model.in_reset === 1'b0 && model.init_done === 1'b1);
+      end
+    end
+  end
+
+  task automatic report_transfers();
+    $display("port transfers: %0d acknowledged, %0d held to the window, %0d cut by a port reset", port_transfers,
+             port_in_window, port_aborted);
+    if (port_open) fail($sformatf("transfer of %03h still open at the end", port_open_address));
+    if (dut_results.size() != model_results.size())
+      fail($sformatf("%0d transfers acknowledged, the model acknowledged %0d", dut_results.size(),
+                     model_results.size()));
+  endtask
 
   // HELPERS
   function automatic logic [2:0] bank_of(input int meter);
