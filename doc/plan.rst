@@ -456,6 +456,45 @@ The acknowledge level passes a two-flop synchronizer into ``reg_clk``. The
 hold registers and the core's read data have no reset and are taken only
 while the synchronized level that qualifies them is 1.
 
+Port timing
+~~~~~~~~~~~
+
+The two clocks are asynchronous, so a transfer's length in ``reg_clk``
+cycles depends on the phase between them. It follows from the synchronizer
+depths. Let T be the ``clk`` period, R the ``reg_clk`` period, edge 0 the
+rising ``reg_clk`` edge at which the bridge takes the request, and u the time
+from edge 0 to the next rising ``clk`` edge (0 < u < T). The acknowledge
+level rises u + dT after edge 0, where d counts the core cycles from the
+synchronized request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - d
+   * - Register read or write, core idle
+     - 3 (two synchronizer flops, command flag, decode cycle)
+   * - Meter access (METER_COMMAND 1 or 2)
+     - 9 or 10 (decode, at most one cycle for a refill slot, six for the
+       bank pipeline)
+
+``reg_ack`` is high in the cycle after rising edge n = 3 + floor((u + dT)/R),
+so that
+
+    3 + floor(dT/R) <= n <= 2 + ceil((d+1)T/R)
+
+At T = 1.0 ns and R = 4.0 ns a register transfer takes n = 3 and a meter
+access n = 5; at T = 1.25 ns n is 3 or 4 for a register transfer. After
+``reg_ack`` at edge a, the core drops its acknowledge level within 3T, so a
+request held at that time is taken at an edge from a + 4 + floor(2T/R) to
+a + 3 + ceil(3T/R), which is a + 4 for T up to 1.33 ns.
+
+The window assumes that the edges of the two clocks never meet. A
+synchronizer flop whose input changes within its setup and hold window may
+take the change one edge later, which adds one cycle of its clock to n. The
+window does not hold for a transfer that a reset cuts or that waits for the
+initialization sweep (Minimum lengths gives the bound there).
+
 Register counters saturate at their width. The counts reach the register
 block late in their cycle, so they are registered first. Drops are counted
 in their queue cycle, lost events and ECC results in the W cycle, and

@@ -111,10 +111,11 @@ module saurashtra_sc_tb;
   longint clk_edges = 0;        // clk edges so far, rising edges odd
   longint reg_edges = 0;        // reg_clk edges so far, rising edges odd
   int     clock_count = 0;
-  int     reg_count = 0;
+
+  longint period_ps = 1000;     // clk period, a whole number of picoseconds
 
   function automatic longint clk_edge_ps(input longint n);
-    return longint'($floor(real'(n) * period_ns * 500.0 + 0.5));
+    return (n * period_ps + 1) / 2;
   endfunction
 
   function automatic longint reg_edge_ps(input longint n);
@@ -143,8 +144,11 @@ module saurashtra_sc_tb;
     return count;
   endfunction
 
+  // time of the latest edge of either clock, which is the present time wherever a test waits on an edge
+  longint last_edge_ps = 0;
+
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    return last_edge_ps;
   endfunction
 
   // RESET LENGTHS
@@ -157,6 +161,8 @@ module saurashtra_sc_tb;
     if (!$value$plusargs("phase_ns=%f", start_phase_ns)) start_phase_ns = 0.3;
     if (!$value$plusargs("drift_ppm=%f", drift_ppm)) drift_ppm = 0.0;
     reg_period_ns = 4.0 * (1.0 + drift_ppm * 1.0e-6);
+    period_ps = longint'(period_ns * 1000.0);
+    period_ns = real'(period_ps) / 1000.0;
     if (period_ns < 0.5 || period_ns > 2.0 || start_phase_ns < 0.0 || start_phase_ns >= reg_period_ns)
       $fatal(1, "clock settings out of range: period %0.3f ns, phase %0.3f ns", period_ns, start_phase_ns);
     while (real'(core_reset_cycles) * period_ns < 8.0 * reg_period_ns - 1.0e-6) core_reset_cycles++;
@@ -172,6 +178,7 @@ module saurashtra_sc_tb;
           next_ps = clk_edge_ps(clk_edges + 1);
           #((next_ps - last_ps) * 1ps);
           last_ps = next_ps;
+          last_edge_ps = next_ps;
           clk_edges++;
           clk = ~clk;
         end
@@ -184,6 +191,7 @@ module saurashtra_sc_tb;
           next_ps = reg_edge_ps(reg_edges + 1);
           #((next_ps - last_ps) * 1ps);
           last_ps = next_ps;
+          last_edge_ps = next_ps;
           reg_edges++;
           reg_clk = ~reg_clk;
         end
@@ -192,7 +200,6 @@ module saurashtra_sc_tb;
   end
 
   always @(posedge clk) clock_count++;
-  always @(posedge reg_clk) reg_count++;
 
   // CHECKING
   bit    core_checking = 1'b0;
@@ -218,6 +225,12 @@ module saurashtra_sc_tb;
     mismatches++;
     $error("%0.3f ns: %s expected %0h seen %0h", $realtime, signal, expected, seen);
     if (mismatches >= 20) finish_bench();
+  endtask
+
+  // failures found while the bench finishes, without the limit that ends it
+  task automatic fail_at_end(input string message);
+    failures++;
+    $error("%0.3f ns: %s", $realtime, message);
   endtask
 
   task automatic fail(input string message);
@@ -380,9 +393,9 @@ module saurashtra_sc_tb;
   task automatic report_transfers();
     $display("port transfers: %0d acknowledged, %0d held to the window, %0d cut by a port reset", port_transfers,
              port_in_window, port_aborted);
-    if (port_open) fail($sformatf("transfer of %03h still open at the end", port_open_address));
+    if (port_open) fail_at_end($sformatf("transfer of %03h still open at the end", port_open_address));
     if (dut_results.size() != model_results.size())
-      fail($sformatf("%0d transfers acknowledged, the model acknowledged %0d", dut_results.size(),
+      fail_at_end($sformatf("%0d transfers acknowledged, the model acknowledged %0d", dut_results.size(),
                      model_results.size()));
   endtask
 
@@ -837,7 +850,7 @@ module saurashtra_sc_tb;
     foreach (distance_labels[i]) begin
       for (int d = 0; d < 129; d++) begin
         if (distance_aimed[i][d] && distance_hits[i][d] == 0)
-          fail($sformatf("%s: distance %0d never hit", distance_labels[i], d - 64));
+          fail_at_end($sformatf("%s: distance %0d never hit", distance_labels[i], d - 64));
       end
     end
   endtask
