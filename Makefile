@@ -3,6 +3,7 @@ NUM_CORES = 4
 
 include tools/tools.mk
 include tools/monitor.mk
+include tools/bench.mk
 -include $(LIB_DIR)/lib.mk
 
 SHELL := /bin/bash
