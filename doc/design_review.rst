@@ -437,3 +437,83 @@ release 1.5 run:
      - The spare check holds used spares to the table and the rest to
        their ties, and the map gives each spare's role
      - ``make check-spares`` with ``SPARE_USED`` and its four bad inputs
+
+Speed grade plan
+----------------
+
+The plan of a second speed grade, the core clock at 1.2 GHz (0.833 ns)
+with ``reg_clk`` still at 4.0 ns, was read against the requirements, the
+release 1.5 RTL, bench, constraints and records by a reviewer with no part
+in it. Two of its findings are answered by release 1.6, which changes the
+bench and the model only; the rest belong to the speed grade itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S2
+     - The bench predicts the register port with ``reg_clk`` at exactly
+       four core cycles and one phase. At 0.833 and 1.25 ns the timed
+       tests of ``registers``, ``refill``, ``bypass`` and ``storm`` stop on
+       accesses that land at the wrong distance or never come near a
+       refill, a core reset of 32 ``clk`` cycles lasts 26.7 ns, under
+       eight ``reg_clk`` cycles, and the asynchronous crossing has been
+       simulated at one phase only.
+     - high
+     - Release 1.6: clock edges from a start phase and an optional drift,
+       the decode cycle predicted for every timed access, resets at the
+       longer of their two minimum lengths, the register port checked by
+       transaction against the window of the specification (Register
+       access, Port timing) beside the cycle-exact comparison, and every
+       timed test counting the distances it hits.
+     - ``make bench-matrix``: the twelve runs of the base and the patched
+       bench at 1.0 ns (three phases and a drift), 0.833 ns (three
+       phases), 1.25 ns (two phases) and 0.9 ns with drift;
+       ``make bench-bad``; ``make check-counts``
+   * - S5
+     - The plan asked the mutant draw to cover the MONITOR logic, but the
+       draw comes from the RTL's own text, so only another seed or
+       reworded RTL could steer it.
+     - low
+     - The draw is left as it is. The mutants record states whether the
+       default draw reaches MONITOR, and the four faulty copies of the
+       patched RTL stay as the test of that logic.
+     - Sign-off ``mutants`` of ``signoff/saurashtra_sc_monitor.toml``;
+       ``make monitor-bench-bad``
+
+The bench change takes on these risks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Risk
+     - Answer
+     - Checked by
+   * - A check is lost in the rewrite
+     - Every condition that ends in a failure is counted each time it is
+       evaluated, in the release 1.5 bench and in the new one, and each
+       run's count is compared
+     - ``make check-counts`` and its bad input
+   * - A timed test no longer hits its distance at another ratio
+     - Each timed access is placed from the clock edges of its own launch,
+       the distance it landed at is counted, and a distance never hit
+       fails the run
+     - Distance table of every run; ``make bench-bad`` (a bench that counts
+       the edges once)
+   * - A phase between the clocks that no run reaches
+     - Three start phases at the ratio of four and at 0.833 ns, two at
+       1.25 ns, and two runs whose ``reg_clk`` drifts through every phase
+     - ``make bench-matrix``; ``make bench-bad`` (a late acknowledge drop
+       that only 1.25 ns shows)
+   * - A window hides a latency that moved by one cycle
+     - The cycle-exact comparison of ``reg_ack``, ``reg_rdata`` and
+       ``event_irq`` with the model stays on in every run, the window
+       check beside it
+     - ``make bench-bad`` (``reg_ack`` one cycle late, with the exact
+       comparison off)
