@@ -134,9 +134,13 @@ comma := ,
 # module, synthesised, with the reference of the unpatched one from a reset
 # (none for a combinational module).
 # A harness patch goes into both copies first. Cases marked different are
-# reachable faults that the run must tell apart.
+# reachable faults that the run must tell apart. MUTANT_SOURCE is the RTL
+# folder that both copies start from, such as a change's patched copy.
+# Hunks may move but must match without fuzz, since on a patched copy a
+# fuzzy match could land on another line.
 MUTANT_CASES := tests/cases/mutants
-MUTANT_DIR := $(BUILD)/mutant_proofs
+MUTANT_SOURCE ?= rtl
+MUTANT_DIR ?= $(BUILD)/mutant_proofs
 MUTANT_LIBS := $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 
 .PHONY: mutant-proofs
@@ -148,12 +152,12 @@ mutant-proofs: $(LIB_DIR)/lib.mk
 	  case "$$name" in ''|'#'*) continue ;; esac; \
 	  dir=$(MUTANT_DIR)/$$name; \
 	  mkdir -p $$dir/run/inputs; \
-	  cp -r rtl $$dir/golden; \
+	  cp -r $(MUTANT_SOURCE) $$dir/golden; \
 	  if [ "$$harness" != "-" ]; then \
-	    patch -s --batch -d $$dir/golden -p2 < $(MUTANT_CASES)/$$harness.patch || { echo "$$name: $$harness does not apply"; status=1; continue; }; \
+	    patch -s --batch --fuzz=0 -d $$dir/golden -p2 < $(MUTANT_CASES)/$$harness.patch || { echo "$$name: $$harness does not apply"; status=1; continue; }; \
 	  fi; \
 	  cp -r $$dir/golden $$dir/mutant; \
-	  patch -s --batch -d $$dir/mutant -p2 < $(MUTANT_CASES)/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  patch -s --batch --fuzz=0 -d $$dir/mutant -p2 < $(MUTANT_CASES)/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
 	  $(GATESYN) ref --top $$top $(addprefix --lib ,$(MUTANT_LIBS)) \
 	      -o $$dir/run/inputs/reference.v $(patsubst rtl/%,$$dir/golden/%,$(RTL_FILES)) < /dev/null > $$dir/reference.log 2>&1 \
 	    || { echo "$$name: reference failed"; status=1; continue; }; \
@@ -350,8 +354,10 @@ clock-report-slew-bad:
 # The workload test on the RTL with a value-change dump of the core, reduced to
 # the cycles in which each register group changes and the cycles with each
 # SRAM enable high at a clock edge. LOAD_SOURCE is the checkout whose RTL and
-# bench run (a release's clean checkout), LOAD_NETLIST names the registers.
+# bench run (a release's clean checkout), LOAD_NETLIST names the registers and
+# LOAD_RTL names the RTL in the table's run line.
 LOAD_SOURCE ?= .
+LOAD_RTL ?= RTL
 LOAD_DIR ?= $(BUILD)/register_load
 LOAD_NETLIST ?= $(BUILD)/signoff/saurashtra_sc/layout/final.v
 LOAD_TEST ?= +test=workload
@@ -366,7 +372,7 @@ register-load:
 	    > $(abspath $(LOAD_DIR))/workload.log 2>&1 || { tail -n 20 $(abspath $(LOAD_DIR))/workload.log; exit 1; }
 	tail -n 1 $(LOAD_DIR)/workload.log | grep -qx 'BENCH PASS' || { tail -n 5 $(LOAD_DIR)/workload.log; exit 1; }
 	$(PYTHON) scripts/register_load.py --vcd $(LOAD_DIR)/workload.vcd --netlist $(LOAD_NETLIST) \
-	    --run "RTL of $$(git -C $(LOAD_SOURCE) rev-parse --short HEAD), $(LOAD_TEST) seed 1, simulator $$($(POPPY) --version)" \
+	    --run "$(LOAD_RTL) of $$(git -C $(LOAD_SOURCE) rev-parse --short HEAD), $(LOAD_TEST) seed 1, simulator $$($(POPPY) --version)" \
 	    > $(LOAD_DIR)/register_load.tsv
 	rm $(LOAD_DIR)/workload.vcd
 	@echo "register loads in $(LOAD_DIR)/register_load.tsv"
@@ -378,9 +384,12 @@ register-load:
 # a module without one). Paired registers pair one to one and may hold the
 # complement. Free ones are for a case that also takes out a clock gate.
 # The patched side keeps every register, because a register that synthesis
-# merges has no partner and a paired proof stops there.
+# merges has no partner and a paired proof stops there. POLARITY_SOURCE is
+# the RTL folder that both copies start from, and hunks must match without
+# fuzz as in the mutant proofs.
 POLARITY_CASES := tests/cases/polarity
-POLARITY_DIR := $(BUILD)/polarity_proofs
+POLARITY_SOURCE ?= rtl
+POLARITY_DIR ?= $(BUILD)/polarity_proofs
 POLARITY_LIBS := $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 POLARITY_WALL_S ?= 1200
 
@@ -395,9 +404,9 @@ polarity-proofs: $(LIB_DIR)/lib.mk
 	  case "$$registers" in paired|free) ;; *) echo "$$name: registers must be paired or free"; status=1; continue ;; esac; \
 	  dir=$(POLARITY_DIR)/$$name; \
 	  mkdir -p $$dir/run/inputs; \
-	  cp -r rtl $$dir/golden; \
-	  cp -r rtl $$dir/patched; \
-	  patch -s --batch -d $$dir/patched -p2 < $(POLARITY_CASES)/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  cp -r $(POLARITY_SOURCE) $$dir/golden; \
+	  cp -r $(POLARITY_SOURCE) $$dir/patched; \
+	  patch -s --batch --fuzz=0 -d $$dir/patched -p2 < $(POLARITY_CASES)/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
 	  $(GATESYN) ref --top $$top $(addprefix --lib ,$(POLARITY_LIBS)) \
 	      -o $$dir/run/inputs/reference.v $(patsubst rtl/%,$$dir/golden/%,$(RTL_FILES)) < /dev/null > $$dir/reference.log 2>&1 \
 	    || { echo "$$name: reference failed"; status=1; continue; }; \
@@ -449,7 +458,7 @@ polarity-proofs: $(LIB_DIR)/lib.mk
 # Each clock gate of a routed database with its registers, its distance to
 # them, its clock arrival against theirs and its enable slack, at SS with the
 # layout's SPEF: a report for the run record, not a check.
-GATE_DIR := $(BUILD)/clock_gates
+GATE_DIR ?= $(BUILD)/clock_gates
 
 .PHONY: gate-report
 gate-report:
