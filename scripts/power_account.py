@@ -264,11 +264,15 @@ def main():
     parser.add_argument("--config", help="sign-off configuration (default: signoff/saurashtra_sc.toml beside the "
                                          "build folder)")
     parser.add_argument("--top", default="saurashtra_sc")
+    parser.add_argument("--signoff", help="the run's sign-off folder (default: signoff/TOP in the build folder)")
+    parser.add_argument("--synth", help="synthesized netlist that gives the units (default: synth/TOP.v in the "
+                                        "build folder)")
     args = parser.parse_args()
 
     try:
         build = os.path.abspath(args.build)
-        signoff = os.path.join(build, "signoff", args.top)
+        signoff = os.path.abspath(args.signoff) if args.signoff else os.path.join(build, "signoff", args.top)
+        synth_path = args.synth or os.path.join(build, "synth", f"{args.top}.v")
         config = args.config or os.path.join(os.path.dirname(build), "signoff", f"{args.top}.toml")
         for path in (config, args.load):
             require(path)
@@ -293,8 +297,7 @@ def main():
                                        cell_account.read_liberty(reduced), set())
         final = cell_account.Design(cell_account.Netlist(require(os.path.join(signoff, "layout", "final.v"))),
                                     library)
-        synth = cell_account.Design(cell_account.Netlist(require(os.path.join(build, "synth", f"{args.top}.v"))),
-                                    library)
+        synth = cell_account.Design(cell_account.Netlist(require(synth_path)), library)
         classes, tree = cell_account.classify(final)
         units = units_of(final, synth, classes, tree)
         lines = account(args, build, signoff, figures, instances, activity, adders, corner, load, liberty_paths,
@@ -386,9 +389,9 @@ def account(args, build, signoff, figures, instances, activity, adders, corner, 
     leakage_cells = sum(parts[name][2] for name in CATEGORIES if name not in ("SRAM macros", "spare cells"))
 
     lines.append(section("Power by class"))
-    lines.append(f"Build {build}: the sign-off power step at {corner or 'its corner'} on the final netlist, "
-                 f"{len(liberty_paths)} Liberty files of its power.tcl, clk at {frequency / 1e6:.0f} MHz in the "
-                 "activity file.\n")
+    lines.append(f"Build {build}, sign-off folder {os.path.basename(signoff)}: the power step at "
+                 f"{corner or 'its corner'} on the final netlist, {len(liberty_paths)} Liberty files of its "
+                 f"power.tcl, clk at {frequency / 1e6:.0f} MHz in the activity file.\n")
     rows = []
     for name in CATEGORIES:
         internal, switching, leakage = parts[name]
