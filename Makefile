@@ -477,14 +477,20 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 # POWER ACCOUNT
 # Power of the sign-off run by class, unit, register group and SRAM, with the
 # register loads of the same workload on the RTL. Reads POWER_BUILD, a build
-# folder after make signoff, and the table of make register-load.
+# folder after make signoff, and the table of make register-load. The
+# sign-off configuration is the one beside POWER_BUILD unless POWER_CONFIG
+# names another. A change's run names its own sign-off folder, configuration
+# and synthesized netlist.
 POWER_BUILD ?= $(BUILD)
+POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/saurashtra_sc
+POWER_CONFIG ?=
+POWER_SYNTH ?= $(POWER_BUILD)/synth/saurashtra_sc.v
 
 .PHONY: power-account
 power-account:
 	mkdir -p $(LOAD_DIR)
-	$(PYTHON) scripts/power_account.py $(POWER_BUILD) --load $(LOAD_DIR)/register_load.tsv \
-	  > $(LOAD_DIR)/power_account.rst
+	$(PYTHON) scripts/power_account.py $(POWER_BUILD) --signoff $(POWER_SIGNOFF) $(if $(POWER_CONFIG),--config $(POWER_CONFIG)) \
+	  --synth $(POWER_SYNTH) --load $(LOAD_DIR)/register_load.tsv > $(LOAD_DIR)/power_account.rst
 	@echo "tables in $(LOAD_DIR)/power_account.rst"
 
 # HEADER BUS FIGURES
@@ -492,32 +498,39 @@ power-account:
 # per-endpoint facts, and the cells on each bit's paths in the final DEF: a
 # report for the run record, not a check.
 SIGNOFF_DIR = $(BUILD)/signoff/saurashtra_sc
+BUS_FIGURES_DEF ?= $(ECO_RESULTS)/6_final.def
+BUS_FIGURES_OUT ?= $(FLOW_WORK)/bus_figures.txt
 
 .PHONY: bus-figures
 bus-figures:
-	python3 scripts/bus_figures.py --signoff $(SIGNOFF_DIR) --def $(ECO_RESULTS)/6_final.def \
-	  | tee $(FLOW_WORK)/bus_figures.txt
+	mkdir -p $(dir $(BUS_FIGURES_OUT))
+	python3 scripts/bus_figures.py --signoff $(SIGNOFF_DIR) --def $(BUS_FIGURES_DEF) | tee $(BUS_FIGURES_OUT)
 
 # CELL ACCOUNT
 # Cells by unit and class, the inverters behind the QN-only flops and the
 # hold buffers with their slack at FF. Reads the synthesis and the layout of
-# this build; run after make eco.
+# this build; run after make eco. A change names its own synthesis, results
+# folder and steps, and writes to a folder of its own.
+CELL_ACCOUNT_SYNTH ?= $(SYNTH_NETLIST)
+CELL_ACCOUNT_RESULTS ?= $(ECO_RESULTS)
+CELL_ACCOUNT_STAGES ?= --stage "clock tree" $(FLOW_RESULTS)/4_cts.v --stage "global route" $(FLOW_RESULTS)/6_final.v \
+  --final-step ECO
+CELL_ACCOUNT_DIR ?= $(FLOW_WORK)/cell_account
 CELL_ACCOUNT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 .PHONY: cell-account
 cell-account:
-	mkdir -p $(FLOW_WORK)/cell_account
-	$(PYTHON) scripts/cell_account.py --synth $(SYNTH_NETLIST) \
-	  --final $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
+	mkdir -p $(CELL_ACCOUNT_DIR)
+	$(PYTHON) scripts/cell_account.py --synth $(CELL_ACCOUNT_SYNTH) \
+	  --final $(CELL_ACCOUNT_RESULTS)/6_final.v --def $(CELL_ACCOUNT_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_ACCOUNT_LEFS)) $(addprefix --liberty ,$(LIB_FF) $(MACRO_LIBS)) \
-	  --approved $(APPROVED_CELLS) \
-	  --stage "clock tree" $(FLOW_RESULTS)/4_cts.v --stage "global route" $(FLOW_RESULTS)/6_final.v --final-step ECO \
-	  --router "$(OPENROAD_EXE)" --threads $(THREADS) --spef $(ECO_RESULTS)/6_final.spef \
-	  --sdc $(FUNC_SDC) --work $(FLOW_WORK)/cell_account/timing --detail $(FLOW_WORK)/cell_account/hold_buffers.tsv \
-	  > $(FLOW_WORK)/cell_account/tables.rst
-	@echo "tables in $(FLOW_WORK)/cell_account/tables.rst"
+	  --approved $(APPROVED_CELLS) $(CELL_ACCOUNT_STAGES) \
+	  --router "$(OPENROAD_EXE)" --threads $(THREADS) --spef $(CELL_ACCOUNT_RESULTS)/6_final.spef \
+	  --sdc $(FUNC_SDC) --work $(CELL_ACCOUNT_DIR)/timing --detail $(CELL_ACCOUNT_DIR)/hold_buffers.tsv \
+	  > $(CELL_ACCOUNT_DIR)/tables.rst
+	@echo "tables in $(CELL_ACCOUNT_DIR)/tables.rst"
 
 # PICTURE
 # The final layout after the ECO, cut to 16 colours to keep it small for the
@@ -708,6 +721,11 @@ monitor-masks: $(MONITOR_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 # sign-off configuration and the project's checks on the changed layout,
 # and writes the change's manifest, which marks the files that differ from
 # the base package. Each check runs even when an earlier one failed.
+# The reports of make signoff are written again for the change, into its
+# own folders: bus figures and power from the change's sign-off folder, the
+# mutant and polarity proofs on the patched RTL, and the cell account and
+# clock gate report on the changed layout. The register loads come from the
+# patched bench on the patched RTL.
 MONITOR_SIGNOFF_OUTPUT = $(BUILD)/signoff_monitor.log
 MONITOR_SIGNOFF_DIR = $(BUILD)/signoff/saurashtra_sc-monitor
 MONITOR_HANDOFF = $(BUILD)/handoff_monitor
@@ -715,6 +733,18 @@ MONITOR_PACKAGE = PACKAGE_RESULTS=$(MONITOR_RESULTS) HANDOFF=$(MONITOR_HANDOFF) 
   HANDOFF_WORK=$(BUILD)/handoff_monitor_work SPARE_USED=$(MONITOR_TABLE)
 MONITOR_ODB = $(MONITOR_RESULTS)/6_final.odb
 MONITOR_SPEF = $(MONITOR_RESULTS)/6_final.spef
+
+MONITOR_BUS_FIGURES = SIGNOFF_DIR=$(MONITOR_SIGNOFF_DIR) BUS_FIGURES_DEF=$(MONITOR_DEF) \
+  BUS_FIGURES_OUT=$(MONITOR_BUILD)/bus_figures.txt
+MONITOR_PROOFS = MUTANT_SOURCE=$(MONITOR_BUILD)/rtl MUTANT_DIR=$(MONITOR_BUILD)/mutant_proofs \
+  POLARITY_SOURCE=$(MONITOR_BUILD)/rtl POLARITY_DIR=$(MONITOR_BUILD)/polarity_proofs
+MONITOR_CELL_STAGES = --stage "clock tree" $(FLOW_RESULTS)/4_cts.v --stage "global route" $(FLOW_RESULTS)/6_final.v \
+  --stage ECO $(ECO_RESULTS)/6_final.v --final-step "metal change"
+MONITOR_CELL_ACCOUNT = CELL_ACCOUNT_SYNTH=$(MONITOR_SYNTH) CELL_ACCOUNT_RESULTS=$(MONITOR_RESULTS) \
+  CELL_ACCOUNT_STAGES='$(MONITOR_CELL_STAGES)' CELL_ACCOUNT_DIR=$(MONITOR_BUILD)/cell_account
+MONITOR_POWER = RTL_FILES="$(MONITOR_RTL_FILES)" BENCH_FILES="$(MONITOR_BENCH_FILES)" LOAD_RTL="patched RTL" \
+  LOAD_DIR=$(MONITOR_BUILD)/register_load LOAD_NETLIST=$(MONITOR_SIGNOFF_DIR)/layout/final.v \
+  POWER_SIGNOFF=$(MONITOR_SIGNOFF_DIR) POWER_CONFIG=signoff/saurashtra_sc_monitor.toml POWER_SYNTH=$(MONITOR_SYNTH)
 
 .PHONY: signoff-monitor
 signoff-monitor: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
@@ -743,6 +773,13 @@ signoff-monitor: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_R
 	  PATCH_DIR=$(MONITOR_BUILD)/patch_paths || status=1; \
 	$(MAKE) --no-print-directory worst-paths ODB=$(MONITOR_ODB) WORST_DIR=$(MONITOR_BUILD)/worst_paths \
 	  WORST_SPEF_SS=$(MONITOR_SIGNOFF_DIR)/parasitics/SS.spef WORST_SPEF_FF=$(MONITOR_SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory bus-figures $(MONITOR_BUS_FIGURES) || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs $(MONITOR_PROOFS) || status=1; \
+	$(MAKE) --no-print-directory polarity-proofs $(MONITOR_PROOFS) || status=1; \
+	$(MAKE) --no-print-directory cell-account $(MONITOR_CELL_ACCOUNT) || status=1; \
+	$(MAKE) --no-print-directory register-load power-account $(MONITOR_POWER) || status=1; \
+	$(MAKE) --no-print-directory gate-report ODB=$(MONITOR_ODB) GATE_SPEF=$(MONITOR_SPEF) \
+	  GATE_DIR=$(MONITOR_BUILD)/clock_gates || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest $(MONITOR_PACKAGE) HANDOFF_BASE=$(HANDOFF) \
 	  SIGNOFF_REPORT=$(MONITOR_SIGNOFF_DIR)/report.json SIGNOFF_LOG=$(MONITOR_SIGNOFF_OUTPUT) || status=1; \
 	exit $$status

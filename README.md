@@ -404,8 +404,12 @@ renews `runs/signoff.csv`. `make signoff-monitor` builds release 1.4 the
 same way, compares it with `eco/release_1.4.sha256`, makes release 1.5's
 change, writes both packages and runs `signoff/saurashtra_sc_monitor.toml`
 with the change's checks (`doc/plan.rst`, Monitor change in metal, and
-`tools/README.rst`). The block is flat, so no timing across levels is
-needed.
+`tools/README.rst`). It also runs the reports and proofs of `make signoff`
+on the change and writes them under `build/monitor/`: the bus figures and
+the power account from the change's sign-off folder, with register loads
+from the patched bench, the mutant and polarity proofs on the patched RTL,
+and the cell account and clock gate report of the changed layout. The
+block is flat, so no timing across levels is needed.
 
 Needed on the machine: the sign-off command `signoff` (its verdict is the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
