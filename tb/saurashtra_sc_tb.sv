@@ -1122,6 +1122,7 @@ module saurashtra_sc_tb;
     int          fraction_meter [2];
     int          target;
     int          interval_meter;
+    bit          reachable;
     int          rate_profiles [6] = '{0, 1, 4, 5, 6, 7};
     int          rate_meter [12];
     int          avoid [$];
@@ -1205,13 +1206,22 @@ module saurashtra_sc_tb;
       write_field(rate_profiles[i], 0, ~profile_field[rate_profiles[i]][0] & 24'hFFFFFF);
       write_field(rate_profiles[i], 3, ~profile_field[rate_profiles[i]][3] & 20'hFFFFF);
     end
-    // The second read follows the 256th refill after the first at whatever distance the port reaches
-    // first, since at a clock ratio other than four a given distance may not recur in that sweep.
+    // The second read lands 37 cycles after the 256th refill since the first where a reg_clk edge
+    // reaches that cycle, as it always does at the ratio of four, and else as soon after that refill
+    // as the port allows.
     wait_until_cycle(target);
-    while (model.refill_count[meter] - refills < 256) @(negedge clk);
+    wait_port_idle();
+    reachable = 1'b0;
+    for (int ahead = 16; ahead < 400 && !reachable; ahead++)
+      reachable = (model.cycle + decode_delay_at(ahead) + 1 == model.refill_cycle[meter] + 1024 + 37);
     write_register(METER_INDEX, meter);
-    write_register(METER_COMMAND, 1);
-    hit_distance("refill read", model.refill_cycle[meter] - model.last_access_issue_cycle);
+    if (reachable) begin
+      timed_command("refill read", meter, 1, -37);
+    end else begin
+      while (model.refill_count[meter] - refills < 256) @(negedge clk);
+      write_register(METER_COMMAND, 1);
+      hit_distance("refill read", model.refill_cycle[meter] - model.last_access_issue_cycle);
+    end
     read_register(METER_BYTES, data);
     bytes[1] = int'(data);
     read_register(METER_PACKETS, data);
