@@ -143,8 +143,12 @@ module saurashtra_sc_tb;
     return count;
   endfunction
 
+  // The time is taken into a real first, since a cast of an expression of $realtime can lose the
+  // fraction of a nanosecond in some simulators.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // RESET LENGTHS
