@@ -1,7 +1,7 @@
 diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 --- a/tb/saurashtra_sc_tb.sv
 +++ b/tb/saurashtra_sc_tb.sv
-@@ -1120,9 +1120,9 @@
+@@ -1438,9 +1438,9 @@
      expect_register(ID, {24'h534301, 8'(PROFILES)});
      expect_register(EVENT, 0);
      write_register(CONTROL, 32'hFFFFFFFC);
@@ -13,7 +13,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
  
      // PROFILE TABLE
      for (int p = 0; p < 32; p++) begin
-@@ -1136,7 +1136,7 @@
+@@ -1454,7 +1454,7 @@
      wait_init();
      expect_register(STATUS, 32'h1);
      write_register(CONTROL, 32'hFFFFFFFD);
@@ -22,12 +22,12 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
      expect_register(STATUS, 32'h3);
      write_register(CONTROL, 2);
  
-@@ -2128,6 +2128,456 @@
+@@ -2459,6 +2459,528 @@
      drain_events(count);
    endtask
  
 +  // MONITOR MODE
-+  // A script holds one descriptor slot per pipe and cycle. It is played from a falling clk edge, and
++  // A script holds one descriptor slot per pipe and cycle. It is played from the low phase of clk, and
 +  // the forward bit of each slot is taken four cycles after the slot stood at the pins.
 +  localparam int SCRIPT_CYCLES = 4096;
 +
@@ -65,6 +65,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +  endfunction
 +
 +  task automatic play_script();
++    align_to_clk();
 +    traffic = TRAFFIC_MANUAL;
 +    script_start = model.cycle;
 +    for (int i = 0; i < script_size + 4; i++) begin
@@ -101,12 +102,30 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +    write_profile(profile, 0, 0, 0, 0, 0, 0);
 +  endtask
 +
++  // A CONTROL write raised at a given falling reg_clk edge, on a port that must be idle there so that
++  // its decode cycle was predicted right.
++  task automatic write_control_at(input longint planned, input logic [31:0] value);
++    while (reg_edges < planned) @(negedge reg_clk);
++    if (reg_edges != planned || !(model.bridge_state == 0 && model.ack_level === 1'b0 && model.access_busy === 1'b0))
++      fail($sformatf("CONTROL write planned at reg_clk edge %0d raised at edge %0d, port idle %b", planned, reg_edges,
++                     model.bridge_state == 0 && model.ack_level === 1'b0 && model.access_busy === 1'b0));
++    port_mark = $realtime;
++    write_register(CONTROL, value);
++  endtask
++
 +  task automatic monitor_registers();
 +    logic [31:0] value;
 +    int          held;
 +    int          written;
 +    int          cleared;
 +    int          descriptor_cycle;
++    int          set_distance;
++    int          clear_distance;
++    int          set_ahead;
++    int          clear_ahead;
++    int          set_cycle;
++    int          clear_cycle;
++    longint      first_edge;
 +
 +    // CONTROL READ-BACK
 +    for (int i = 0; i < 32; i++) begin
@@ -124,34 +143,52 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +    expect_register(CONTROL, 0);
 +
 +    // MONITOR WRITES AROUND DESCRIPTORS IN FLIGHT
-+    // Every pipe sends a suppressed meter in every cycle, so each write decodes in cycles t to t+4 of
-+    // some descriptor of cycle t. MONITOR must apply from the descriptor of its decode cycle less one.
++    // Every pipe sends a suppressed meter in every cycle of a script. The write that sets MONITOR[p]
++    // decodes 0 to 4 cycles after the first descriptor and the write that clears it 0 to 4 cycles after
++    // the last, so each distance from a descriptor to a write is taken at both ends of the traffic and
++    // all of them in between. MONITOR must apply from the descriptor of its decode cycle less one.
++    if (decode_base < 0) calibrate_decode();
 +    write_still_profile(PROFILES - 1);
 +    held = $urandom_range(0, 1023);
 +    write_meter(held, -1000, -10, PROFILES - 1, 1'b1, 1'b1);
 +    write_register(CONTROL, 1);
 +    for (int p = 0; p < 4; p++) begin
-+      steady_script(128, held);
-+      fork
-+        play_script();
-+        begin
-+          wait_cycles(6 + p);
-+          write_register(CONTROL, 1 | 4 << p);
-+          written = model.last_decode_cycle;
-+          wait_cycles(3 + p);
-+          write_register(CONTROL, 1);
-+          cleared = model.last_decode_cycle;
-+        end
-+      join
-+      if (written - 4 < script_start || cleared + 4 >= script_start + script_size)
-+        fail($sformatf("MONITOR writes decoded in cycles %0d and %0d, outside the descriptors of cycles %0d to %0d",
-+                       written, cleared, script_start, script_start + script_size - 1));
-+      for (int i = 0; i < script_size; i++) begin
-+        descriptor_cycle = script_start + i;
-+        for (int q = 0; q < 4; q++) begin
-+          if (script_forward[i][q] !== (q == p && descriptor_cycle >= written - 1 && descriptor_cycle < cleared - 1))
-+            fail($sformatf("pipe %0d forward %b for the descriptor of cycle %0d, MONITOR[%0d] set in cycle %0d and cleared in %0d",
-+                           q, script_forward[i][q], descriptor_cycle, p, written, cleared));
++      for (int distance = 0; distance < 5; distance++) begin
++        set_distance = distance;
++        clear_distance = (distance + p) % 5;
++        aim_distance("monitor set", set_distance);
++        aim_distance("monitor clear", clear_distance);
++        wait_port_idle();
++        first_edge = reg_edges;
++        set_ahead = 4;
++        clear_ahead = set_ahead + 12 + p;
++        set_cycle = model.cycle + decode_delay_at(set_ahead);
++        clear_cycle = model.cycle + decode_delay_at(clear_ahead);
++        steady_script(clear_cycle - clear_distance - (set_cycle - set_distance) + 1, held);
++        fork
++          begin
++            wait_until_cycle(set_cycle - set_distance);
++            play_script();
++          end
++          begin
++            write_control_at(first_edge + 2 * set_ahead, 1 | 4 << p);
++            written = model.last_decode_cycle;
++            write_control_at(first_edge + 2 * clear_ahead, 1);
++            cleared = model.last_decode_cycle;
++          end
++        join
++        hit_distance("monitor set", written - script_start);
++        hit_distance("monitor clear", cleared - (script_start + script_size - 1));
++        if (written - script_start != set_distance || cleared - (script_start + script_size - 1) != clear_distance)
++          fail($sformatf("MONITOR writes decoded in cycles %0d and %0d, wanted %0d after the descriptor of cycle %0d and %0d after that of cycle %0d",
++                         written, cleared, set_distance, script_start, clear_distance, script_start + script_size - 1));
++        for (int i = 0; i < script_size; i++) begin
++          descriptor_cycle = script_start + i;
++          for (int q = 0; q < 4; q++) begin
++            if (script_forward[i][q] !== (q == p && descriptor_cycle >= written - 1 && descriptor_cycle < cleared - 1))
++              fail($sformatf("pipe %0d forward %b for the descriptor of cycle %0d, MONITOR[%0d] set in cycle %0d and cleared in %0d",
++                             q, script_forward[i][q], descriptor_cycle, p, written, cleared));
++          end
 +        end
 +      end
 +    end
@@ -175,7 +212,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +    write_still_profile(0);
 +    write_profile(1, 0, 24'h7FFFFF, 24'h7FFFFF, 0, 20'h7FFFF, 20'h7FFFF);
 +    write_profile(2, 16'hFFFF << 8, 24'h7FFFFF, 24'h400000, 12'hFFF << 8, 20'h7FFFF, 20'h40000);
-+    pulse_core_reset(CORE_RESET_CYCLES);
++    pulse_core_reset(core_reset_cycles);
 +    wait_init();
 +    held = $urandom_range(0, 1023);
 +    foreach (open[i]) open[i] = held ^ (i + 1) << 3;
@@ -249,23 +286,57 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +    write_register(CONTROL, 1);
 +  endtask
 +
-+  // One run of the comparison script from a core reset aligned to reg_clk, so that every register
-+  // transfer, refill and event stamp falls in the same cycle in each pass.
++  // One run of the comparison script. CONTROL is written before the initialization sweep ends, so
++  // metering starts in the same cycle of every pass, and the script starts in cycle 200. The closing
++  // CONTROL write is planned first, at a falling reg_clk edge far ahead, and the core reset is released
++  // in the clk cycle that makes that write decode in cycle end_cycle, so that refills, event stamps and
++  // counters fall in the same cycles in each pass at any ratio, phase and drift of the clocks.
++  localparam int PASS_SCRIPT_CYCLE = 200;
++  localparam int RESET_TO_CYCLE_ZERO = 3;   // rising clk edges from the release of rst_n to cycle 0
++
 +  task automatic monitor_pass(input logic [31:0] control, input int meters [$]);
 +    logic [31:0] data;
 +    int          bytes;
 +    int          packets;
 +    logic [31:0] state;
 +    int          count;
++    int          end_cycle;
++    int          ahead;
++    int          delay;
++    int          decodes;
++    longint      release_count;
++    longint      end_edge;
 +    outcome.delete();
++
++    // PLAN
++    end_cycle = PASS_SCRIPT_CYCLE + script_size + 200;
 +    wait_port_idle();
-+    @(negedge reg_clk);
-+    pulse_core_reset(CORE_RESET_CYCLES);
++    ahead = floor_ratio(real'(end_cycle + core_reset_cycles));
++    do begin
++      ahead++;
++      delay = decode_delay_at(ahead);
++    end while (delay + 1 - RESET_TO_CYCLE_ZERO - end_cycle < core_reset_cycles + 2);
++    release_count = clock_count + delay + 1 - RESET_TO_CYCLE_ZERO - end_cycle;
++    end_edge = reg_edges + 2 * ahead;
++
++    // CORE RESET AND TRAFFIC
++    @(negedge clk);
++    rst_n = 1'b0;
++    while (clock_count < release_count) @(negedge clk);
++    rst_n = 1'b1;
++    decodes = model.decode_count;
 +    write_register(CONTROL, control);
-+    wait_until_cycle(200);
++    if (model.decode_count != decodes + 1 || model.last_decode_cycle >= 127)
++      fail($sformatf("CONTROL decoded in cycle %0d, not before the initialization sweep ends in cycle 127",
++                     model.last_decode_cycle));
++    wait_until_cycle(PASS_SCRIPT_CYCLE);
 +    play_script();
-+    wait_until_cycle(script_start + script_size + 200);
-+    write_register(CONTROL, 0);
++    write_control_at(end_edge, 0);
++    if (model.last_decode_cycle != end_cycle)
++      fail($sformatf("closing CONTROL write decoded in cycle %0d, planned for cycle %0d", model.last_decode_cycle,
++                     end_cycle));
++
++    // READ-BACK
 +    wait_quiet();
 +    for (int b = 0; b < 8; b++) begin
 +      read_register(DROP_COUNT + 12'(b), data);
@@ -338,6 +409,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +    meters = '{pool_meters[0], pool_meters[1], pool_meters[2], meter_of(bank, $urandom_range(0, 15)),
 +               meter_of(bank, $urandom_range(0, 15))};
 +
++    if (decode_base < 0) calibrate_decode();
 +    monitor_pass(1, meters);
 +    baseline_outcome = outcome;
 +    suppressed = '{0, 0, 0, 0};
@@ -402,7 +474,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +        play_script();
 +        begin
 +          wait_cycles(20);
-+          pulse_core_reset(CORE_RESET_CYCLES);
++          pulse_core_reset(core_reset_cycles);
 +        end
 +      join
 +      expect_register(CONTROL, 0);
@@ -429,10 +501,10 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 +    for (int round = 0; round < 2; round++) begin
 +      monitor = (round == 0) ? 4'hF : 4'($urandom_range(1, 14));
 +      write_register(CONTROL, 1 | 32'(monitor) << 2);
-+      steady_script(4 * PORT_RESET_CYCLES + 40, held);
++      steady_script(int'($ceil(real'(port_reset_cycles) * reg_period_ns / period_ns)) + 40, held);
 +      fork
 +        play_script();
-+        pulse_port_reset(PORT_RESET_CYCLES);
++        pulse_port_reset(port_reset_cycles);
 +      join
 +      expect_monitored(monitor, "through a port reset");
 +      port_mark = -1.0;
@@ -479,7 +551,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
    // MAIN
    // Each test has its own process, which keeps the simulator's generated code small.
    string test_names [11] = '{"workload", "refill", "storm", "registers", "ecc", "events", "bypass",
-@@ -2163,15 +2613,15 @@
+@@ -2494,15 +3016,15 @@
  
    initial if (chosen("workload")) begin test_workload(); end_test(); end
    initial if (chosen("refill")) begin test_refill(); end_test(); end
