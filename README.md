@@ -379,7 +379,9 @@ which runs the function checks of the sign-off command (lock, design,
 bench, coverage, mutants), the bench in the four-state simulator, the
 four-state reset check, the bank queue check and its bad inputs, the
 library, audit and spare check self-tests, release 1.5's patched bench on
-its patched RTL in both simulators and on four faulty copies, the flow through
+its patched RTL in both simulators and on four faulty copies, both benches
+at five clock points off the ratio of four with the bad bench inputs
+(`make bench-matrix-ci bench-bad`), the flow through
 global placement with its constraint, macro, supply, floorplan, scan and
 spare cell checks and their bad inputs, the equivalence of the placed netlist with the RTL, and the early
 sign-off run on the placed layout. `make signoff` rebuilds everything from a
@@ -398,7 +400,11 @@ combine-check-bad`), the cell account (`make cell-account`), the register
 loads and power account (`make register-load power-account`) and the
 clock gate report (`make gate-report`), the spare cell check with its
 bad inputs (`make check-spares check-spares-bad`) and the worst-path
-tables (`make worst-paths`). It writes the
+tables (`make worst-paths`), and the base bench at ten clock points
+(`make bench-matrix`: 1.0 ns at three start phases and with drift,
+0.833 ns at three phases, 1.25 ns at two, 0.9 ns with drift), the bad bench
+inputs (`make bench-bad`) and the checks counted per run against release
+1.5's bench (`make check-counts count-checks-bad`). It writes the
 package's manifest last and exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`. `make signoff-monitor` builds release 1.4 the
 same way, compares it with `eco/release_1.4.sha256`, makes release 1.5's
@@ -408,8 +414,12 @@ with the change's checks (`doc/plan.rst`, Monitor change in metal, and
 on the change and writes them under `build/monitor/`: the bus figures and
 the power account from the change's sign-off folder, with register loads
 from the patched bench, the mutant and polarity proofs on the patched RTL,
-and the cell account and clock gate report of the changed layout. The
-block is flat, so no timing across levels is needed.
+and the cell account and clock gate report of the changed layout, and
+the patched bench on its faulty copies and at the ten clock points. The
+bench takes `+period_ns`, `+phase_ns` (the first rising `reg_clk` edge),
+`+drift_ppm` and `+port_exact=0`, which leaves the register port to the
+transaction check alone. The block is flat, so no timing across levels is
+needed.
 
 Needed on the machine: the sign-off command `signoff` (its verdict is the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
