@@ -1,7 +1,7 @@
 diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
 --- a/tb/saurashtra_sc_tb.sv
 +++ b/tb/saurashtra_sc_tb.sv
-@@ -1457,9 +1457,9 @@
+@@ -1396,9 +1396,9 @@
      expect_register(ID, {24'h534301, 8'(PROFILES)});
      expect_register(EVENT, 0);
      write_register(CONTROL, 32'hFFFFFFFC);
@@ -13,7 +13,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
  
      // PROFILE TABLE
      for (int p = 0; p < 32; p++) begin
-@@ -1473,7 +1473,7 @@
+@@ -1412,7 +1412,7 @@
      wait_init();
      expect_register(STATUS, 32'h1);
      write_register(CONTROL, 32'hFFFFFFFD);
@@ -22,7 +22,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
      expect_register(STATUS, 32'h3);
      write_register(CONTROL, 2);
  
-@@ -2478,6 +2478,528 @@
+@@ -2434,6 +2434,528 @@
      drain_events(count);
    endtask
  
@@ -551,7 +551,7 @@ diff -ru a/tb/saurashtra_sc_tb.sv b/tb/saurashtra_sc_tb.sv
    // MAIN
    // Each test has its own process, which keeps the simulator's generated code small.
    string test_names [11] = '{"workload", "refill", "storm", "registers", "ecc", "events", "bypass",
-@@ -2513,15 +3035,15 @@
+@@ -2469,15 +2991,15 @@
  
    initial if (chosen("workload")) begin test_workload(); end_test(); end
    initial if (chosen("refill")) begin test_refill(); end_test(); end

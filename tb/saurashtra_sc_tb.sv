@@ -106,7 +106,7 @@ module saurashtra_sc_tb;
 
   real    period_ns = 1.0;
   real    reg_period_ns = 4.0;
-  real    start_phase_ns = 0.3;
+  real    start_phase_ns = 2.3;
   real    drift_ppm = 0.0;
   longint clk_edges = 0;        // clk edges so far, rising edges odd
   longint reg_edges = 0;        // reg_clk edges so far, rising edges odd
@@ -156,9 +156,13 @@ module saurashtra_sc_tb;
   int core_reset_cycles = 32;   // clk cycles, at least 32 and 8 reg_clk cycles
   int port_reset_cycles = 64;   // reg_clk cycles, at least 64 and 160 clk cycles
 
-  initial begin
+  bit clocks_set = 1'b0;
+
+  function automatic void set_clocks();
+    if (clocks_set) return;
+    clocks_set = 1'b1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    if (!$value$plusargs("phase_ns=%f", start_phase_ns)) start_phase_ns = 0.3;
+    if (!$value$plusargs("phase_ns=%f", start_phase_ns)) start_phase_ns = 2.3;
     if (!$value$plusargs("drift_ppm=%f", drift_ppm)) drift_ppm = 0.0;
     reg_period_ns = 4.0 * (1.0 + drift_ppm * 1.0e-6);
     period_ps = longint'(period_ns * 1000.0);
@@ -169,34 +173,38 @@ module saurashtra_sc_tb;
     while (real'(port_reset_cycles) * reg_period_ns < 160.0 * period_ns - 1.0e-6) port_reset_cycles++;
     $display("clk %0.4f ns, reg_clk %0.6f ns from %0.3f ns (%0.1f ppm), resets %0d clk and %0d reg_clk cycles",
              period_ns, reg_period_ns, start_phase_ns, drift_ppm, core_reset_cycles, port_reset_cycles);
-    fork
-      begin : clk_source
-        longint last_ps;
-        last_ps = 0;
-        forever begin
-          longint next_ps;
-          next_ps = clk_edge_ps(clk_edges + 1);
-          #((next_ps - last_ps) * 1ps);
-          last_ps = next_ps;
-          last_edge_ps = next_ps;
-          clk_edges++;
-          clk = ~clk;
-        end
-      end
-      begin : reg_clk_source
-        longint last_ps;
-        last_ps = 0;
-        forever begin
-          longint next_ps;
-          next_ps = reg_edge_ps(reg_edges + 1);
-          #((next_ps - last_ps) * 1ps);
-          last_ps = next_ps;
-          last_edge_ps = next_ps;
-          reg_edges++;
-          reg_clk = ~reg_clk;
-        end
-      end
-    join_none
+  endfunction
+
+  // The two sources stand first among the bench's processes, as the clocks of the release 1.5 bench
+  // did, and the checks added since stand last, so every process keeps its random stream.
+  initial begin : clk_source
+    longint last_ps;
+    set_clocks();
+    last_ps = 0;
+    forever begin
+      longint next_ps;
+      next_ps = clk_edge_ps(clk_edges + 1);
+      #((next_ps - last_ps) * 1ps);
+      last_ps = next_ps;
+      last_edge_ps = next_ps;
+      clk_edges++;
+      clk = ~clk;
+    end
+  end
+
+  initial begin : reg_clk_source
+    longint last_ps;
+    set_clocks();
+    last_ps = 0;
+    forever begin
+      longint next_ps;
+      next_ps = reg_edge_ps(reg_edges + 1);
+      #((next_ps - last_ps) * 1ps);
+      last_ps = next_ps;
+      last_edge_ps = next_ps;
+      reg_edges++;
+      reg_clk = ~reg_clk;
+    end
   end
 
   always @(posedge clk) clock_count++;
@@ -261,11 +269,6 @@ module saurashtra_sc_tb;
   // the transaction check below as the only check of reg_ack and reg_rdata.
   bit port_exact = 1'b1;
 
-  initial begin
-    int value;
-    if ($value$plusargs("port_exact=%d", value)) port_exact = (value != 0);
-  end
-
   always @(negedge reg_clk) begin
     if (port_checking) begin
       if (port_exact) begin
@@ -313,82 +316,6 @@ module saurashtra_sc_tb;
   bit          model_ack_held = 1'b0;
   logic [31:0] model_rdata_held = '0;
   bit          port_reset_held = 1'b1;
-
-  always @(negedge reg_clk) begin
-    model_ack_held = (model_ack === 1'b1);
-    model_rdata_held = model_rdata;
-    port_reset_held = (model.reg_rst_sync[1] !== 1'b1);
-  end
-
-  always @(posedge reg_clk) begin
-    bit          ack;
-    logic [31:0] rdata;
-    bit          model_ack_seen;
-    int          take_first;
-    int          take_last;
-    int          first;
-    int          last;
-    port_edge++;
-    ack = (reg_ack === 1'b1);
-    rdata = reg_rdata;
-    model_ack_seen = model_ack_held;
-    if (port_checking) begin
-      if (!ack && rdata !== '0 && model_rdata_held === '0 && !model_ack_seen && port_edge > 4)
-        fail($sformatf("reg_rdata %08h while reg_ack is low", rdata));
-      if (model_ack_seen) model_results.push_back(model_rdata_held);
-      if (reg_rst_n !== 1'b1 || rst_n !== 1'b1 || model.in_reset !== 1'b0 || model.init_done !== 1'b1)
-        port_windowed = 1'b0;
-      if (ack) begin
-        if (!port_open) fail("reg_ack without a transfer");
-        else begin
-          if (port_open_write && rdata !== '0) fail($sformatf("reg_rdata %08h on the reg_ack of a write", rdata));
-          dut_results.push_back(rdata);
-          port_transfers++;
-          if (port_windowed) begin
-            take_first = port_seen_edge;
-            take_last = port_seen_edge;
-            if (port_last_ack + 4 + floor_ratio(2.0) > take_first) take_first = port_last_ack + 4 + floor_ratio(2.0);
-            if (port_last_ack + 3 + ceil_ratio(3.0) > take_last) take_last = port_last_ack + 3 + ceil_ratio(3.0);
-            first = take_first + 3 + floor_ratio(port_open_meter ? 9.0 : 3.0);
-            last = take_last + 2 + ceil_ratio(port_open_meter ? 11.0 : 4.0);
-            port_in_window++;
-            if (port_edge - 1 < first || port_edge - 1 > last)
-              fail($sformatf("reg_ack of the %s of %03h at reg_clk edge %0d, outside its window %0d to %0d",
-                             port_open_write ? "write" : "read", port_open_address, port_edge - 1, first, last));
-          end
-          port_open = 1'b0;
-          port_last_ack = port_edge - 1;
-        end
-      end
-      while (dut_results.size() != 0 && model_results.size() != 0) begin
-        if (dut_results[0] !== model_results[0])
-          fail($sformatf("transfer read %08h, the model's read %08h", dut_results[0], model_results[0]));
-        void'(dut_results.pop_front());
-        void'(model_results.pop_front());
-      end
-      // A port reset acts two edges after reg_rst_n falls, and a transfer may still be acknowledged
-      // in between. It is cut once the reset acts.
-      if (port_reset_held) begin
-        if (port_open) port_aborted++;
-        port_open = 1'b0;
-        model_results.delete();
-        dut_results.delete();
-        port_last_ack = -1000;
-      end
-      if (port_open && (reg_req !== 1'b1 || reg_write !== port_open_write || reg_addr !== port_open_address
-                        || reg_wdata !== port_open_data) && reg_rst_n === 1'b1)
-        fail("register request changed before its reg_ack");
-      if (!port_open && reg_req === 1'b1 && reg_rst_n === 1'b1 && !port_reset_held && !ack) begin
-        port_open = 1'b1;
-        port_seen_edge = port_edge;
-        port_open_write = reg_write;
-        port_open_address = reg_addr;
-        port_open_data = reg_wdata;
-        port_open_meter = reg_write && reg_addr == METER_COMMAND && (reg_wdata == 1 || reg_wdata == 2);
-        port_windowed = (port_last_ack >= 0 && model.in_reset === 1'b0 && model.init_done === 1'b1);
-      end
-    end
-  end
 
   task automatic report_transfers();
     $display("port transfers: %0d acknowledged, %0d held to the window, %0d cut by a port reset", port_transfers,
@@ -742,8 +669,12 @@ module saurashtra_sc_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic wait_port_cycles(input int count);
-    repeat (count) @(negedge reg_clk);
+  // count clk cycles, and longer if they hold fewer than a quarter as many reg_clk cycles
+  task automatic wait_with_port(input int count);
+    longint start;
+    start = (reg_edges + 1) / 2;
+    repeat (count) @(negedge clk);
+    while ((reg_edges + 1) / 2 - start < count / 4) @(negedge clk);
   endtask
 
   task automatic wait_until_cycle(input int target);
@@ -875,7 +806,9 @@ module saurashtra_sc_tb;
     reg_rst_n = 1'b0;
     traffic = TRAFFIC_IDLE;
     for (int i = 0; i < 8; i++) storm_order[i] = i;
-    #300;
+    // Released at the first falling clk edge after 300 ns. The wait ends a picosecond early, so
+    // that an edge at 300 ns is always taken, whichever of the two wakes first.
+    #299.999;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge reg_clk);
@@ -1038,12 +971,18 @@ module saurashtra_sc_tb;
   endtask
 
   // A meter whose refill falls where the register port can place an access offset cycles before it,
-  // from a falling reg_clk edge 120 to 375 edges ahead, which leaves time for the transfers between.
+  // from a falling reg_clk edge 120 to 519 edges ahead, which leaves time for the transfers between:
+  // the first such meter in sweep order from a random block of four. At the ratio of four the port
+  // reaches one index in every block.
   task automatic reachable_meter(input int offset, output int meter);
-    int ahead;
+    bit reached [1024];
+    int index;
     wait_port_idle();
-    ahead = $urandom_range(120, 375);
-    meter = meter_at_sweep((int'(model.sweep) + decode_delay_at(ahead) + 1 + offset) & 1023);
+    index = $urandom_range(0, 1023) & ~3;
+    for (int ahead = 120; ahead < 520; ahead++)
+      reached[(int'(model.sweep) + decode_delay_at(ahead) + 1 + offset) & 1023] = 1'b1;
+    while (!reached[index]) index = (index + 1) & 1023;
+    meter = meter_at_sweep(index);
   endtask
 
   task automatic write_field(input int profile, input int field, input int value);
@@ -1708,31 +1647,48 @@ module saurashtra_sc_tb;
     for (int round = 0; round < 8; round++) begin
       int used [$];
       int index;
+      int placed;
       bit done;
       done = 1'b1;
       for (int b = 0; b < 8; b++) if (profile_covered[b] != 6'b111110) done = 1'b0;
       if (done) break;
       pulse_core_reset(core_reset_cycles + round);
       write_register(CONTROL, 1);
-      bytes = $urandom_range(1, 50000);
-      packets = $urandom_range(1, 300);
+      bytes = $urandom_range(1, 100000);
+      packets = $urandom_range(1, 1000);
+      placed = 0;
       write_register(METER_BYTES, bytes);
       write_register(METER_PACKETS, packets);
       write_register(METER_STATE, PROFILES - 1);
       wait_init();
 
-      // Each read leaves its result in the meter registers, and the next write carries it on.
+      // Each read leaves its result in the meter registers, and the next write carries it on. At most
+      // 16 refills a round add to the carried credit, so it stays below the profile's burst.
       for (int b = 0; b < 8; b++) begin
+        bit in_bank [6];
+        wait_port_idle();
         for (int offset = 1; offset <= 5; offset++) begin
-          if (profile_covered[b][offset]) continue;
+          in_bank[offset] = 1'b0;
+          for (int ahead = 12; ahead < 300 && !in_bank[offset]; ahead++)
+            in_bank[offset] = (((int'(model.sweep) + decode_delay_at(ahead) + 1 + offset - b) & 7) == 0);
+        end
+        for (int offset = 1; offset <= 5; offset++) begin
+          bit reached;
+          if (!in_bank[offset] || profile_covered[b][offset] || placed == 16) continue;
           wait_port_idle();
-          index = -1;
-          for (int ahead = 16; ahead < 80 && index < 0; ahead++) begin
-            int candidate;
-            candidate = (int'(model.sweep) + decode_delay_at(ahead) + 1 + offset) & 1023;
-            if ((candidate & 7) == b && !(meter_at_sweep(candidate) inside {used})) index = candidate;
+          // the first meter of the bank from 48 steps ahead that is not used yet and that a reg_clk
+          // edge reaches at this offset
+          index = (int'(model.sweep) + 48) & ~7 | b;
+          reached = 1'b0;
+          for (int tries = 0; tries < 128 && !reached; tries++) begin
+            while (meter_at_sweep(index & 1023) inside {used}) index += 8;
+            index = index & 1023;
+            for (int ahead = 12; ahead < 300 && !reached; ahead++)
+              reached = (((int'(model.sweep) + decode_delay_at(ahead) + 1 + offset - index) & 1023) == 0);
+            if (!reached) index += 8;
           end
-          if (index < 0) continue;
+          if (!reached) continue;
+          placed++;
           address = meter_at_sweep(index);
           used.push_back(address);
           write_register(METER_INDEX, address);
@@ -1959,11 +1915,11 @@ module saurashtra_sc_tb;
     meter = fresh_meter();
     send(2, meter, 64);
     wait_quiet();
-    wait_port_cycles(5);
+    wait_with_port(20);
     if (event_irq !== 1'b1) fail("event_irq low with one event queued");
     read_register(EVENT, data);
     if (data[31:17] != {1'b1, 10'(meter), 4'b1111}) fail($sformatf("event %08h for meter %03h", data, meter));
-    wait_port_cycles(4);
+    wait_with_port(16);
     if (event_irq !== 1'b0) fail("event_irq high after the only event was read");
 
     // BOTH BUCKETS RELEASED BY ONE REFILL
@@ -2017,14 +1973,14 @@ module saurashtra_sc_tb;
     read_register(LOST_EVENTS, data);
     drain_events(count);
     $display("drained %0d events, %0d lost", count, model.lost_events);
-    wait_port_cycles(5);
+    wait_with_port(20);
     if (event_irq !== 1'b0) fail("event_irq high after draining");
     expect_register(STATUS, 32'h3);
 
     // INTERRUPT ENABLE
     write_register(CONTROL, 1);
     send(1, fresh_meter(), 64);
-    wait_port_cycles(10);
+    wait_with_port(40);
     if (event_irq !== 1'b0) fail("event_irq high with the interrupt disabled");
     write_register(CONTROL, 3);
     wait_cycles(20);
@@ -2528,6 +2484,89 @@ module saurashtra_sc_tb;
     #2ms;
     fail("watchdog: the test did not finish");
     finish_bench();
+  end
+
+  // ADDED CHECKS
+  initial begin
+    int value;
+    if ($value$plusargs("port_exact=%d", value)) port_exact = (value != 0);
+  end
+
+
+  always @(negedge reg_clk) begin
+    model_ack_held = (model_ack === 1'b1);
+    model_rdata_held = model_rdata;
+    port_reset_held = (model.reg_rst_sync[1] !== 1'b1);
+  end
+
+  always @(posedge reg_clk) begin
+    bit          ack;
+    logic [31:0] rdata;
+    bit          model_ack_seen;
+    int          take_first;
+    int          take_last;
+    int          first;
+    int          last;
+    port_edge++;
+    ack = (reg_ack === 1'b1);
+    rdata = reg_rdata;
+    model_ack_seen = model_ack_held;
+    if (port_checking) begin
+      if (!ack && rdata !== '0 && model_rdata_held === '0 && !model_ack_seen && port_edge > 4)
+        fail($sformatf("reg_rdata %08h while reg_ack is low", rdata));
+      if (model_ack_seen) model_results.push_back(model_rdata_held);
+      if (reg_rst_n !== 1'b1 || rst_n !== 1'b1 || model.in_reset !== 1'b0 || model.init_done !== 1'b1)
+        port_windowed = 1'b0;
+      if (ack) begin
+        if (!port_open) fail("reg_ack without a transfer");
+        else begin
+          if (port_open_write && rdata !== '0) fail($sformatf("reg_rdata %08h on the reg_ack of a write", rdata));
+          dut_results.push_back(rdata);
+          port_transfers++;
+          if (port_windowed) begin
+            take_first = port_seen_edge;
+            take_last = port_seen_edge;
+            if (port_last_ack + 4 + floor_ratio(2.0) > take_first) take_first = port_last_ack + 4 + floor_ratio(2.0);
+            if (port_last_ack + 3 + ceil_ratio(3.0) > take_last) take_last = port_last_ack + 3 + ceil_ratio(3.0);
+            first = take_first + 3 + floor_ratio(port_open_meter ? 9.0 : 3.0);
+            last = take_last + 2 + ceil_ratio(port_open_meter ? 11.0 : 4.0);
+            port_in_window++;
+            if (port_edge - 1 < first || port_edge - 1 > last)
+              fail($sformatf("reg_ack of the %s of %03h at reg_clk edge %0d, outside its window %0d to %0d",
+                             port_open_write ? "write" : "read", port_open_address, port_edge - 1, first, last));
+          end
+          port_open = 1'b0;
+          port_last_ack = port_edge - 1;
+        end
+      end
+      while (dut_results.size() != 0 && model_results.size() != 0) begin
+        if (dut_results[0] !== model_results[0])
+          fail($sformatf("transfer read %08h, the model's read %08h", dut_results[0], model_results[0]));
+        void'(dut_results.pop_front());
+        void'(model_results.pop_front());
+      end
+      // A port reset acts two edges after reg_rst_n falls, and a transfer may still be acknowledged
+      // in between. It is cut once the reset acts.
+      if (port_reset_held) begin
+        if (port_open) port_aborted++;
+        port_open = 1'b0;
+        model_results.delete();
+        dut_results.delete();
+        port_last_ack = -1000;
+      end
+      if (port_open && (reg_req !== 1'b1 || reg_write !== port_open_write || reg_addr !== port_open_address
+                        || reg_wdata !== port_open_data) && reg_rst_n === 1'b1)
+        fail("register request changed before its reg_ack");
+      if (!port_open && reg_req === 1'b1 && reg_rst_n === 1'b1 && !port_reset_held && !ack) begin
+        port_open = 1'b1;
+        port_seen_edge = port_edge;
+        port_open_write = reg_write;
+        port_open_address = reg_addr;
+        port_open_data = reg_wdata;
+        port_open_meter = reg_write && reg_addr == METER_COMMAND && (reg_wdata == 1 || reg_wdata == 2);
+        port_windowed = (port_last_ack >= 0 && model.in_reset === 1'b0 && model.init_done === 1'b1);
+      end
+    end
   end
 
 endmodule
