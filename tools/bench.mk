@@ -8,10 +8,10 @@ BENCH_JOBS ?= $(THREADS)
 BENCH_RUN_TIMEOUT ?= 900
 BENCH_MATRIX_DIR ?= $(BUILD)/bench_matrix
 BENCH_MATRIX_SIDES ?= base monitor
-BENCH_MATRIX_POINTS ?= 1.0ns_phase0.3=1.0:0.3:0 1.0ns_phase1.1=1.0:1.1:0 1.0ns_phase2.7=1.0:2.7:0 \
+BENCH_MATRIX_POINTS ?= 1.0ns_phase2.3=1.0:2.3:0 1.0ns_phase1.1=1.0:1.1:0 1.0ns_phase2.7=1.0:2.7:0 \
   0.833ns_phase0.3=0.833:0.3:0 0.833ns_phase1.45=0.833:1.45:0 0.833ns_phase3.1=0.833:3.1:0 \
   1.25ns_phase0.3=1.25:0.3:0 1.25ns_phase2.2=1.25:2.2:0 \
-  0.9ns_phase0.6_drift150=0.9:0.6:150 1.0ns_phase0.3_drift100=1.0:0.3:100
+  0.9ns_phase0.6_drift150=0.9:0.6:150 1.0ns_phase2.3_drift100=1.0:2.3:100
 # The CI points are every point off the ratio of four but 0.833 ns at phase
 # 0.3. Their 60 base runs took 321 s of run time (55 s on 6 jobs), the full
 # base matrix 770 s, and the refill run is the longest at 13 to 22 s. Each
@@ -65,14 +65,14 @@ BENCH_BAD_DIR ?= $(BUILD)/bench_bad
 BENCH_BAD_CASES := ack_late no_recalibration ack_drop_late
 BENCH_BAD_ack_late := rtl
 BENCH_BAD_ack_late_PASS :=
-BENCH_BAD_ack_late_FAIL := +test=registers,+port_exact=0,+period_ns=1.0,+phase_ns=0.3
+BENCH_BAD_ack_late_FAIL := +test=registers,+port_exact=0,+period_ns=1.0,+phase_ns=2.3
 BENCH_BAD_ack_late_MESSAGE := outside its window
 BENCH_BAD_no_recalibration := tb
 BENCH_BAD_no_recalibration_PASS :=
 BENCH_BAD_no_recalibration_FAIL := +test=bypass,+period_ns=0.833,+phase_ns=0.3
 BENCH_BAD_no_recalibration_MESSAGE := distance -\?[0-9]* never hit
 BENCH_BAD_ack_drop_late := rtl
-BENCH_BAD_ack_drop_late_PASS := 1.0ns_phase0.3=1.0:0.3:0
+BENCH_BAD_ack_drop_late_PASS := 1.0ns_phase2.3=1.0:2.3:0
 BENCH_BAD_ack_drop_late_FAIL := +test=registers,+period_ns=1.25,+phase_ns=2.2 \
   +test=registers,+period_ns=1.25,+phase_ns=0.3
 BENCH_BAD_ack_drop_late_MESSAGE := reg_ack expected\|outside its window
