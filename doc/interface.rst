@@ -170,8 +170,14 @@ holds all of them until it sees ``reg_ack`` high at a rising edge of
 the read data in that cycle and is 0 otherwise. One transfer is
 outstanding at a time. The host may raise the next request in the cycle
 after ``reg_ack``. The bridge takes it once the core has dropped its
-acknowledge. A transfer to a non-meter register takes about four
-``reg_clk`` cycles, and a meter access a few more.
+acknowledge, four ``reg_clk`` edges after ``reg_ack`` while the core period
+is under 1.33 ns. The clocks are asynchronous, so a transfer's
+length depends on their phase: with the core at 1.0 ns, ``reg_ack`` comes
+at the third rising edge after the take for a register and at the fifth
+for a meter access, and at 1.25 ns a register transfer takes three or
+four. The specification (Register access, Port timing) gives the window
+for any pair of periods, with one more cycle for each synchronizer that
+resolves late.
 
 No acknowledge is given while either side is in reset.
 
