@@ -130,18 +130,15 @@ module saurashtra_sc_tb;
     return edge_ps;
   endfunction
 
+  // rising clk edges up to time_ps; rising edge j stands at j * period_ps + (period_ps + 1) / 2
+  function automatic longint clk_rises_until(input longint time_ps);
+    if (time_ps < (period_ps + 1) / 2) return 0;
+    return (time_ps - (period_ps + 1) / 2) / period_ps + 1;
+  endfunction
+
   // rising clk edges in the interval (after_ps, until_ps]
   function automatic int clk_rises_between(input longint after_ps, input longint until_ps);
-    longint k;
-    int     count;
-    count = 0;
-    k = longint'($floor(real'(after_ps) / (period_ns * 500.0))) - 1;
-    if (k < 1) k = 1;
-    while (clk_edge_ps(k) <= until_ps) begin
-      if (k % 2 == 1 && clk_edge_ps(k) > after_ps) count++;
-      k++;
-    end
-    return count;
+    return int'(clk_rises_until(until_ps) - clk_rises_until(after_ps));
   endfunction
 
   // time of the latest edge of either clock, which is the present time wherever a test waits on an edge
