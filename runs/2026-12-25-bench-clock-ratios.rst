@@ -5,7 +5,7 @@ Release 1.6 changes the testbench and the model only, so that they judge
 the block at a core period from 0.8 to 1.25 ns with ``reg_clk`` at 4.0 ns,
 from any start phase between the clocks and with ``reg_clk`` drifting. The
 RTL, the flow, the layouts and both sign-off configurations are release
-1.5's. These runs took the release 1.5 bench to commit ``546661a``. Unless
+1.5's. These runs took the release 1.5 bench to commit ``732cc52``. Unless
 named otherwise they ran in the development build in the project's
 simulator, and the sign-off runs used ``--only`` in folders of their own.
 
@@ -109,6 +109,15 @@ Faults found on the way
   the reset release (the reset waited 300 ns and then a falling ``clk``
   edge, which at 1.0 ns falls at 300 ns) and the meter choices were put
   back as release 1.5 had them.
+* With the stimulus put back, the reach scans of ``registers`` and
+  ``bypass`` counted the ``clk`` edges up to each candidate edge one by
+  one, hundreds of times per access. ``make signoff`` of commit
+  ``546661a`` passed (``release-1.6-second`` in the release record), but
+  its bench took 38.5 s of simulator time (``registers`` 11.1 s against
+  2.5 s before), 1.5 s under the 40 s that sign-off allows the runs
+  together. The edges are now counted in closed form: 25.6 s for the base
+  bench and 28.2 s for the patched one in ``--only bench`` runs, with every
+  register decode at 1.0 ns still equal to release 1.5's.
 
 Runs
 ----
