@@ -33,3 +33,7 @@ monitor-c1,signoff run of the change in the working build (goal cells_added 2; r
 release-1.5-trial,make signoff-monitor from a clean checkout (sign-off refused a folder that a stopped run had left),,,,0 (patch nets),0,,1553320,2026-12-25,2026-12-25-release-1.5.rst
 release-1.5,make signoff-monitor from a clean checkout,0.040,0.000,0.011,0 (patch nets),0,14567,70f9e69,2026-12-25,2026-12-25-release-1.5.rst
 ci-1.5,.ci/run from a clean clone with an empty HOME (ci: 9 passed),,,,,,,19326e2,2026-12-25,2026-12-25-release-1.5.rst
+release-1.6-trial,make signoff from a clean checkout (bench stimulus differed from release 1.5's; stopped in make signoff-monitor),0.040,0.000,0.011,409 (total congestion),0,14567,8306d11,2026-12-25,2026-12-25-release-1.6.rst
+release-1.6-second,make signoff from a clean checkout (bench 38.5 s of simulator time; stopped in make signoff-monitor),0.040,0.000,0.011,409 (total congestion),0,14567,546661a,2026-12-25,2026-12-25-release-1.6.rst
+release-1.6,make signoff and make signoff-monitor from one clean checkout,0.040,0.000,0.011,409 (total congestion) / 0 (patch nets),0,14567,732cc52,2026-12-25,2026-12-25-release-1.6.rst
+ci-1.6,.ci/run from a clean clone with an empty HOME (ci: 10 passed),,,,,,,7925456,2026-12-25,2026-12-25-release-1.6.rst

@@ -9,9 +9,34 @@ bus from the parsers to the packet buffer in exactly two cycles. The block,
 `saurashtra_sc`, is built flat on ASAP7 with a reduced, yield-approved cell
 list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
 
-![Final layout of release 1.5, the metal-only change on release 1.4's layout: bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout_monitor.png)
+![Final layout of release 1.5, which release 1.6 keeps: the metal-only change on release 1.4's layout, bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout_monitor.png)
 
-**Release 1.5 is commit `70f9e69`.** It adds MONITOR, CONTROL[5:2], one
+**Release 1.6 is commit `732cc52`.** It changes the testbench and the
+model only, so that they judge the block at any core period from 0.8 to
+1.25 ns with `reg_clk` at 4.0 ns, from any start phase between the clocks
+and with `reg_clk` drifting: the register port is checked by transaction
+against the window that the specification now states (`doc/plan.rst`,
+Register access, Port timing) beside the cycle-exact comparison, each timed
+access is placed from the clock edges of its own launch and the distances
+hit are counted, and each reset lasts the longer of its two minimum
+lengths. At 1.0 ns the bench drives exactly release 1.5's stimulus. The
+RTL, the flow, the layouts and both sign-off configurations are release
+1.5's. One clean checkout of that commit ran `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_CORES=8` and then `make signoff-monitor`
+with the same arguments: the base was rebuilt and found equal to release
+1.4's hash list, and both ended in SIGNOFF PASS (28 passed for
+`signoff/saurashtra_sc.toml`, 29 passed for the change's
+configuration) with empty pending lists. Every project and package check
+of both targets passed and failed on its bad input, the bench at ten
+clock points for each bench among them. The runs took 60 and
+57 minutes and are recorded in
+`runs/2026-12-25-release-1.6.rst` (`release-1.6` in `runs/runs.csv`); the
+development is in `runs/2026-12-25-bench-clock-ratios.rst`. A fresh
+clone of `7925456` (the release commit and a run record) passed `.ci/run`
+with an empty `HOME` in 27 minutes (`ci: 10 passed`). The later commits
+change only documents and run records.
+
+**Release 1.5 was commit `70f9e69`.** It adds MONITOR, CONTROL[5:2], one
 bit for each pipe: while a pipe's bit is set, every valid descriptor of that
 pipe is forwarded, and everything else behaves as with the bit at 0, so
 software can watch what storm control would suppress before it enforces
@@ -30,10 +55,10 @@ development is in `runs/2026-12-25-monitor-change.rst`. The RTL, bench,
 flow scripts and base configuration are release 1.4's, so `make signoff`
 still rebuilds and signs off release 1.4, whose sign-off stands for the
 base. The masks to order are the 13 GDS layers M1 to M7 and V1 to V6
-(`doc/integration.rst`). The later commits add faulty copies of the
-patched RTL to CI (`make monitor-bench-bad`, which passed `.ci/run` from a
-clean clone) and change documents, run records, `runs/signoff.csv` and
-the layout picture, which was drawn from the release 1.5 run.
+(`doc/integration.rst`). The commits after it up to release 1.6 added
+faulty copies of the patched RTL to CI (`make monitor-bench-bad`) and
+changed documents, run records, `runs/signoff.csv` and the layout picture,
+which was drawn from the release 1.5 run.
 
 **Release 1.4 was commit `46a0bff`.** `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_CORES=8` from a clean checkout of that commit ended in SIGNOFF PASS:
@@ -64,8 +89,9 @@ from `doc/integration.rst`.
 ## Targets and results
 
 Every figure in this table comes from the release 1.4 run; release 1.5's
-sign-off figures are the same within 0.1 ps, 0.01 mW and 0.01 points, and
-its own targets follow below. Timing rests on the typical-only SRAM views
+sign-off figures are the same within 0.1 ps, 0.01 mW and 0.01 points,
+release 1.6's equal release 1.4's and 1.5's (the layouts are the same
+files), and each release's own targets follow below. Timing rests on the typical-only SRAM views
 and is an estimate for paths through the macros.
 
 | Target | Specification | Measured | Status |
@@ -139,6 +165,24 @@ Release 1.5 had targets of its own, against the release 1.4 run
 | Spares used, as few as the function needs | none | 36 in six clusters (`spare_c09`, `c14`, `c16`, `c26`, `c38`, `c50`) | done |
 | Masks that change | none | 13: M1 to M7 and V1 to V6 | done |
 | Power on the workload at SS | 59.09 mW | 59.09 mW | reported |
+
+Release 1.6 had targets of its own, against the release 1.5 run
+(`release-1.5`, and `release-1.4` for the base where release 1.5 ran only
+the change), each figure from `release-1.6` unless named otherwise:
+
+| Target | Release 1.5 | Release 1.6 | Status |
+|---|---|---|---|
+| Bench passes at 0.833, 1.0 and 1.25 ns and at drifting phase, base and patched | 1.0 ns at one phase only; at 0.833 and 1.25 ns `registers`, `refill`, `bypass` and `storm` stop (bench run record) | 240 of 240 runs pass at ten clock points: 1.0 ns at phases 2.3, 1.1 and 2.7 ns and with 100 ppm of drift, 0.833 ns at 0.3, 1.45 and 3.1 ns, 1.25 ns at 0.3 and 2.2 ns, 0.9 ns with 150 ppm (`make bench-matrix`) | met |
+| Twelve sign-off runs kept, every earlier check kept | 12 runs | 12 runs at 1.0 ns with release 1.5's stimulus; checks per run 2,951,280 to 3,388,851 (base) and 3,089,945 to 3,555,770 (patched), none taken out (`make check-counts`, table in the release record) | met |
+| Register port by transaction within a stated window | cycle-exact only | cycle-exact and by transaction; window in the specification (Register access, Port timing) | met |
+| New checks fail on bad inputs | none | `reg_ack` a cycle late: outside its window; edges counted once: a distance never hit; acknowledge cleared late: passes at 1.0 ns, fails at 1.25 ns (`make bench-bad`) | met |
+| Resets in both clocks | 32 `clk`, 64 `reg_clk` cycles | the longer of the specification's two minimums | met |
+| All sign-off runs under 40 s together | 28.3 s base (`release-1.4`), 24.9 s patched | 26.4 s base, 25.6 s patched | met |
+| Coverage at release 1.5's or better | 100%, 98.1% | 100%, 98.1% base; 100%, 98.1% patched | met |
+| Mutants bars, survivors listed | 28/30, 17/20 base (`release-1.4`); 28/30, 16/20 patched | 28/30, 17/20 base; 28/30, 17/20 patched; the same five survivors; no mutant in the MONITOR logic | met |
+| Gate simulation and sign-off bench pass on the new bench | pass | pass, both configurations | met |
+| Both targets from one clean checkout, pending lists empty | `make signoff-monitor` only | `make signoff` and `make signoff-monitor`, both SIGNOFF PASS | met |
+| Layout, timing, power | release 1.5's | the same files and figures (base hashes, `frozen`); power 59.09 mW | met |
 
 ## Hand-off package
 
@@ -287,9 +331,42 @@ Closed in release 1.5 (`runs/2026-12-25-monitor-change.rst`,
   check, the clock report and the worst paths, each on its bad input where
   it has one.
 
+Closed in release 1.6 (`runs/2026-12-25-bench-clock-ratios.rst`,
+`runs/2026-12-25-release-1.6.rst`):
+
+* The bench and the model run at any core period from 0.8 to 1.25 ns
+  (`+period_ns`), any start phase (`+phase_ns`) and with `reg_clk`
+  drifting (`+drift_ppm`), with every `reg_clk` edge kept 5 ps from every
+  `clk` edge. Resets last the longer of their two minimum lengths.
+* The register port is checked by transaction (data in order, completion,
+  no stray acknowledge, read data 0 outside `reg_ack`) and held to the
+  window of the specification, beside the cycle-exact comparison, which
+  `+port_exact=0` turns off.
+* Each timed access is placed from the clock edges of its launch, the
+  distances hit are counted and printed, and a distance never hit fails.
+* `make bench-matrix` (both benches at ten clock points), `make bench-bad`
+  (three bad inputs), `make check-counts` (checks per run against release
+  1.5's bench) in the release targets; `make bench-matrix-ci` in CI.
+* `make signoff-monitor` also runs the bus figures, the mutant and
+  polarity proofs, the cell and power accounts and the gate report, on the
+  change's own results.
+
 Open: nothing in `signoff/pending`.
 
 Known weaknesses, none of which fails a check:
+
+* The port window assumes that the clock edges never meet. The bench keeps
+  them 5 ps apart, and no run models a synchronizer that resolves a cycle
+  late, so the window's extra cycle for it is stated, not simulated.
+* A `reg_ack` that comes a cycle late passes the window while transfers
+  follow each other, since it also moves the edge from which the next take
+  is counted; a transfer from an idle port catches it, and the cycle-exact
+  comparison catches it on every transfer.
+* The port reset sweeps of `reset_port` count their delays in core
+  cycles, so at 1.25 ns they cover fewer `reg_clk` cycles of a transfer;
+  each outcome is still required.
+* `make monitor-bench` and `make monitor-bench-bad` run at 1.0 ns; the
+  patched bench's other clock points run in `make bench-matrix`.
 
 * Release 1.5's `equiv` compares the layout with release 1.4's synthesis
   into which the input cones of the 12 registers that the RTL patch changes
