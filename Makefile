@@ -1,8 +1,29 @@
 BUILD ?= build
 NUM_CORES = 4
 
+# SPEED GRADES
+# GRADE=1000 (the default) is the product at 1.0 GHz. GRADE=1200 is the
+# 1.2 GHz speed grade: the same RTL, scripts and shift constraints, built in
+# its own folder with its own design file, functional constraints and
+# sign-off configuration. Its floorplan takes the product's outline, which
+# the product's netlist sizes (SC_OUTLINE_DEF, flow/floorplan.tcl).
+GRADE ?= 1000
+PRODUCT_BUILD := $(BUILD)
+ifeq ($(GRADE),1200)
+override BUILD := $(PRODUCT_BUILD)/grade_1200
+DESIGN_FILE := design_1200.json
+FUNC_SDC := constraints/saurashtra_sc_1200_func.sdc
+SIGNOFF_NAME := saurashtra_sc_1200
+else ifeq ($(GRADE),1000)
+DESIGN_FILE := design.json
+FUNC_SDC := constraints/saurashtra_sc_func.sdc
+SIGNOFF_NAME := saurashtra_sc
+else
+$(error GRADE is 1000 (the product) or 1200 (the speed grade))
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
 include tools/tools.mk
-include tools/monitor.mk
 include tools/bench.mk
 -include $(LIB_DIR)/lib.mk
 
@@ -18,15 +39,19 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/saurashtra_sc/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_CONFIG = flow/config.mk
-FLOW_SDC = constraints/saurashtra_sc_func.sdc
+FLOW_SDC = $(FUNC_SDC)
 SHIFT_SDC = constraints/saurashtra_sc_shift.sdc
 SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7
+
+# The product's floorplan DEF, whose outline the speed grade takes
+PRODUCT_FLOORPLAN_DEF = $(abspath $(PRODUCT_BUILD))/flow/results/asap7/saurashtra_sc/base/2_floorplan.def
+OUTLINE_DEF = $(if $(filter 1200,$(GRADE)),$(PRODUCT_FLOORPLAN_DEF))
 
 unexport LIB_DIR
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(OPENROAD_EXE) SC_LIB_MK=$(abspath $(LIB_DIR))/lib.mk \
-  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
+  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) SC_OUTLINE_DEF=$(OUTLINE_DEF)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so make sees a new date exactly when the content is new.
@@ -39,7 +64,7 @@ endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(LIB_SS) $(LIB_FF) \
   flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  $(wildcard flow/taps.tcl)
+  $(wildcard flow/taps.tcl) $(OUTLINE_DEF)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) \
   flow/scan_stitch.tcl flow/bus_bands.tcl flow/bus_buffers.tcl flow/spares.tcl
 
@@ -58,6 +83,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
 	$(FLOW) do-1_synth do-floorplan
 
 $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb
+
+# The speed grade has the product build its floorplan first.
+ifeq ($(GRADE),1200)
+$(PRODUCT_FLOORPLAN_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE=1000 BUILD=$(PRODUCT_BUILD) $@
+endif
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
 	$(FLOW) do-place
@@ -276,8 +307,9 @@ handoff-check-bad:
 # Written after the sign-off run: the commit, the run's verdict from its
 # report, which must be of the package's GDS, and a hash of every file.
 # SIGNOFF_LOG, the run's saved output, makes its last line the verdict.
-SIGNOFF_REPORT ?= $(BUILD)/signoff/saurashtra_sc/report.json
-SIGNOFF_PARASITICS = $(BUILD)/signoff/saurashtra_sc/parasitics
+SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_NAME)
+SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
+SIGNOFF_PARASITICS = $(SIGNOFF_DIR)/parasitics
 SIGNOFF_LOG ?=
 HANDOFF_BASE ?=
 
@@ -331,7 +363,7 @@ BUS_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(BUS_DEF)
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
-	  --bus $(BUS_DEF) --lef $(CHECK_LEFS)
+	  --bus $(BUS_DEF) --lef $(CHECK_LEFS) $(FLOORPLAN_GRADE)
 
 # The check must fail on a placed design whose bank 0 faces away from its
 # logic (tests/cases/floorplan_bank0_reversed.sed).
@@ -340,7 +372,7 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	cmp -s $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/bank0_reversed.def && { echo "bad input not made"; exit 1; } || true
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_WORK)/bank0_reversed.def \
-	  --lef $(CHECK_LEFS) > $(FLOW_WORK)/bank0_reversed.log && status=0 || status=$$?; \
+	  --lef $(CHECK_LEFS) $(FLOORPLAN_GRADE) > $(FLOW_WORK)/bank0_reversed.log && status=0 || status=$$?; \
 	  cat $(FLOW_WORK)/bank0_reversed.log; \
 	  test $$status -eq 1 && grep -q "g_bank\[0\].*faces west" $(FLOW_WORK)/bank0_reversed.log
 
@@ -351,20 +383,21 @@ check-floorplan-bus-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan
 	cmp -s $(BUS_DEF) $(FLOW_WORK)/bus_flop_moved.def && { echo "bad input not made"; exit 1; } || true
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def \
-	  --bus $(FLOW_WORK)/bus_flop_moved.def --lef $(CHECK_LEFS) > $(FLOW_WORK)/bus_flop_moved.log && status=0 || status=$$?; \
+	  --bus $(FLOW_WORK)/bus_flop_moved.def --lef $(CHECK_LEFS) $(FLOORPLAN_GRADE) > $(FLOW_WORK)/bus_flop_moved.log && status=0 || status=$$?; \
 	  cat $(FLOW_WORK)/bus_flop_moved.log; \
 	  test $$status -eq 1 && grep -q "hdr_in\[300\] flop u_hdr.entry_q\[300\]" $(FLOW_WORK)/bus_flop_moved.log
 
 # And on release 1.3's outline around this netlist, which is 51.1% full
-# (tests/cases/floorplan_outline_release13.sed).
+# (tests/cases/floorplan_outline_release13.sed), and in the speed grade
+# differs from the product's.
 check-floorplan-outline-bad: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
 	sed -f tests/cases/floorplan_outline_release13.sed $(FLOW_RESULTS)/2_floorplan.def > $(FLOW_WORK)/outline_release13.def
 	cmp -s $(FLOW_RESULTS)/2_floorplan.def $(FLOW_WORK)/outline_release13.def && { echo "bad input not made"; exit 1; } || true
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 	  --floorplan $(FLOW_WORK)/outline_release13.def --placed $(FLOW_RESULTS)/3_place.def \
-	  --lef $(CHECK_LEFS) > $(FLOW_WORK)/outline_release13.log && status=0 || status=$$?; \
+	  --lef $(CHECK_LEFS) $(FLOORPLAN_GRADE) > $(FLOW_WORK)/outline_release13.log && status=0 || status=$$?; \
 	  grep -v '^  hdr_' $(FLOW_WORK)/outline_release13.log; \
-	  test $$status -eq 1 && grep -q "^FAIL: starting utilization" $(FLOW_WORK)/outline_release13.log
+	  test $$status -eq 1 && grep -q "^FAIL: $(if $(FLOORPLAN_GRADE),die,starting utilization)" $(FLOW_WORK)/outline_release13.log
 
 # SPARE CELLS
 # Every spare of the list that placement wrote is in the netlist and the DEF,
@@ -407,7 +440,7 @@ check-spares-bad:
 	exit $$status
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run signoff/saurashtra_sc.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/early --early $<
 
 # Every netlist the flow writes, from synthesis through the ECO, against the
 # approved cells and the SLVT share. The floorplan stage is where the scan
@@ -429,48 +462,42 @@ audit: $(AUDIT_STAGES)
 	exit $$status
 
 # SIGN-OFF
-# Builds whatever is out of date through the ECO, audits every netlist and
-# writes the package, then runs the whole sign-off, the checks on the
-# package's views and the project's own checks: floorplan, utilization and
-# outline, scan shift through every chain of the final netlist, the
-# four-state reset check on the RTL and on the final netlist, and skew,
-# insertion delay and the slew at every clock pin of the final database at
-# each corner and in both modes. Each check whose bad
-# input is at hand is also run on it and must fail. Each runs even when an
-# earlier one failed, and the target fails if any did. The manifest comes
-# last, with the verdict line of this run. SIGNOFF_ARGS passes options to the
-# sign-off command, such as --record.
+# Builds one grade through the ECO, audits every netlist and writes the
+# package, then runs the grade's whole sign-off, the checks on the package's
+# views and the project's own checks on its layout: floorplan, utilization
+# and outline, spare cells, scan shift through every chain and the
+# four-state reset check on the final netlist, and skew, insertion delay and
+# the slew at every clock pin of the final database at each corner and in
+# both modes, with the reports of the run record. Each check whose bad input
+# is at hand is also run on it and must fail. Each runs even when an earlier
+# one failed, and the target fails if any did. The manifest comes last, with
+# the verdict line of this run. SIGNOFF_ARGS passes options to the sign-off
+# command, such as --record.
 SIGNOFF_CORES = 4
 SIGNOFF_ARGS ?=
 BENCH_RELEASE_JOBS ?= 5
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 SIGNOFF_OUTPUT = $(BUILD)/signoff.log
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) -D build=$(BUILD) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) $(SIGNOFF_CONFIG)
+FLOORPLAN_GRADE = $(if $(filter 1200,$(GRADE)),--outline-of $(PRODUCT_FLOORPLAN_DEF) --utilization-max 56)
 
 signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.odb
 	status=0; \
-	$(MAKE) --no-print-directory base-hashes base-hashes-bad || status=1; \
 	$(MAKE) --no-print-directory audit || status=1; \
 	$(MAKE) --no-print-directory handoff; \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc.toml 2>&1 | tee $(SIGNOFF_OUTPUT) || status=1; \
+	$(SIGNOFF_RUN) 2>&1 | tee $(SIGNOFF_OUTPUT) || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-bus-bad \
 	  check-floorplan-outline-bad BUS_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	$(MAKE) --no-print-directory check-spares check-spares-bad || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory combine-check combine-check-bad || status=1; \
-	$(MAKE) --no-print-directory bench-matrix BENCH_MATRIX_SIDES=base BENCH_MATRIX_DIR=$(BUILD)/bench_matrix_base \
-	  BENCH_JOBS=$(BENCH_RELEASE_JOBS) || status=1; \
-	$(MAKE) --no-print-directory bench-bad check-counts count-checks-bad || status=1; \
 	$(MAKE) --no-print-directory clock-report ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad ODB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FLOW_SDC) || status=1; \
 	$(MAKE) --no-print-directory clock-report-slew-bad ODB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory bus-figures || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs || status=1; \
-	$(MAKE) --no-print-directory polarity-proofs || status=1; \
 	$(MAKE) --no-print-directory cell-account || status=1; \
 	$(MAKE) --no-print-directory register-load power-account || status=1; \
 	$(MAKE) --no-print-directory gate-report ODB=$(ECO_RESULTS)/6_final.odb \
@@ -478,6 +505,46 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 	$(MAKE) --no-print-directory worst-paths ODB=$(ECO_RESULTS)/6_final.odb \
 	  WORST_SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef WORST_SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef || status=1; \
 	$(MAKE) --no-print-directory handoff-manifest SIGNOFF_LOG=$(SIGNOFF_OUTPUT) || status=1; \
+	exit $$status
+
+# RTL CHECKS
+# The checks of the RTL and bench that no grade's layout changes: the
+# four-state reset check on the RTL, the combining stage against its
+# reference queue, the bench at every clock point of the matrix, the bad
+# bench inputs and the faulty MONITOR copies, and the mutant and register
+# polarity proofs. Each runs even when an earlier one failed.
+.PHONY: rtl-checks
+rtl-checks:
+	status=0; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory combine-check combine-check-bad || status=1; \
+	$(MAKE) --no-print-directory bench-matrix BENCH_JOBS=$(BENCH_RELEASE_JOBS) || status=1; \
+	$(MAKE) --no-print-directory bench-bad monitor-bad || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory polarity-proofs || status=1; \
+	exit $$status
+
+# RELEASE
+# Both grades side by side, each with RELEASE_CORES cores, after the
+# product's floorplan, whose outline the speed grade takes, and then the RTL
+# checks. Each grade's output goes to its own log, printed when it ends.
+RELEASE_CORES ?= 7
+RELEASE_GRADE = $(MAKE) --no-print-directory signoff NUM_CORES=$(RELEASE_CORES) SIGNOFF_CORES=$(RELEASE_CORES) \
+  THREADS=$(RELEASE_CORES)
+
+.PHONY: release
+release:
+	test "$(GRADE)" = 1000 || { echo "make release builds both grades: leave GRADE unset"; exit 1; }
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def NUM_CORES=$(RELEASE_CORES) THREADS=$(RELEASE_CORES)
+	status=0; \
+	{ $(RELEASE_GRADE) GRADE=1000 > $(BUILD)/release_1000.log 2>&1; echo $$? > $(BUILD)/release_1000.status; } & \
+	{ $(RELEASE_GRADE) GRADE=1200 > $(BUILD)/release_1200.log 2>&1; echo $$? > $(BUILD)/release_1200.status; } & \
+	wait; \
+	for grade in 1000 1200; do \
+	  echo "== grade $$grade"; tail -n 60 $(BUILD)/release_$$grade.log; \
+	  test "$$(cat $(BUILD)/release_$$grade.status)" = 0 || { echo "grade $$grade: make signoff failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory rtl-checks THREADS=$(RELEASE_CORES) || status=1; \
 	exit $$status
 
 # POWER ACCOUNT
@@ -488,8 +555,8 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 # names another. A change's run names its own sign-off folder, configuration
 # and synthesized netlist.
 POWER_BUILD ?= $(BUILD)
-POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/saurashtra_sc
-POWER_CONFIG ?=
+POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/$(SIGNOFF_NAME)
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 POWER_SYNTH ?= $(POWER_BUILD)/synth/saurashtra_sc.v
 
 .PHONY: power-account
@@ -503,7 +570,6 @@ power-account:
 # Port and crossing slacks of the 576 bus bits from the sign-off run's
 # per-endpoint facts, and the cells on each bit's paths in the final DEF: a
 # report for the run record, not a check.
-SIGNOFF_DIR = $(BUILD)/signoff/saurashtra_sc
 BUS_FIGURES_DEF ?= $(ECO_RESULTS)/6_final.def
 BUS_FIGURES_OUT ?= $(FLOW_WORK)/bus_figures.txt
 
@@ -556,12 +622,15 @@ CI_CORES ?= 8
 CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
-ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-monitor ci-bench ci-flow ci-audit \
+ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-bench ci-flow ci-audit \
   ci-equivalence early
 
+# The speed grade's design file, whose runs start at three phases of 0.833 ns
 ci-function:
 	signoff run signoff/saurashtra_sc.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/function
+	signoff run signoff/saurashtra_sc_1200.toml --only lock,design,bench \
+	  -j $(CI_CORES) --out $(CI_OUT)/function_1200
 
 ci-audit: $(FLOW_RESULTS)/3_place.def
 	$(AUDIT) --report $(FLOW_WORK)/3_place.audit.txt $<
@@ -574,244 +643,10 @@ ci-self-tests:
 	python3 scripts/check_spares.py --self-test tests/cases/spares --lef $(CHECK_LEFS)
 	python3 scripts/audit_netlist.py --self-test tests/cases/audit_netlist
 
-# MONITOR CHANGE
-# Release 1.5 adds MONITOR in metal on release 1.4's base layers. The RTL,
-# bench, flow scripts and base configuration stay as they were, so the
-# targets above still rebuild release 1.4. The change's RTL and bench are
-# patches in eco/ that are applied to a copy here, and the layout change is
-# a stage of its own on release 1.4's final database, driven by the patch
-# table.
-MONITOR_BUILD = $(BUILD)/monitor
-MONITOR_DESIGN = $(MONITOR_BUILD)/design.json
-MONITOR_RTL_FILES = $(patsubst rtl/%,$(MONITOR_BUILD)/rtl/%,$(RTL_FILES))
-MONITOR_BENCH_FILES = $(patsubst tb/%,$(MONITOR_BUILD)/tb/%,$(BENCH_FILES))
-MONITOR_SYNTH = $(MONITOR_BUILD)/graft/saurashtra_sc.v
-MONITOR_TABLE = eco/monitor_patch.csv
-MONITOR_RESULTS = $(FLOW_WORK)/results/asap7/saurashtra_sc/monitor
-MONITOR_REPORTS = $(FLOW_WORK)/reports/asap7/saurashtra_sc/monitor
-MONITOR_NETS = $(MONITOR_RESULTS)/patch_nets.txt
-MONITOR_NETLIST = $(MONITOR_RESULTS)/6_final.v
-MONITOR_DEF = $(MONITOR_RESULTS)/6_final.def
-
-.PHONY: monitor-sources monitor-synth monitor-bench monitor
-monitor-sources: $(MONITOR_DESIGN)
-
-$(MONITOR_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) eco/monitor_rtl.patch eco/monitor_bench.patch
-	rm -rf $(MONITOR_BUILD)/rtl $(MONITOR_BUILD)/tb
-	mkdir -p $(MONITOR_BUILD)
-	cp -r rtl tb $(MONITOR_BUILD)/
-	patch -s --batch -d $(MONITOR_BUILD)/rtl -p2 < eco/monitor_rtl.patch
-	patch -s --batch -d $(MONITOR_BUILD)/tb -p2 < eco/monitor_bench.patch
-	$(PYTHON) -c "import json, sys; design = json.load(open('design.json')); \
-	  move = lambda path: '$(MONITOR_BUILD)/' + path if path.startswith(('rtl/', 'tb/')) else path; \
-	  design['files'] = [move(path) for path in design['files']]; \
-	  design['bench']['files'] = [move(path) for path in design['bench']['files']]; \
-	  design['model'] = move(design['model']); \
-	  json.dump(design, open(sys.argv[1], 'w'), indent=2)" $@
-
-# The patched copy is synthesized whole, and the input cones of the
-# registers that the RTL patch changes are grafted from it onto release 1.4's
-# synthesis, which is the netlist that equivalence compares the layout with.
-# Synthesized whole, the copy's SECDED check bits come out as parity trees
-# of another grouping in five banks, which no proof pairs with the layout's
-# (sign-off left 19 SRAM inputs undecided at both time-outs tried).
-MONITOR_CHANGED_REGISTERS = u_regs.monitor* u_regs.read_data[[][2345][]]* u_decide.forward_q*
-
-monitor-synth: $(MONITOR_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(MONITOR_BUILD)/synth RTL_FILES="$(MONITOR_RTL_FILES)"
-	mkdir -p $(dir $(MONITOR_SYNTH))
-	$(PYTHON) scripts/graft_netlist.py $(SYNTH_NETLIST) $(MONITOR_BUILD)/synth/saurashtra_sc.v \
-	  $(foreach pattern,$(MONITOR_CHANGED_REGISTERS),--register '$(pattern)') --out $(MONITOR_SYNTH)
-
-# The patched bench on the patched RTL in the project's simulator
-monitor-bench: $(MONITOR_DESIGN)
-	$(MAKE) --no-print-directory sim-bench RTL_FILES="$(MONITOR_RTL_FILES)" BENCH_FILES="$(MONITOR_BENCH_FILES)" \
-	  POPPY_DIR=$(MONITOR_BUILD)/poppy
-
-# LAYOUT CHANGE
-# The patch nets are the nets whose pins change and the new ones. They lose
-# their wires and are routed in a session of their own from the patched DEF,
-# in which every other net is special, and their wiring is spliced back into
-# the patched DEF. The final report and the GDS are the flow's own, on the
-# spliced database.
-MONITOR_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(FLOW_CONFIG) $(MONITOR_TABLE) \
-  flow/monitor_patch.tcl flow/monitor_route.tcl flow/monitor_load.tcl flow/global_route.tcl scripts/splice_def.py \
-  $(TOOL_HOOKS)
-
-$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_final.odb ;
-
-$(eval $(call stamp,monitor,$(MONITOR_INPUTS)))
-
-monitor: $(MONITOR_RESULTS)/6_final.gds
-
-$(MONITOR_RESULTS)/6_final.odb: $(FLOW_STAMPS)/monitor.sha256
-	rm -rf $(MONITOR_RESULTS) $(MONITOR_REPORTS)
-	mkdir -p $(MONITOR_RESULTS) $(MONITOR_REPORTS)
-	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(abspath flow/monitor_patch.tcl) RUN_LOG_NAME_STEM=8_1_patch \
-	  SC_PATCH_SOURCE=$(ECO_RESULTS)/6_final.odb SC_PATCH_TABLE=$(abspath $(MONITOR_TABLE)) SC_PATCH_NETS=$(MONITOR_NETS) \
-	  SC_PATCH_ODB=$(MONITOR_RESULTS)/8_1_patch.odb SC_PATCH_DEF=$(MONITOR_RESULTS)/8_1_patch.def \
-	  SC_PATCH_VERILOG=$(MONITOR_RESULTS)/8_1_patch.v
-	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(abspath flow/monitor_route.tcl) RUN_LOG_NAME_STEM=8_2_patch_route \
-	  SC_ROUTE_LEFS="$(CHECK_LEFS)" SC_ROUTE_DEF=$(MONITOR_RESULTS)/8_1_patch.def SC_PATCH_NETS=$(MONITOR_NETS) \
-	  SC_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) SC_ROUTE_REPORTS=$(MONITOR_REPORTS) \
-	  SC_ROUTED_DEF=$(MONITOR_RESULTS)/8_2_patch_route.def
-	$(PYTHON) scripts/splice_def.py splice --patched $(MONITOR_RESULTS)/8_1_patch.def \
-	  --routed $(MONITOR_RESULTS)/8_2_patch_route.def --nets $(MONITOR_NETS) --out $(MONITOR_RESULTS)/8_3_splice.def
-	$(FLOW) FLOW_VARIANT=monitor run RUN_SCRIPT=$(abspath flow/monitor_load.tcl) RUN_LOG_NAME_STEM=8_3_splice \
-	  SC_ROUTE_LEFS="$(CHECK_LEFS)" SC_SPLICED_DEF=$(MONITOR_RESULTS)/8_3_splice.def \
-	  SC_SPLICED_ODB=$(MONITOR_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(MONITOR_RESULTS)/6_1_fill.sdc
-	$(FLOW) FLOW_VARIANT=monitor do-6_report
-
-$(MONITOR_RESULTS)/6_final.def $(MONITOR_RESULTS)/6_final.v $(MONITOR_RESULTS)/6_final.spef: $(MONITOR_RESULTS)/6_final.odb ;
-
-$(MONITOR_RESULTS)/6_final.gds: $(MONITOR_RESULTS)/6_final.odb
-	$(FLOW) FLOW_VARIANT=monitor do-gds
-
-# MONITOR CHECKS
-# The rebuilt base against release 1.4's hashes (eco/release_1.4.sha256,
-# written by scripts/base_hashes.py from the release 1.4 run), the nets
-# outside the patch and the power nets below M8 against the base, and the
-# GDS layers that differ, which are the masks to order. Each check but the
-# mask report also runs on a bad input and must fail on it.
-BASE_HASHES = eco/release_1.4.sha256
-BASE_FILES = $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds
-MONITOR_CHECK = $(MONITOR_BUILD)/checks
-
-.PHONY: base-hashes base-hashes-bad monitor-nets monitor-nets-bad monitor-power-nets monitor-power-nets-bad monitor-masks
-base-hashes: $(BASE_FILES)
-	$(PYTHON) scripts/base_hashes.py check $(BASE_FILES) --list $(BASE_HASHES)
-
-base-hashes-bad: $(BASE_FILES)
-	mkdir -p $(MONITOR_CHECK)/base_cell_moved
-	sed -f tests/cases/eco/base_cell_moved.sed $(ECO_RESULTS)/6_final.def > $(MONITOR_CHECK)/base_cell_moved/6_final.def
-	cmp -s $(ECO_RESULTS)/6_final.def $(MONITOR_CHECK)/base_cell_moved/6_final.def && { echo "bad input not made"; exit 1; } || true
-	$(PYTHON) scripts/base_hashes.py check $(MONITOR_CHECK)/base_cell_moved/6_final.def --list $(BASE_HASHES) \
-	  > $(MONITOR_CHECK)/base_cell_moved.log && status=0 || status=$$?; \
-	  grep '^FAIL' $(MONITOR_CHECK)/base_cell_moved.log; \
-	  test $$status -eq 1 && grep -q '^FAIL.*6_final.def' $(MONITOR_CHECK)/base_cell_moved.log
-
-monitor-nets: $(MONITOR_DEF)
-	$(PYTHON) scripts/splice_def.py compare --start $(ECO_RESULTS)/6_final.def --final $(MONITOR_DEF) --nets $(MONITOR_NETS)
-
-monitor-nets-bad: $(MONITOR_DEF)
-	mkdir -p $(MONITOR_CHECK)
-	sed -f tests/cases/eco/net_outside_patch_moved.sed $(MONITOR_DEF) > $(MONITOR_CHECK)/net_outside_patch_moved.def
-	cmp -s $(MONITOR_DEF) $(MONITOR_CHECK)/net_outside_patch_moved.def && { echo "bad input not made"; exit 1; } || true
-	$(PYTHON) scripts/splice_def.py compare --start $(ECO_RESULTS)/6_final.def \
-	  --final $(MONITOR_CHECK)/net_outside_patch_moved.def --nets $(MONITOR_NETS) \
-	  > $(MONITOR_CHECK)/net_outside_patch_moved.log && status=0 || status=$$?; \
-	  grep '^FAIL' $(MONITOR_CHECK)/net_outside_patch_moved.log; \
-	  test $$status -eq 1 && grep -q '^FAIL net .* differs outside the patch' $(MONITOR_CHECK)/net_outside_patch_moved.log
-
-monitor-power-nets: $(MONITOR_DEF)
-	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_DEF) --below M8 --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-
-monitor-power-nets-bad: $(MONITOR_DEF)
-	mkdir -p $(MONITOR_CHECK)
-	sed -f tests/cases/eco/power_via_removed.sed $(MONITOR_DEF) > $(MONITOR_CHECK)/power_via_removed.def
-	cmp -s $(MONITOR_DEF) $(MONITOR_CHECK)/power_via_removed.def && { echo "bad input not made"; exit 1; } || true
-	$(PYTHON) scripts/compare_special_nets.py $(ECO_RESULTS)/6_final.def $(MONITOR_CHECK)/power_via_removed.def --below M8 \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  > $(MONITOR_CHECK)/power_via_removed.log && status=0 || status=$$?; \
-	  grep '^FAIL' $(MONITOR_CHECK)/power_via_removed.log | head -n 5; \
-	  test $$status -eq 1
-
-monitor-masks: $(MONITOR_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(MONITOR_CHECK)
-	$(HANDOFF_PYTHON) scripts/gds_layer_diff.py $(ECO_RESULTS)/6_final.gds $(MONITOR_RESULTS)/6_final.gds \
-	  --csv $(MONITOR_CHECK)/masks.csv | tee $(MONITOR_CHECK)/masks.txt
-
-# MONITOR SIGN-OFF
-# Builds release 1.4 through its ECO and compares it with release 1.4's
-# hashes, makes the change, writes both packages, runs the change's
-# sign-off configuration and the project's checks on the changed layout,
-# and writes the change's manifest, which marks the files that differ from
-# the base package. Each check runs even when an earlier one failed.
-# The reports of make signoff are written again for the change, into its
-# own folders: bus figures and power from the change's sign-off folder, the
-# mutant and polarity proofs on the patched RTL, and the cell account and
-# clock gate report on the changed layout. The register loads come from the
-# patched bench on the patched RTL.
-MONITOR_SIGNOFF_OUTPUT = $(BUILD)/signoff_monitor.log
-MONITOR_SIGNOFF_DIR = $(BUILD)/signoff/saurashtra_sc-monitor
-MONITOR_HANDOFF = $(BUILD)/handoff_monitor
-MONITOR_PACKAGE = PACKAGE_RESULTS=$(MONITOR_RESULTS) HANDOFF=$(MONITOR_HANDOFF) \
-  HANDOFF_WORK=$(BUILD)/handoff_monitor_work SPARE_USED=$(MONITOR_TABLE)
-MONITOR_ODB = $(MONITOR_RESULTS)/6_final.odb
-MONITOR_SPEF = $(MONITOR_RESULTS)/6_final.spef
-
-MONITOR_BUS_FIGURES = SIGNOFF_DIR=$(MONITOR_SIGNOFF_DIR) BUS_FIGURES_DEF=$(MONITOR_DEF) \
-  BUS_FIGURES_OUT=$(MONITOR_BUILD)/bus_figures.txt
-MONITOR_PROOFS = MUTANT_SOURCE=$(MONITOR_BUILD)/rtl MUTANT_DIR=$(MONITOR_BUILD)/mutant_proofs \
-  POLARITY_SOURCE=$(MONITOR_BUILD)/rtl POLARITY_DIR=$(MONITOR_BUILD)/polarity_proofs
-MONITOR_CELL_STAGES = --stage "clock tree" $(FLOW_RESULTS)/4_cts.v --stage "global route" $(FLOW_RESULTS)/6_final.v \
-  --stage ECO $(ECO_RESULTS)/6_final.v --final-step "metal change"
-MONITOR_CELL_ACCOUNT = CELL_ACCOUNT_SYNTH=$(MONITOR_SYNTH) CELL_ACCOUNT_RESULTS=$(MONITOR_RESULTS) \
-  CELL_ACCOUNT_STAGES='$(MONITOR_CELL_STAGES)' CELL_ACCOUNT_DIR=$(MONITOR_BUILD)/cell_account
-MONITOR_POWER = RTL_FILES="$(MONITOR_RTL_FILES)" BENCH_FILES="$(MONITOR_BENCH_FILES)" LOAD_RTL="patched RTL" \
-  LOAD_DIR=$(MONITOR_BUILD)/register_load LOAD_NETLIST=$(MONITOR_SIGNOFF_DIR)/layout/final.v \
-  POWER_SIGNOFF=$(MONITOR_SIGNOFF_DIR) POWER_CONFIG=signoff/saurashtra_sc_monitor.toml POWER_SYNTH=$(MONITOR_SYNTH)
-
-.PHONY: signoff-monitor
-signoff-monitor: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def
-	status=0; \
-	$(MAKE) --no-print-directory base-hashes base-hashes-bad || status=1; \
-	$(MAKE) --no-print-directory monitor monitor-sources monitor-synth || status=1; \
-	$(MAKE) --no-print-directory audit AUDIT_STAGES="$(AUDIT_STAGES) $(MONITOR_SYNTH) $(MONITOR_DEF)" || status=1; \
-	$(MAKE) --no-print-directory handoff; \
-	$(MAKE) --no-print-directory handoff $(MONITOR_PACKAGE); \
-	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) signoff/saurashtra_sc_monitor.toml 2>&1 | tee $(MONITOR_SIGNOFF_OUTPUT) || status=1; \
-	$(MAKE) --no-print-directory handoff-check $(MONITOR_PACKAGE) HANDOFF_CHECK=$(BUILD)/handoff_monitor_check || status=1; \
-	$(MAKE) --no-print-directory monitor-nets monitor-nets-bad monitor-power-nets monitor-power-nets-bad || status=1; \
-	$(MAKE) --no-print-directory monitor-masks || status=1; \
-	$(MAKE) --no-print-directory check-floorplan BUS_DEF=$(MONITOR_DEF) || status=1; \
-	$(MAKE) --no-print-directory check-spares check-spares-bad SPARE_USED=$(MONITOR_TABLE) \
-	  SPARE_NETLIST=$(MONITOR_NETLIST) SPARE_DEF=$(MONITOR_DEF) || status=1; \
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(MONITOR_NETLIST) SCAN_DIR=$(MONITOR_BUILD)/scan || status=1; \
-	$(MAKE) --no-print-directory reset-check RTL_FILES="$(MONITOR_RTL_FILES)" POPPY_DIR=$(MONITOR_BUILD)/poppy || status=1; \
-	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(MONITOR_NETLIST) POPPY_DIR=$(MONITOR_BUILD)/poppy || status=1; \
-	$(MAKE) --no-print-directory monitor-bench monitor-bench-bad || status=1; \
-	$(MAKE) --no-print-directory bench-matrix BENCH_MATRIX_SIDES=monitor BENCH_MATRIX_DIR=$(BUILD)/bench_matrix_monitor \
-	  BENCH_JOBS=$(BENCH_RELEASE_JOBS) || status=1; \
-	$(MAKE) --no-print-directory clock-report ODB=$(MONITOR_ODB) CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(MONITOR_SPEF) \
-	  CLOCK_DIR=$(MONITOR_BUILD)/clock || status=1; \
-	$(MAKE) --no-print-directory clock-report-slew-bad ODB=$(MONITOR_ODB) CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(MONITOR_SPEF) \
-	  CLOCK_DIR=$(MONITOR_BUILD)/clock || status=1; \
-	$(MAKE) --no-print-directory patch-paths PATCH_ODB=$(MONITOR_ODB) PATCH_SPEF=$(MONITOR_SPEF) \
-	  PATCH_DIR=$(MONITOR_BUILD)/patch_paths || status=1; \
-	$(MAKE) --no-print-directory worst-paths ODB=$(MONITOR_ODB) WORST_DIR=$(MONITOR_BUILD)/worst_paths \
-	  WORST_SPEF_SS=$(MONITOR_SIGNOFF_DIR)/parasitics/SS.spef WORST_SPEF_FF=$(MONITOR_SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
-	$(MAKE) --no-print-directory bus-figures $(MONITOR_BUS_FIGURES) || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs $(MONITOR_PROOFS) || status=1; \
-	$(MAKE) --no-print-directory polarity-proofs $(MONITOR_PROOFS) || status=1; \
-	$(MAKE) --no-print-directory cell-account $(MONITOR_CELL_ACCOUNT) || status=1; \
-	$(MAKE) --no-print-directory register-load power-account $(MONITOR_POWER) || status=1; \
-	$(MAKE) --no-print-directory gate-report ODB=$(MONITOR_ODB) GATE_SPEF=$(MONITOR_SPEF) \
-	  GATE_DIR=$(MONITOR_BUILD)/clock_gates || status=1; \
-	$(MAKE) --no-print-directory handoff-manifest $(MONITOR_PACKAGE) HANDOFF_BASE=$(HANDOFF) \
-	  SIGNOFF_REPORT=$(MONITOR_SIGNOFF_DIR)/report.json SIGNOFF_LOG=$(MONITOR_SIGNOFF_OUTPUT) || status=1; \
-	exit $$status
-
-# PICTURE OF THE CHANGE
-picture-monitor: $(MONITOR_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(MONITOR_DEF) PICTURE=$(FLOW_WORK)/layout_monitor.png \
-	  openroad -exit -no_splash flow/picture.tcl
-	convert $(FLOW_WORK)/layout_monitor.png -colors 16 -set comment "generated by flow/picture.tcl (make picture-monitor)" \
-	  PNG8:doc/layout_monitor.png
-
 # CONTINUOUS INTEGRATION OF THE BENCH
-# The base and patched benches at the clock points off the ratio of four, and
-# the bad bench inputs
+# The bench at the clock points off the ratio of four, the bad bench inputs
+# and the faulty MONITOR copies
 .PHONY: ci-bench
 ci-bench:
 	$(MAKE) --no-print-directory bench-matrix-ci BENCH_JOBS=$(BENCH_RELEASE_JOBS)
-	$(MAKE) --no-print-directory bench-bad
-
-# CONTINUOUS INTEGRATION OF THE CHANGE
-# Release 1.5's patched bench on its patched RTL, in sign-off's simulator
-# and in the project's own, and on the patched RTL with a fault
-.PHONY: ci-monitor
-ci-monitor: $(MONITOR_DESIGN)
-	signoff run signoff/saurashtra_sc_monitor.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/monitor
-	$(MAKE) --no-print-directory monitor-bench monitor-bench-bad
+	$(MAKE) --no-print-directory bench-bad monitor-bad

@@ -63,6 +63,22 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set die_height [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
 set die_height [expr {round($die_height / $height_grid) * $height_grid}]
 
+# A speed grade takes the product's outline (SC_OUTLINE_DEF, the product's
+# floorplan DEF), so that both grades have one die, one core and the same
+# pin and macro places; its own netlist only reports its utilization there.
+if {[info exists ::env(SC_OUTLINE_DEF)] && $::env(SC_OUTLINE_DEF) ne ""} {
+  set outline_file [open $::env(SC_OUTLINE_DEF)]
+  set outline_text [read $outline_file]
+  close $outline_file
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $outline_text -> outline_dbu] ||
+      ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $outline_text -> x0 y0 x1 y1]} {
+    utl::error FLW 917 "No DIEAREA in $::env(SC_OUTLINE_DEF)."
+  }
+  set die_height [expr {double($y1 - $y0) / $outline_dbu}]
+  puts [format "Floorplan: outline %.3f x %.3f um from %s" [expr {double($x1 - $x0) / $outline_dbu}] $die_height \
+    $::env(SC_OUTLINE_DEF)]
+}
+
 set die_width [expr {2.0 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]

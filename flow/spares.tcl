@@ -185,7 +185,7 @@ foreach distance $distances {
 }
 set coverage [expr {$coverage / $dbu}]
 if {$coverage > $::env(SC_SPARE_COVERAGE) - 0.5} {
-  utl::error FLW 965 [format "Spare clusters leave a point %.1f um from the nearest, over %s um less 0.5 um." \
+  utl::error FLW 965 [format "Spare clusters leave a point %.2f um from the nearest, over %s um less 0.5 um." \
     $coverage $::env(SC_SPARE_COVERAGE)]
 }
 
@@ -252,5 +252,5 @@ foreach centre $centres {
 }
 close $list_file
 global_connect
-puts [format "Spare cells: %d clusters, %d cells, %.1f um2; farthest point %.1f um from a cluster" \
+puts [format "Spare cells: %d clusters, %d cells, %.1f um2; farthest point %.2f um from a cluster" \
   [llength $centres] $cells $area $coverage]

@@ -44,6 +44,7 @@ module saurashtra_sc
 
   // INTERCONNECT
   logic                        active;
+  logic [PIPES-1:0]            monitor;
   logic                        init_done;
   logic [BANKS-1:0]            bank_init_done;
 
@@ -119,6 +120,7 @@ module saurashtra_sc
     .desc_meter    (desc_meter),
     .desc_length   (desc_length),
     .active        (active),
+    .monitor       (monitor),
     .slice_write   (slice_write),
     .slice_entry   (slice_entry),
     .slice_value   (slice_value),
@@ -237,6 +239,7 @@ module saurashtra_sc
     .irq_level           (irq_level),
     .init_done           (init_done),
     .active              (active),
+    .monitor             (monitor),
     .access_valid        (access_valid),
     .access_write        (access_write),
     .access_entry        (access_entry),

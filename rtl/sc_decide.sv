@@ -10,6 +10,7 @@ module sc_decide
   input  logic [39:0]           desc_meter,
   input  logic [55:0]           desc_length,
   input  logic                  active,
+  input  logic [PIPES-1:0]      monitor,
 
   input  logic [BANKS-1:0]      slice_write,
   input  logic [BANKS-1:0][6:0] slice_entry,
@@ -133,7 +134,7 @@ module sc_decide
       forward_q    <= '0;
       charge_valid <= '0;
     end else begin
-      forward_q    <= lookup_valid_q & ~({PIPES{active}} & suppressed);
+      forward_q    <= lookup_valid_q & ~({PIPES{active}} & suppressed & ~monitor);
       charge_valid <= lookup_valid_q & {PIPES{active}} & ~suppressed;
     end
   end

@@ -18,6 +18,7 @@ module sc_regs
 
   input  logic                            init_done,
   output logic                            active,
+  output logic [PIPES-1:0]                monitor,
 
   output logic [BANKS-1:0]                access_valid,
   output logic                            access_write,
@@ -238,6 +239,7 @@ module sc_regs
     if (rst) begin
       control_enable    <= 1'b0;
       irq_enable        <= 1'b0;
+      monitor           <= '0;
       inject_bit_a      <= '0;
       inject_bit_b      <= '0;
       inject_both       <= 1'b0;
@@ -253,6 +255,7 @@ module sc_regs
       if (write_decode & select_control) begin
         control_enable <= command_wdata[0];
         irq_enable     <= command_wdata[1];
+        monitor        <= command_wdata[5:2];
       end
 
       // A new arming write wins over an injection taken in its decode cycle.
@@ -434,7 +437,7 @@ module sc_regs
     end else if (low_page) begin
       case (offset)
         ADDR_ID:                read_value = {ID_VALUE, 8'(PROFILES)};
-        ADDR_CONTROL:           read_value = {30'd0, irq_enable, control_enable};
+        ADDR_CONTROL:           read_value = {26'd0, monitor, irq_enable, control_enable};
         ADDR_STATUS:            read_value = {16'd0, event_count, 6'd0, active, init_done};
         ADDR_EVENT:             read_value = event_rdata;
         ADDR_LOST_EVENTS:       read_value = lost_events;

@@ -175,8 +175,12 @@ def cell_area_of(layout, masters, names=None):
     return cell_area, macro_area
 
 
-def check_outline(check, layout, placed, masters):
+def check_outline(check, layout, placed, masters, outline=None, utilization_max=None):
     die = layout["die"]
+    if outline is not None:
+        check.expect(die == outline["die"],
+                     f"die {die} differs from the product's {outline['die']}")
+        check.expect(layout["rows"] == outline["rows"], "rows differ from the product's")
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(abs(width / height - 2.0) <= 2.0 * ASPECT_TOLERANCE,
                  f"outline {width:.2f} x {height:.2f} um is not 2:1 with the long side east-west")
@@ -191,9 +195,13 @@ def check_outline(check, layout, placed, masters):
     if cell_area_of(layout, masters, lambda name: unescape(name).startswith(SPARE_PREFIX))[0] > 0:
         spare_area = 0.0
     utilization = 100.0 * (cell_area + spare_area + macro_area) / core_area
-    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.2f}% is not {TARGET_UTILIZATION}% "
-                 f"within {UTILIZATION_TOLERANCE} points")
+    if utilization_max is None:
+        check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {utilization:.2f}% is not {TARGET_UTILIZATION}% "
+                     f"within {UTILIZATION_TOLERANCE} points")
+    else:
+        check.expect(utilization <= utilization_max,
+                     f"starting utilization {utilization:.2f}% is over {utilization_max}%")
     return {"die": (width, height), "core": (right - left, top - bottom), "utilization": utilization,
             "spares": spare_area}
 
@@ -494,7 +502,12 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--bus", help="DEF whose header bus bands are checked (default: the placed DEF)")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--outline-of", help="floorplan DEF of the product, whose die and rows a speed grade keeps")
+    parser.add_argument("--utilization-max", type=float,
+                        help="a speed grade's bound on its starting utilization in the product's outline")
     args = parser.parse_args()
+    if (args.outline_of is None) != (args.utilization_max is None):
+        parser.error("--outline-of and --utilization-max go together")
 
     check = Checker()
     try:
@@ -502,7 +515,8 @@ def main():
         settings = read_config(args.config)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        figures = check_outline(check, floorplan, placed, masters)
+        outline = read_def(args.outline_of) if args.outline_of else None
+        figures = check_outline(check, floorplan, placed, masters, outline, args.utilization_max)
         check_pins(check, placed)
         check_macros(check, placed, masters)
         lengths = check_chains(check, placed)

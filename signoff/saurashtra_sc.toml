@@ -2,10 +2,13 @@ include = "signoff/saurashtra_sc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/saurashtra_sc.v"
-def = "build/flow/results/asap7/saurashtra_sc/eco/6_final.def"
-gds = "build/flow/results/asap7/saurashtra_sc/eco/6_final.gds"
+synth = "$build/synth/saurashtra_sc.v"
+def = "$build/flow/results/asap7/saurashtra_sc/eco/6_final.def"
+gds = "$build/flow/results/asap7/saurashtra_sc/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -89,3 +92,20 @@ reason = "the header bus's entry register is clocked ahead of the mean register 
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTY MONITOR COPIES
+[[fault]]
+patch = "tests/cases/monitor/monitor_read_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/monitor/monitor_kept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/monitor/charge_off_when_monitored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/monitor/charge_when_monitored.patch"
+fails = "bench"

@@ -80,6 +80,7 @@ module sc_model #(
   logic         init_done;
   logic         enable;
   logic         irq_enable;
+  logic [3:0]   monitor;
   logic         active;
   logic [9:0]   sweep;
   logic [7:0]   pass;
@@ -232,7 +233,7 @@ module sc_model #(
     value = '0;
     case (address)
       ADDR_ID:             value = {24'h534301, 8'(PROFILES)};
-      ADDR_CONTROL:        value = {30'b0, irq_enable, enable};
+      ADDR_CONTROL:        value = {26'b0, monitor, irq_enable, enable};
       ADDR_STATUS:         value = {16'b0, 8'(event_count), 6'b0, enable & init_done, init_done};
       ADDR_EVENT:          value = (event_count != 0) ? event_slot[read_slot] : '0;
       ADDR_LOST_EVENTS:    value = lost_events;
@@ -360,6 +361,7 @@ module sc_model #(
     init_done = 1'b0;
     enable = 1'b0;
     irq_enable = 1'b0;
+    monitor = '0;
     sweep = '0;
     pass = '0;
     s1_valid = '0;
@@ -487,7 +489,7 @@ module sc_model #(
     // DECISION LOOKUP
     for (int p = 0; p < 4; p++) begin
       next_suppressed[p] = slice[s1_meter[p]];
-      next_forward[p] = s2_valid[p] & !(active & s2_suppressed[p]);
+      next_forward[p] = s2_valid[p] & !(active & s2_suppressed[p] & !monitor[p]);
       next_charge[p] = s2_valid[p] & active & !s2_suppressed[p];
     end
 
@@ -695,6 +697,7 @@ module sc_model #(
         ADDR_CONTROL: begin
           enable = wdata[0];
           irq_enable = wdata[1];
+          monitor = wdata[5:2];
         end
         ADDR_ECC_INJECT: begin
           inject_bit_a = wdata[5:0];

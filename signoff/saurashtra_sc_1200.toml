@@ -1,45 +1,19 @@
-include = "signoff/saurashtra_sc.limits.toml"
-name = "saurashtra_sc-monitor"
-design = "build/monitor/design.json"
+include = "signoff/saurashtra_sc_1200.limits.toml"
+design = "design_1200.json"
 patience = 3
 
+[vars]
+build = "build/grade_1200"
+
 [files]
-synth = "build/monitor/graft/saurashtra_sc.v"
-def = "build/flow/results/asap7/saurashtra_sc/monitor/6_final.def"
-gds = "build/flow/results/asap7/saurashtra_sc/monitor/6_final.gds"
-
-# METAL-ONLY CHANGE
-[frozen]
-start = "build/flow/results/asap7/saurashtra_sc/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_c50_flop0", "spare_c50_flop1", "spare_c14_flop0", "spare_c38_flop0"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.5 connects 36 spare cells of release 1.4 in metal; the four spare flops that hold MONITOR join leaves of the configuration clock gate"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 65
+synth = "$build/synth/saurashtra_sc.v"
+def = "$build/flow/results/asap7/saurashtra_sc/eco/6_final.def"
+gds = "$build/flow/results/asap7/saurashtra_sc/eco/6_final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/saurashtra_sc_func.sdc"]
+sdc = ["constraints/saurashtra_sc_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -118,3 +92,20 @@ reason = "the header bus's entry register is clocked ahead of the mean register 
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTY MONITOR COPIES
+[[fault]]
+patch = "tests/cases/monitor/monitor_read_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/monitor/monitor_kept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/monitor/charge_off_when_monitored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/monitor/charge_when_monitored.patch"
+fails = "bench"
