@@ -1,21 +1,19 @@
 # BENCH MATRIX
-# The twelve bench runs of design.json at each clock point of the matrix, on
-# the base RTL and bench and on the patched ones of release 1.5, side by side
-# with BENCH_JOBS runs at once and one simulator thread each. A point is
+# The twelve bench runs of the design file at each clock point of the
+# matrix, with BENCH_JOBS runs at once and one simulator thread each. A point is
 # NAME=PERIOD:PHASE:DRIFT (ns, ns, ppm). Logs go to
 # $(BENCH_MATRIX_DIR)/SIDE/POINT/RUN.log and the summary to summary.txt there.
 BENCH_JOBS ?= $(THREADS)
 BENCH_RUN_TIMEOUT ?= 900
 BENCH_MATRIX_DIR ?= $(BUILD)/bench_matrix
-BENCH_MATRIX_SIDES ?= base monitor
 BENCH_MATRIX_POINTS ?= 1.0ns_phase2.3=1.0:2.3:0 1.0ns_phase1.1=1.0:1.1:0 1.0ns_phase2.7=1.0:2.7:0 \
   0.833ns_phase0.3=0.833:0.3:0 0.833ns_phase1.45=0.833:1.45:0 0.833ns_phase3.1=0.833:3.1:0 \
   1.25ns_phase0.3=1.25:0.3:0 1.25ns_phase2.2=1.25:2.2:0 \
   0.9ns_phase0.6_drift150=0.9:0.6:150 1.0ns_phase2.3_drift100=1.0:2.3:100
 # The CI points are every point off the ratio of four but 0.833 ns at phase
-# 0.3. Their 60 base runs took 321 s of run time (55 s on 6 jobs), the full
-# base matrix 770 s, and the refill run is the longest at 13 to 22 s. Each
-# run keeps about 1.6 cores busy, so 8 cores take 5 jobs.
+# 0.3. Their 60 runs took 321 s of run time (55 s on 6 jobs), the full
+# matrix 770 s, and the refill run is the longest at 13 to 22 s. Each run
+# keeps about 1.6 cores busy, so 8 cores take 5 jobs.
 BENCH_MATRIX_CI_POINTS ?= 0.833ns_phase1.45=0.833:1.45:0 0.833ns_phase3.1=0.833:3.1:0 \
   1.25ns_phase0.3=1.25:0.3:0 1.25ns_phase2.2=1.25:2.2:0 \
   0.9ns_phase0.6_drift150=0.9:0.6:150
@@ -26,22 +24,18 @@ point_name = $(firstword $(subst =, ,$(1)))
 point_value = $(word $(2),$(subst :, ,$(lastword $(subst =, ,$(1)))))
 bench_point = --point '$(call point_name,$(1))=+period_ns=$(call point_value,$(1),1) \
   +phase_ns=$(call point_value,$(1),2) +drift_ppm=$(call point_value,$(1),3)'
-bench_side_base = --side 'base=$(call bench_sim,$(RTL_FILES) $(BENCH_FILES))'
-bench_side_monitor = --side 'monitor=$(call bench_sim,$(MONITOR_RTL_FILES) $(MONITOR_BENCH_FILES))'
-bench_matrix = $(PYTHON) scripts/bench_matrix.py --design design.json --jobs $(BENCH_JOBS) --timeout $(BENCH_RUN_TIMEOUT) \
-  $(foreach side,$(BENCH_MATRIX_SIDES),$(bench_side_$(side))) \
+bench_matrix = $(PYTHON) scripts/bench_matrix.py --design $(DESIGN_FILE) --jobs $(BENCH_JOBS) --timeout $(BENCH_RUN_TIMEOUT) \
+  --side 'rtl=$(call bench_sim,$(RTL_FILES) $(BENCH_FILES))' \
   $(foreach point,$(1),$(call bench_point,$(point))) \
   --out $(2) --table $(2)/summary.txt
 
 .PHONY: bench-matrix bench-matrix-ci
 bench-matrix:
-	$(if $(filter monitor,$(BENCH_MATRIX_SIDES)),$(MAKE) --no-print-directory monitor-sources)
 	rm -rf $(BENCH_MATRIX_DIR)
 	mkdir -p $(BENCH_MATRIX_DIR)
 	$(call bench_matrix,$(BENCH_MATRIX_POINTS),$(BENCH_MATRIX_DIR))
 
 bench-matrix-ci:
-	$(if $(filter monitor,$(BENCH_MATRIX_SIDES)),$(MAKE) --no-print-directory monitor-sources)
 	rm -rf $(BENCH_MATRIX_DIR)_ci
 	mkdir -p $(BENCH_MATRIX_DIR)_ci
 	$(call bench_matrix,$(BENCH_MATRIX_CI_POINTS),$(BENCH_MATRIX_DIR)_ci)
@@ -89,7 +83,7 @@ $(addprefix bench-bad-,$(BENCH_BAD_CASES)): bench-bad-%:
 	cp -r $(BENCH_BAD_$*) $(BENCH_BAD_DIR)/$*/$(BENCH_BAD_$*)
 	patch -s --batch -d $(BENCH_BAD_DIR)/$*/$(BENCH_BAD_$*) -p2 < tests/cases/bench/$*.patch \
 	  || { echo "$*: patch does not apply"; exit 1; }
-	$(if $(BENCH_BAD_$*_PASS),$(PYTHON) scripts/bench_matrix.py --design design.json --jobs $(BENCH_JOBS) \
+	$(if $(BENCH_BAD_$*_PASS),$(PYTHON) scripts/bench_matrix.py --design $(DESIGN_FILE) --jobs $(BENCH_JOBS) \
 	  --timeout $(BENCH_RUN_TIMEOUT) --side '$*=$(call bench_sim,$(call bench_bad_$(BENCH_BAD_$*),$*))' \
 	  $(foreach point,$(BENCH_BAD_$*_PASS),$(call bench_point,$(point))) \
 	  --out $(BENCH_BAD_DIR)/$*/pass --table $(BENCH_BAD_DIR)/$*/pass/summary.txt \
@@ -108,65 +102,30 @@ $(addprefix bench-bad-,$(BENCH_BAD_CASES)): bench-bad-%:
 	done; \
 	exit $$status
 
-# CHECK COUNTS
-# The checks that the twelve runs at 1.0 ns evaluate, in the release 1.5
-# bench (read from its commit, so a clone without it fails here) and in the
-# current one, each instrumented by scripts/count_checks.py. The watchdog is
-# a failure without a condition and stays uncounted. The patched benches run
-# on the patched RTL when CHECK_COUNT_SIDES holds monitor.
-CHECK_COUNT_DIR ?= $(BUILD)/check_counts
-CHECK_COUNT_RELEASE := 7317771
-CHECK_COUNT_SIDES ?= base monitor
-CHECK_COUNT_TB := $(filter tb/%,$(BENCH_FILES))
-CHECK_COUNT = $(PYTHON) scripts/count_checks.py --uncounted 'watchdog: the test did not finish'
-check_count_bench = $(patsubst tb/%,$(CHECK_COUNT_DIR)/$(1)/bench/%,$(BENCH_FILES))
+# FAULTY MONITOR COPIES
+# Each case patches a copy of the RTL with a deliberate fault in MONITOR
+# (tests/cases/monitor) and runs the bench run that must catch it: MONITOR
+# read one cycle late (registers), MONITOR kept through a core reset
+# (reset_core), and the charge bit changed by MONITOR either way (storm).
+MONITOR_BAD_DIR ?= $(BUILD)/monitor_bad
+MONITOR_BAD_CASES := monitor_read_late:registers monitor_kept_in_reset:reset_core \
+  charge_off_when_monitored:storm charge_when_monitored:storm
 
-.PHONY: check-counts count-checks-bad
-check-counts:
-	rm -rf $(CHECK_COUNT_DIR)
-	git cat-file -e $(CHECK_COUNT_RELEASE)^{commit} \
-	  || { echo "release 1.5 ($(CHECK_COUNT_RELEASE)) is not in this clone"; exit 1; }
-	mkdir -p $(CHECK_COUNT_DIR)/before/source $(CHECK_COUNT_DIR)/after/source
-	for file in $(CHECK_COUNT_TB); do \
-	  git show $(CHECK_COUNT_RELEASE):$$file > $(CHECK_COUNT_DIR)/before/source/$${file#tb/}; \
-	  cp $$file $(CHECK_COUNT_DIR)/after/source/$${file#tb/}; \
-	done
-	$(if $(filter monitor,$(CHECK_COUNT_SIDES)),$(MAKE) --no-print-directory monitor-sources)
-	$(if $(filter monitor,$(CHECK_COUNT_SIDES)), \
-	  mkdir -p $(CHECK_COUNT_DIR)/before_monitor/source $(CHECK_COUNT_DIR)/after_monitor/source && \
-	  cp $(CHECK_COUNT_DIR)/before/source/*.sv $(CHECK_COUNT_DIR)/before_monitor/source/ && \
-	  git show $(CHECK_COUNT_RELEASE):eco/monitor_bench.patch | \
-	    patch -s --batch -d $(CHECK_COUNT_DIR)/before_monitor/source -p2 && \
-	  cp $(patsubst tb/%,$(MONITOR_BUILD)/tb/%,$(CHECK_COUNT_TB)) $(CHECK_COUNT_DIR)/after_monitor/source/)
-	for bench in before after $(if $(filter monitor,$(CHECK_COUNT_SIDES)),before_monitor after_monitor); do \
-	  $(CHECK_COUNT) --out $(CHECK_COUNT_DIR)/$$bench/bench \
-	    $(patsubst tb/%,$(CHECK_COUNT_DIR)/$$bench/source/%,$(CHECK_COUNT_TB)); \
-	done
+.PHONY: monitor-bad
+monitor-bad:
 	status=0; \
-	$(PYTHON) scripts/bench_matrix.py --design design.json --jobs $(BENCH_JOBS) --timeout $(BENCH_RUN_TIMEOUT) \
-	  --trailer 'CHECKS [0-9]+ .*' --point '1.0ns=+period_ns=$(CLOCK_PERIOD_NS)' \
-	  $(foreach bench,before after,--side '$(bench)=$(call bench_sim,$(RTL_FILES) $(call check_count_bench,$(bench)))') \
-	  $(if $(filter monitor,$(CHECK_COUNT_SIDES)),$(foreach bench,before_monitor after_monitor, \
-	    --side '$(bench)=$(call bench_sim,$(MONITOR_RTL_FILES) $(call check_count_bench,$(bench)))')) \
-	  --out $(CHECK_COUNT_DIR)/runs --table $(CHECK_COUNT_DIR)/runs/summary.txt > $(CHECK_COUNT_DIR)/runs.log || status=1; \
-	grep '^FAIL' $(CHECK_COUNT_DIR)/runs.log || true; \
-	$(PYTHON) scripts/check_count_table.py --title 'Base bench at 1.0 ns: release 1.5 and now' \
-	  --before $(CHECK_COUNT_DIR)/runs/before/1.0ns --after $(CHECK_COUNT_DIR)/runs/after/1.0ns \
-	  | tee $(CHECK_COUNT_DIR)/check_counts.txt || status=1; \
-	$(if $(filter monitor,$(CHECK_COUNT_SIDES)), \
-	  $(PYTHON) scripts/check_count_table.py --title 'Patched bench on the patched RTL at 1.0 ns: release 1.5 and now' \
-	    --before $(CHECK_COUNT_DIR)/runs/before_monitor/1.0ns --after $(CHECK_COUNT_DIR)/runs/after_monitor/1.0ns \
-	    | tee $(CHECK_COUNT_DIR)/check_counts_monitor.txt || status=1;) \
+	for case in $(MONITOR_BAD_CASES); do \
+	  name=$${case%%:*}; run=$${case#*:}; dir=$(MONITOR_BAD_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -s --batch -d $$dir -p1 < tests/cases/monitor/$$name.patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  $(POPPY) sim --top $(BENCH_TOP) --seed 1 --timescale $(BENCH_TIMESCALE) -v $(KIT_SEQ_MODEL) \
+	      $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) \
+	      +test=$$run +period_ns=$(CLOCK_PERIOD_NS) > $$dir/bench.log 2>&1 && result=0 || result=$$?; \
+	  grep -m 1 '^ERROR' $$dir/bench.log || true; \
+	  if [ $$result -ne 0 ] && tail -n 1 $$dir/bench.log | grep -qx 'BENCH FAIL'; then \
+	    echo "bad RTL $$name: $$run failed as it must"; \
+	  else \
+	    echo "bad RTL $$name: $$run passed or failed for another reason"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
-
-# A fail( reached after an early return, which no condition guards, must be
-# refused with its line.
-count-checks-bad:
-	rm -rf $(CHECK_COUNT_DIR)_bad
-	mkdir -p $(CHECK_COUNT_DIR)_bad
-	cp tb/saurashtra_sc_tb.sv $(CHECK_COUNT_DIR)_bad/
-	patch -s --batch -d $(CHECK_COUNT_DIR)_bad -p2 < tests/cases/bench/fail_after_return.patch
-	$(CHECK_COUNT) --out $(CHECK_COUNT_DIR)_bad/bench $(CHECK_COUNT_DIR)_bad/saurashtra_sc_tb.sv \
-	  > $(CHECK_COUNT_DIR)_bad/count.log 2>&1 && status=0 || status=$$?; \
-	  cat $(CHECK_COUNT_DIR)_bad/count.log; \
-	  test $$status -ne 0 && grep -q '^FAIL .*saurashtra_sc_tb.sv:[0-9]*: fail( is not under a condition' $(CHECK_COUNT_DIR)_bad/count.log

@@ -22,7 +22,8 @@ BUILD ?= build
 PROFILES ?= 8
 
 # DESIGN
-design_list = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+DESIGN_FILE ?= design.json
+design_list = $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_FILE)')); print(' '.join($(1)))")
 TOP := $(call design_list,[d['top']])
 RTL_FILES := $(call design_list,d['files'])
 RTL_INCLUDES := $(call design_list,d['inc'])
@@ -30,7 +31,7 @@ BENCH_TOP := $(call design_list,[d['bench']['top']])
 BENCH_FILES := $(call design_list,d['bench']['files'])
 CLOCK_PERIOD_NS := $(call design_list,[str(d['clocks'][0]['period_ns'])])
 BENCH_TIMESCALE := $(call design_list,[d['bench'].get('timescale') or '1ns/1ps'])
-FUNC_SDC := constraints/saurashtra_sc_func.sdc
+FUNC_SDC ?= constraints/saurashtra_sc_func.sdc
 SHIFT_SDC := constraints/saurashtra_sc_shift.sdc
 
 # KIT
@@ -201,7 +202,7 @@ POPPY_DIR := $(BUILD)/poppy
 .PHONY: sim-bench
 sim-bench:
 	mkdir -p $(POPPY_DIR)
-	$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))" \
 	    > $(POPPY_DIR)/plusargs.txt
 	status=0; \
 	while read -r plusargs; do \
@@ -359,7 +360,7 @@ clock-report-slew-bad:
 LOAD_SOURCE ?= .
 LOAD_RTL ?= RTL
 LOAD_DIR ?= $(BUILD)/register_load
-LOAD_NETLIST ?= $(BUILD)/signoff/saurashtra_sc/layout/final.v
+LOAD_NETLIST ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/layout/final.v
 LOAD_TEST ?= +test=workload
 
 .PHONY: register-load
