@@ -17,7 +17,7 @@ foreach row [$block getRows] {
 }
 
 # FREE POINTS
-# Clusters stand on points every 2.16 um along every eighth row, out of the
+# Clusters stand on points every 2.16 um along every fourth row, out of the
 # header bus bands. Coverage is measured at points every 2.16 um along every
 # row, bands included, to 0.5 um under SC_SPARE_COVERAGE, since the spare
 # cell check samples the rows on a grid of its own. The band rows beside
@@ -34,7 +34,7 @@ foreach row [$block getRows] {
   set y [expr {[$box yMin] + $row_height / 2}]
   for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
     lappend samples [list $x $y]
-    if {$row_index % 8 != 4 || $x > [$box xMax] - $step / 2} {
+    if {$row_index % 4 != 2 || $x > [$box xMax] - $step / 2} {
       continue
     }
     if {$x < [$core xMin] + $band || $x > [$core xMax] - $band} {
