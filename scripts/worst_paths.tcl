@@ -27,12 +27,20 @@ close $sdc_file
 set sdc_copy [file tempfile sdc_name worst_paths.sdc]
 puts $sdc_copy $constraints
 close $sdc_copy
-set ::clock_tree_built 1
+# Before the tree (WORST_IDEAL=1) the clocks stay ideal.
+set ideal [expr {[info exists ::env(WORST_IDEAL)] && $::env(WORST_IDEAL) == 1}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $sdc_name
 file delete $sdc_name
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(WORST_PLATFORM)/setRC.tcl
-read_spef $::env(WORST_SPEF)
+if {$::env(WORST_SPEF) ne ""} {
+  read_spef $::env(WORST_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # PIN KINDS
 proc db_inst {pin} {
@@ -133,21 +141,63 @@ proc get_pins_or_ports {name} {
 # Up to COUNT ends in every path group, one per endpoint; the same endpoint
 # can head a group of its own clock and the crossing group, so the table
 # keeps its worst.
-set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
-  -unique_paths_to_endpoint -sort_by_slack]
-set seen [dict create]
 set chosen {}
-foreach end [lsort -command {apply {{a b} {
-  expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
-}}} $ends] {
-  set name [get_full_name [get_property $end endpoint]]
-  if {[dict exists $seen $name]} {
-    continue
+set units {}
+if {[info exists ::env(WORST_UNITS)] && $::env(WORST_UNITS) ne ""} {
+  # UNITS
+  # The worst path into each unit's registers, or from the inputs and to
+  # the outputs. Each entry is label=pattern,pattern of register instances.
+  foreach entry [split $::env(WORST_UNITS) ";"] {
+    lassign [split $entry =] label patterns
+    switch -- $patterns {
+      inputs {set ends [find_timing_paths -path_delay $side -from [all_inputs] -group_path_count 1 -sort_by_slack]}
+      outputs {set ends [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1 -sort_by_slack]}
+      default {
+        set pins {}
+        foreach pattern [split $patterns ,] {
+          foreach cell [get_cells -quiet $pattern] {
+            if {[dict exists $registers [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]]} {
+              foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin is_clock] == 0 && [get_property $pin lib_pin_name] ni {SI SE CLK}} {
+                  lappend pins $pin
+                }
+              }
+            }
+          }
+        }
+        if {[llength $pins] == 0} {
+          puts "FAIL: no register inputs match $patterns"
+          exit 1
+        }
+        set ends [find_timing_paths -path_delay $side -to $pins -group_path_count 1 -sort_by_slack]
+      }
+    }
+    if {[llength $ends] == 0} {
+      puts "FAIL: no constrained $check path for $label"
+      exit 1
+    }
+    set worst [lindex [lsort -command {apply {{a b} {
+      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+    }}} $ends] 0]
+    lappend chosen $worst
+    lappend units $label
   }
-  dict set seen $name 1
-  lappend chosen $end
-  if {[llength $chosen] == $count} {
-    break
+} else {
+  set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -sort_by_slack]
+  set seen [dict create]
+  foreach end [lsort -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}
+  }}} $ends] {
+    set name [get_full_name [get_property $end endpoint]]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    lappend chosen $end
+    if {[llength $chosen] == $count} {
+      break
+    }
   }
 }
 if {[llength $chosen] == 0} {
@@ -191,7 +241,10 @@ foreach end $chosen {
     lassign [external_delay $end output] output_delay capture_time
     set capture_latency [expr {$capture_time - [ps [$end target_clk_time]]}]
   }
-  set skew [expr {$ignores_latency || $launch_name eq "" ? "" : $capture_latency - $launch_latency}]
+  if {$ideal} {
+    set launch_latency 0.0
+  }
+  set skew [expr {$ideal || $ignores_latency || $launch_name eq "" ? "" : $capture_latency - $launch_latency}]
   set crpr [expr {abs([ps [$end crpr]])}]
   set arrival [ps [$end data_arrival_time]]
   set data_delay [expr {$arrival - $launch_latency - $input_delay}]
@@ -282,6 +335,9 @@ foreach end $chosen {
     }
   }
 
+  if {[llength $units] > 0} {
+    set class "[lindex $units [llength $rows]]: $class"
+  }
   lappend rows [list [format %.1f [ps [$end slack]]] [get_full_name $start_pin] [get_full_name $end_pin] \
     $class $levels [format %.1f $data_delay] [expr {$skew eq "" ? "-" : [format %.1f $skew]}] \
     [format %.1f $crpr] $limit]
@@ -309,7 +365,8 @@ set out stdout
 if {[info exists ::env(WORST_OUT)] && $::env(WORST_OUT) ne ""} {
   set out [open $::env(WORST_OUT) w]
 }
-puts $out "Worst $check paths at $corner in $mode, one per endpoint, [file tail $::env(WORST_ODB)] with [file tail $::env(WORST_SPEF)]"
+set parasitics [expr {$::env(WORST_SPEF) eq "" ? "placement estimate" : [file tail $::env(WORST_SPEF)]}]
+puts $out "Worst $check paths at $corner in $mode, [expr {[llength $units] > 0 ? "one per unit" : "one per endpoint"}], [file tail $::env(WORST_ODB)] with $parasitics"
 puts $out "Derates and uncertainty as the SDC sets them. Skew is capture less launch clock latency, before the"
 puts $out "reconvergence credit (crpr_ps); data_ps runs from the launch clock pin or the port's external delay."
 puts $out [line $headers $widths]
