@@ -549,3 +549,31 @@ worst-paths:
 	    done; \
 	done; \
 	exit $$status
+
+# UNIT PATHS
+# The worst setup path at SS into each unit's registers, from the inputs and
+# to the outputs, on a placed database with ideal clocks and the placement
+# estimate, or on a routed one with UNIT_SPEF and the propagated tree. A
+# table for the speed grade's path classes, not a check.
+UNIT_ODB ?=
+UNIT_SPEF ?=
+UNIT_OUT ?= $(BUILD)/unit_paths.txt
+UNITS = queue joins=u_combine.g_queue*;combine merge=u_combine.update*;\
+bank read-modify-write and bypass=g_bank*.u_bank.c_*,g_bank*.u_bank.p2_*;SECDED decode=g_bank*.u_bank.p1_*;\
+bank write and history=g_bank*.u_bank.w_*,g_bank*.u_bank.history_*;\
+bank stage A and R=g_bank*.u_bank.a_*,g_bank*.u_bank.r_*,g_bank*.u_bank.init*;decision lookup=u_decide.*;\
+sweeper=u_sweep.*;event queue=u_events.*;register block=u_regs.*,u_bridge.*;header bus=u_hdr.*;\
+inputs=inputs;outputs=outputs
+
+.PHONY: unit-paths
+unit-paths:
+	@test -f "$(UNIT_ODB)" || { echo "unit-paths needs UNIT_ODB=<placed or routed database>"; exit 1; }
+	mkdir -p $(dir $(UNIT_OUT))
+	$(call clock_libs,SS); \
+	WORST_CORNER=SS WORST_MODE=func WORST_CHECK=setup WORST_COUNT=1 WORST_LIBS="$$libs" WORST_ODB=$(UNIT_ODB) \
+	  WORST_SDC=$(FUNC_SDC) WORST_SPEF=$(UNIT_SPEF) WORST_IDEAL=$(if $(UNIT_SPEF),0,1) WORST_PLATFORM=$(PLATFORM_DIR) \
+	  WORST_UNITS="$(UNITS)" WORST_OUT=$(UNIT_OUT) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(UNIT_OUT).log 2>&1 \
+	  || { tail -n 5 $(UNIT_OUT).log; exit 1; }
+	tail -n 1 $(UNIT_OUT).log | grep -qx 'worst paths: PASS' || { tail -n 5 $(UNIT_OUT).log; exit 1; }
+	cat $(UNIT_OUT)
