@@ -84,10 +84,16 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256
 
 $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_floorplan.odb
 
-# The speed grade has the product build its floorplan first.
+# The speed grade has the product build its floorplan first, unless make
+# release has built it already (OUTLINE_BUILT=1), whose product run then
+# owns the product's stamps.
 ifeq ($(GRADE),1200)
+ifeq ($(OUTLINE_BUILT),1)
+$(PRODUCT_FLOORPLAN_DEF): ;
+else
 $(PRODUCT_FLOORPLAN_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE=1000 BUILD=$(PRODUCT_BUILD) $@
+endif
 endif
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha256
@@ -538,7 +544,7 @@ release:
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def NUM_CORES=$(RELEASE_CORES) THREADS=$(RELEASE_CORES)
 	status=0; \
 	{ $(RELEASE_GRADE) GRADE=1000 > $(BUILD)/release_1000.log 2>&1; echo $$? > $(BUILD)/release_1000.status; } & \
-	{ $(RELEASE_GRADE) GRADE=1200 > $(BUILD)/release_1200.log 2>&1; echo $$? > $(BUILD)/release_1200.status; } & \
+	{ $(RELEASE_GRADE) GRADE=1200 OUTLINE_BUILT=1 > $(BUILD)/release_1200.log 2>&1; echo $$? > $(BUILD)/release_1200.status; } & \
 	wait; \
 	for grade in 1000 1200; do \
 	  echo "== grade $$grade"; tail -n 60 $(BUILD)/release_$$grade.log; \
@@ -623,7 +629,7 @@ CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
 ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-bench ci-flow ci-audit \
-  ci-equivalence early
+  ci-equivalence early ci-early-1200
 
 # The speed grade's design file, whose runs start at three phases of 0.833 ns
 ci-function:
@@ -631,6 +637,13 @@ ci-function:
 	  -j $(CI_CORES) --out $(CI_OUT)/function
 	signoff run signoff/saurashtra_sc_1200.toml --only lock,design,bench \
 	  -j $(CI_CORES) --out $(CI_OUT)/function_1200
+
+# The speed grade's constraints on its synthesized netlist
+.PHONY: ci-early-1200
+ci-early-1200:
+	$(MAKE) --no-print-directory synth GRADE=1200
+	signoff run signoff/saurashtra_sc_1200.toml -D build=$(BUILD)/grade_1200 --out $(CI_OUT)/early_1200 \
+	  --early $(BUILD)/grade_1200/synth/saurashtra_sc.v
 
 ci-audit: $(FLOW_RESULTS)/3_place.def
 	$(AUDIT) --report $(FLOW_WORK)/3_place.audit.txt $<

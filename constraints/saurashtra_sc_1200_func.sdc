@@ -1,7 +1,8 @@
 # CLOCKS
 # The speed grade runs clk at 833 ps. Port budgets stay in the product's
-# picoseconds, the scan ports on clk keep 40% of the period, and crossings
-# and the core reset stay bounded to one core period.
+# picoseconds, the scan ports on clk keep at least 40% of the period (334 ps
+# for 333.2 ps), and crossings and the core reset stay bounded to one core
+# period.
 create_clock -name clk -period 833 [get_ports clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -66,11 +67,11 @@ set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan
                                 scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                                  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$clk_edge -max 333 [concat $clk_scan_inputs [get_ports scan_en]]
+set_input_delay {*}$clk_edge -max 334 [concat $clk_scan_inputs [get_ports scan_en]]
 set_input_delay {*}$clk_edge -min 0 [concat $clk_scan_inputs [get_ports scan_en]]
 set_input_delay {*}$reg_clk_edge -max 1600 [get_ports {scan_in[15]}]
 set_input_delay {*}$reg_clk_edge -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$clk_edge -max 333 $clk_scan_outputs
+set_output_delay {*}$clk_edge -max 334 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_output_delay {*}$reg_clk_edge -max 1600 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_clk_edge -min 0 [get_ports {scan_out[15]}]

@@ -149,6 +149,35 @@ set bank4_left [expr {$core_right - [snap [expr {3 * $pitch + $channel_width}] 0
 set event_left [expr {floor(($bank4_left - 18.36 - $event_width) / 0.432) * 0.432}]
 place_macro -macro_name [$event_macro getName] -location [list $event_left $row_bottom] -orientation R0
 
+# SPEED GRADE
+# A speed grade keeps the product's macro places, read from the product's
+# floorplan DEF, since its own netlist could shift the row or the pitch.
+if {[info exists ::env(SC_OUTLINE_DEF)] && $::env(SC_OUTLINE_DEF) ne ""} {
+  set outline_file [open $::env(SC_OUTLINE_DEF)]
+  set places [dict create]
+  while {[gets $outline_file line] >= 0} {
+    if {[regexp {UNITS DISTANCE MICRONS (\d+)} $line -> outline_dbu]} {
+      continue
+    }
+    set fields [split [string trim $line]]
+    if {[llength $fields] >= 10 && [lindex $fields 0] eq "-" && [string match fakeregfile_* [lindex $fields 2]]} {
+      dict set places [lindex $fields 1] [list [lindex $fields 6] [lindex $fields 7] [lindex $fields 9]]
+    }
+  }
+  close $outline_file
+  foreach inst [concat [dict values $banks] $event_macro] {
+    if {![dict exists $places [$inst getName]]} {
+      utl::error FLW 918 "Macro [$inst getName] is not placed in $::env(SC_OUTLINE_DEF)."
+    }
+    lassign [dict get $places [$inst getName]] x y orient
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] \
+      -location [list [expr {double($x) / $outline_dbu}] [expr {double($y) / $outline_dbu}]] \
+      -orientation [dict get {N R0 FN MY S R180 FS MX} $orient]
+  }
+  puts "Macro placement: [dict size $places] macros at the product's places"
+}
+
 # HALOS
 # The tap cell step cuts the rows within the halo (MACRO_ROWS_HALO_X and _Y),
 # which keeps cells 2.16 um off the pin edges for the M4 and M5 escape of the
