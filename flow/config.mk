@@ -110,12 +110,6 @@ export SC_CTS_HOLD_MARGIN = 12
 export SC_ECO_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
-# Timing repair keeps the logic as synthesis built it. With pin swaps and
-# rebuilt cones, the first layout of the MONITOR RTL drove the D pin of
-# u_hdr.exit_q_n[4] from a bank's read payload through four rebuffered
-# inverters, and sign-off's equivalence and gate simulation failed on it.
-export SKIP_PIN_SWAP = 1
-
 # ROUTE
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

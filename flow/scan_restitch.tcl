@@ -36,8 +36,10 @@ proc scan_successor {net {depth 0}} {
   return ""
 }
 
-# The load on a net that leads to an instance, directly or through buffers.
-proc load_towards {net target {depth 0}} {
+# The target's own input that a net reaches, directly or through buffers.
+# The buffers on the way may drive logic too, so the restitch moves the
+# target's pin and leaves them where they are.
+proc input_of {net target {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -47,8 +49,10 @@ proc load_towards {net target {depth 0}} {
       return $iterm
     }
     if {$depth < 4 && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      if {[load_towards [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]] ne ""} {
-        return $iterm
+      set found [input_of [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]
+      if {$found ne ""} {
+        lappend ::link_buffers $inst
+        return $found
       }
     }
   }
@@ -113,7 +117,7 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
     lappend flops $flop
     set flop [scan_successor [[$flop findITerm QN] getNet]]
   }
-  set output [load_towards [[[lindex $flops end] findITerm QN] getNet] $gate]
+  set output [input_of [[[lindex $flops end] findITerm QN] getNet] $gate]
   if {$output eq ""} {
     utl::error FLW 952 "Scan chain $index does not end on its output gate."
   }
@@ -169,21 +173,34 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
 }
 
 # UNLOADED BUFFERS
-# A buffer that placement put on a link and that now drives nothing goes.
+# A buffer that placement put on a link and that now drives nothing goes,
+# and so may the one ahead of it.
 set removed 0
-foreach buffer [lsort -unique $::link_buffers] {
-  set net [[$buffer findITerm Y] getNet]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
+set buffers [lsort -unique $::link_buffers]
+set pass 0
+while {$pass < 4} {
+  set left {}
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    } else {
+      lappend left $buffer
     }
   }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    incr removed
+  if {[llength $left] == [llength $buffers]} {
+    break
   }
+  set buffers $left
+  incr pass
 }
 puts "Scan restitch: [llength [lsort -unique $::link_buffers]] buffers on links, $removed left unloaded and removed"
 puts "Scan restitch: $index chains, $links flops, leaf crossings $crossings_before before and $crossings_after after, $::inverted_links of them through an inverter"
