@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(LIB_SS) $(LIB_F
   flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
   $(wildcard flow/taps.tcl) $(OUTLINE_DEF)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) \
-  flow/scan_stitch.tcl flow/bus_bands.tcl flow/bus_buffers.tcl flow/spares.tcl
+  flow/scan_stitch.tcl flow/bus_bands.tcl flow/bus_buffers.tcl flow/spares.tcl flow/sync_pairs.tcl
 
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))

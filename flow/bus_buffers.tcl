@@ -67,5 +67,6 @@ foreach {port side} {hdr_in W hdr_out E} {
 }
 puts "Bus bands: $placed port buffers placed beside their pins"
 
+source [file join [file dirname [info script]] sync_pairs.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
