@@ -18,13 +18,28 @@ foreach row [$block getRows] {
 
 # FREE POINTS
 # Clusters stand on points every 2.16 um along every fourth row, out of the
-# header bus bands. Coverage is measured at points every 2.16 um along every
-# row, bands included, to 0.5 um under SC_SPARE_COVERAGE, since the spare
-# cell check samples the rows on a grid of its own. The band rows beside
-# banks 0 and 7 lie 19.5 um from the nearest free point, which sets the
-# floor however many clusters there are.
+# header bus bands. Coverage is measured where the spare cell check measures
+# it: along every row, bands included, every 2 um from its start and at its
+# end, leaving out the macros and their halos. The band rows beside banks 0
+# and 7 lie 19.5 um from the nearest free point, which sets the floor however
+# many clusters there are.
 set band [expr {round(($::env(SC_BUS_BAND_WIDTH) + 2.16) * $dbu)}]
 set step [expr {round(2.16 * $dbu)}]
+set sample_step [expr {round(2.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend macro_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
 set points {}
 set samples {}
 set row_index 0
@@ -32,11 +47,25 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   incr row_index
   set y [expr {[$box yMin] + $row_height / 2}]
-  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
-    lappend samples [list $x $y]
-    if {$row_index % 4 != 2 || $x > [$box xMax] - $step / 2} {
-      continue
+  set count [expr {int(ceil(double([$box xMax] - [$box xMin]) / $sample_step - 1e-9))}]
+  for {set index 0} {$index <= $count} {incr index} {
+    set x [expr {min([$box xMin] + $index * $sample_step, [$box xMax])}]
+    set covered 0
+    foreach macro $macro_boxes {
+      lassign $macro left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        set covered 1
+        break
+      }
     }
+    if {!$covered} {
+      lappend samples [list $x $y]
+    }
+  }
+  if {$row_index % 4 != 2} {
+    continue
+  }
+  for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax] - $step / 2} {incr x $step} {
     if {$x < [$core xMin] + $band || $x > [$core xMax] - $band} {
       continue
     }
@@ -184,8 +213,9 @@ foreach distance $distances {
   set coverage [expr {max($coverage, $distance)}]
 }
 set coverage [expr {$coverage / $dbu}]
-if {$coverage > $::env(SC_SPARE_COVERAGE) - 0.5} {
-  utl::error FLW 965 [format "Spare clusters leave a point %.2f um from the nearest, over %s um less 0.5 um." \
+# The cluster list holds centres to 1 nm, hence the 0.01 um.
+if {$coverage > $::env(SC_SPARE_COVERAGE) - 0.01} {
+  utl::error FLW 965 [format "Spare clusters leave a point %.2f um from the nearest, over %s um less 0.01 um." \
     $coverage $::env(SC_SPARE_COVERAGE)]
 }
 
