@@ -307,9 +307,24 @@ module sc_regs
     end
   end
 
+  // INITIALIZATION COPY
+  // Every bank clears its SRAM with the same counter from the same reset, so
+  // a local copy of that counter carries the banks' done flag in every
+  // cycle. active is taken from the copy because the AND of the eight banks'
+  // flags across the bank row headed the longest queue and sweep paths.
+  logic [7:0] init_count;   // bit 7 is the done flag
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_count <= '0;
+    end else if (!init_count[7]) begin
+      init_count <= init_count + 8'd1;
+    end
+  end
+
   // Metering applies in the first cycle in which both flags are set, so
   // active is the AND of the two flops rather than a flop of its own.
-  assign active       = control_enable & init_done;
+  assign active       = control_enable & init_count[7];
   assign access_entry = meter_index[9:3];
   assign access_data  = {meter_packet_supp, meter_byte_supp, meter_profile, meter_packets, meter_bytes};
 
