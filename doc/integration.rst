@@ -1,14 +1,15 @@
 Saurashtra-SC integration notes
 ===============================
 
-Saurashtra-SC is delivered as one hard block, ``saurashtra_sc``, on ASAP7
-at 1.0 GHz. The die is 235.44 by 117.72 um and holds eight 128x64 bank
-macros and one 64x64 event macro. The block runs from one supply (0.63 V
-at SS) and has two asynchronous clocks, ``clk`` for the core and
-``reg_clk`` for the register port. These notes give what the chip must
-provide around it and what it receives from the block. Port timing and the
-register map are in *Saurashtra-SC interface*, and cycle-level behaviour
-in *Saurashtra-SC specification*.
+Saurashtra-SC is delivered as one hard block, ``saurashtra_sc``, on ASAP7,
+in two grades laid out from one RTL, the product at 1.0 GHz and a speed
+grade at 1.2 GHz (Speed grades). The die is 235.44 by 117.72 um in both and
+holds eight 128x64 bank macros and one 64x64 event macro. The block runs
+from one supply (0.63 V at SS) and has two asynchronous clocks, ``clk`` for
+the core and ``reg_clk`` for the register port. These notes give what the
+chip must provide around it and what it receives from the block. Port
+timing and the register map are in *Saurashtra-SC interface*, and
+cycle-level behaviour in *Saurashtra-SC specification*.
 
 Release 1.4 sizes the outline again for 52% starting utilization on its
 own netlist and adds spare cells. The die shrinks from 237.6 by 118.8 um
@@ -19,30 +20,124 @@ and register port keep their places relative to the edges' centres and
 quarters. A top floorplan that placed release 1.3's abstract must place
 this one again and route to the new pin positions.
 
-Release 1.5 adds MONITOR, CONTROL[5:2], one bit for each pipe: while a
-pipe's bit is set, every valid descriptor of that pipe is forwarded, and
-everything else behaves as before (*Saurashtra-SC interface*, Register
-map). It is a metal-only change on release 1.4's base layers, made with 36
-of the spare cells. The die, pins, abstract and every cell place are those
-of release 1.4. The masks to order again are the 13 GDS layers that
-differ from release 1.4's: M1 to M7 (19/0, 20/0, 30/0, 40/0, 50/0, 60/0,
-70/0) and V1 to V6 (21/0, 25/0, 35/0, 45/0, 55/0, 65/0). Every other layer
-is unchanged, V0, V7, M8, V8, M9 and the pin and label layers included. The
-package of the change is written by ``make signoff-monitor`` to
-``build/handoff_monitor/``, and its manifest marks each file that differs
-from release 1.4's package: GDS, netlist, parasitics, timing views, the
-scan chain list (chains 6, 7 and 8 one or two flops longer) and the spare
-cell map. Both SDCs carry the same constraints, but their port budgets
-count from another register nearest the mean clock arrival
-(``u_combine.g_queue[2].slot_bytes_q[113]`` in place of
-``g_bank[7].u_bank.p2_word[7]``). The abstract lists the supply pins in
-another order and is otherwise the same, so a top that placed release
-1.4's abstract needs no new floorplan.
+MONITOR, CONTROL[5:2], has one bit for each pipe. While a pipe's bit is
+set, every valid descriptor of that pipe is forwarded, and everything else
+behaves as with the bit at 0 (*Saurashtra-SC interface*, Register map).
+Releases 1.5 and 1.6 added it as a metal-only change on release 1.4's base
+layers. Release 2.0 carries it in the RTL and lays both grades out anew,
+so the chip takes the whole GDS of its grade, every layer included. The
+die, the pins and their order are release 1.4's, so a top that placed
+release 1.4's abstract keeps its floorplan.
+
+Speed grades
+------------
+
+Both grades come from the same RTL, scripts and shift constraints, and
+``make release`` builds both and signs both off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Product
+     - Speed grade
+   * - ``clk``
+     - 1.0 GHz (1.0 ns)
+     - 1.2 GHz (0.833 ns)
+   * - ``reg_clk``
+     - up to 250 MHz
+     - up to 250 MHz
+   * - Build
+     - ``make``
+     - ``make GRADE=1200``
+   * - Package
+     - ``build/handoff/``
+     - ``build/grade_1200/handoff/``
+   * - Sign-off configuration
+     - ``signoff/saurashtra_sc.toml``
+     - ``signoff/saurashtra_sc_1200.toml``
+
+The chip gets one abstract geometry for both. The outline is sized by the
+product's netlist at 52.03% starting utilization (core 231.12 by 113.4 um),
+and the speed grade's floorplan reads the product's floorplan for the
+outline and the macro places. The two abstracts therefore have the same
+LEF size, pins, pin order and obstructions, and the GDS of each has one
+top cell ``saurashtra_sc``. A chip floorplan that holds one grade holds the
+other in the same place. Cell places, routing and every layout file below
+the abstract differ between the grades.
+
+Each grade has its own timing views, written at its own clock, and its own
+functional SDC. The shift SDC is the same file in both packages. The port
+budgets of Pins and budgets are the same picoseconds in both grades, so the
+block's share of each cycle is smaller in the speed grade. The functional
+constraints that follow the period are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint, functional mode
+     - Product
+     - Speed grade
+   * - ``clk`` period
+     - 1,000 ps
+     - 833 ps
+   * - Scan ports on ``clk``, 40% of the period
+     - 400 ps
+     - 334 ps
+   * - ``set_max_delay`` between ``clk`` and ``reg_clk``, both ways
+     - 1,000 ps
+     - 833 ps
+   * - ``set_max_delay`` from ``rst_n``
+     - 1,000 ps
+     - 833 ps
+   * - ``set_max_delay`` from ``reg_rst_n``
+     - 4,000 ps
+     - 4,000 ps
+
+In shift mode both grades run both clocks at 10 ns with 4 ns on every port
+and 10 ns on the crossings and resets.
+
+The timing views of both grades carry the same library names
+(``saurashtra_sc_SS``, ``saurashtra_sc_TT`` and ``saurashtra_sc_FF``), the
+same cell name and the same file names, so a chip's read list cannot tell
+them apart. The chip must take the views, netlist, parasitics and SDCs of
+the grade it builds, all from that grade's package, and never mix files of
+the two packages. Within a package, the ``clk`` period of the functional
+SDC and the sign-off report named in the manifest show the grade.
+
+Power and static drop differ by grade. The figures come from the release
+2.0 sign-off runs of each grade, power at SS on the workload and drop from
+ideal sources on the M9 straps. Cells marked "(release 2.0 run)" are to be
+filled from those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Product
+     - Speed grade
+   * - ``clk`` period
+     - 1.0 ns
+     - 0.833 ns
+   * - Total power at SS on the workload
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Logic power (total less the SRAM macros)
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Energy per descriptor
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Static IR drop at SS, VDD and VSS, of 0.63 V
+     - (release 2.0 run)
+     - (release 2.0 run)
 
 Package
 -------
 
-``make handoff`` writes the package to ``build/handoff/``. The layout,
+``make handoff`` writes the package to ``build/handoff/``, and ``make
+handoff GRADE=1200`` writes the speed grade's to
+``build/grade_1200/handoff/``. The layout,
 netlist, parasitics, views and constraints are taken from the database
 after the ECO, which is the layout that the sign-off run judges.
 
@@ -213,10 +308,13 @@ The top must follow two conventions when it reads the views.
   ``-ignore_clock_latency`` and with the chip's clock propagated to the
   block's clock pin, so that the latency counts on both sides as it does
   in the package check. Where the chip keeps ``-ignore_clock_latency``,
-  the bound (1000 ps for ``rst_n``, 4000 ps for ``reg_rst_n``) must be
-  lowered by the block's early insertion delay at that corner. Each view
-  gives it as the ``min_clock_tree_path`` arc of its clock pin, so the
-  bound for ``rst_n`` at SS is about 785 ps.
+  the bound (for ``rst_n`` 1000 ps in the product and 833 ps in the speed
+  grade, for ``reg_rst_n`` 4000 ps in both) must be lowered by the block's
+  early insertion delay at that corner. Each view gives it as the
+  ``min_clock_tree_path`` arc of its clock pin. With the 215 ps of the
+  product's view the bound for ``rst_n`` at SS is about 785 ps, and about
+  618 ps in the speed grade if its insertion delay is the same. The speed
+  grade's own view gives its figure.
 
 Each timed output has two clock-to-output groups in the views. The one with
 an ``sdf_cond`` holds the early times, as the comment at the top of each view
@@ -235,28 +333,31 @@ delays as tables of slew and load, so what remains is interpolation at the
 5 fF load and rounding. In the release 1.3 run the largest difference was
 0.76 ps at SS, 0.25 ps at TT and 0.22 ps at FF.
 
-The tolerance is 2 ps. That is more than twice the worst difference
-and 0.2% of the period, well inside the 8 ps hold and 30 ps setup
-uncertainty. It is also a tenth of the smallest real fault
-the check guards against, a missed 5% derate on a 400 ps clock-to-output
-(20 ps). A view on the wrong clock edge is off by 500 ps.
+The tolerance is 2 ps in both grades. That is more than twice the worst
+difference and 0.2% of the product's period (0.24% of the speed grade's),
+well inside the 8 ps hold and 30 ps setup uncertainty. It is also a tenth
+of the smallest real fault the check guards against, a missed 5% derate on
+a 400 ps clock-to-output (20 ps). A view on the wrong clock edge is off by
+half a period, 500 ps in the product and 417 ps in the speed grade.
 
 Clocks and resets
 -----------------
 
-* ``clk`` runs at 1.0 GHz and enters on M5 at the centre of the north
-  edge. The block's tree starts at that pin. Its insertion delay at SS is
-  257.2 ps at SS (release 1.3 run). Its skew, 131.9 ps, counts the
-  header bus's entry register, clocked ahead on purpose; the other flops
-  span 35.9 ps. Since release 1.3 most register groups and every SRAM port
-  sit behind clock gates inside the block (specification, Clocks, scan and
-  floorplan), which changes nothing at the block's clock pin. The chip's tree must
-  reach the pin earlier than the pipes' registers by the insertion delay,
-  which the views give at each corner as clock-tree arcs of the pin.
+* ``clk`` runs at 1.0 GHz in the product and 1.2 GHz in the speed grade,
+  and enters on M5 at the centre of the north edge. The block's tree starts
+  at that pin. Its insertion delay at SS is 257.2 ps (release 1.3 run). Its
+  skew, 131.9 ps, counts the header bus's entry register, clocked ahead on
+  purpose; the other flops span 35.9 ps. Since release 1.3 most register
+  groups and every SRAM port sit behind clock gates inside the block
+  (specification, Clocks, scan and floorplan), which changes nothing at the
+  block's clock pin. The chip's tree must reach the pin earlier than the
+  pipes' registers by the insertion delay, which the views give at each
+  corner as clock-tree arcs of the pin.
 * ``reg_clk`` runs at up to 250 MHz with no phase relation to ``clk``. It
   enters on M5 at the centre of the south edge and has a separate small
   tree.
-* Each clock pin of both trees is held to a 60 ps transition at SS,
+* Each clock pin of both trees is held to a 60 ps transition at SS in
+  both grades, 6% of the product's period and 7.2% of the speed grade's,
   which keeps it under 50 ps at TT. The limit is set in both package SDCs
   with ``set_max_transition -clock_path``, so a chip that times the block
   from its netlist and SPEF checks it with the chip's clock driver.
@@ -331,9 +432,10 @@ its side of hold directly.
      - asynchronous
      -
 
-* The pipe budgets leave the block 600 ps in and 550 ps out of the cycle,
-  so the pipes' flops must sit close to the north edge.
-* The bus pins take the middle 83.2 um of each side edge, 0.144 um apart.
+* The pipe budgets leave the block 600 ps in and 550 ps out of the
+  product's 1.0 ns cycle, and 433 ps in and 383 ps out of the speed
+  grade's 833 ps, so the pipes' flops must sit close to the north edge.
+* The bus pins take the middle 82.4 um of each side edge, 0.143 um apart.
   The entry register stands in a 5.6 um band along the west core edge and
   the exit register in one along the east edge, each flop in its pin's row
   and within 5.1 um of its pin, with the bit's port buffer between the two
@@ -358,8 +460,9 @@ its side of hold directly.
   the package SDCs state, and the views carry the early latency in their
   ``hdr_in`` arcs.
 * In shift mode both clocks run at 10 ns and each port has 40% of the
-  period. In functional mode the scan inputs keep the budgets of their
-  clock (400 ps on ``clk``, 1.6 ns for ``scan_in[15]``).
+  period. In functional mode the scan ports on ``clk`` have 40% of the
+  core period, 400 ps in the product and 334 ps in the speed grade, and
+  ``scan_in[15]`` and ``scan_out[15]`` keep the register port's 1.6 ns.
 * Signals use M1 to M7. M8 and M9 over the block carry only the block's
   power mesh, and the abstract closes M1 to M9 over the whole die, so chip
   routing passes around the block.
@@ -371,8 +474,9 @@ The block's supply pins are its M9 straps, VDD and VSS side by side and
 1.6 um wide, a pair every 10.8 um, running north to south over the core.
 The chip's grid must strap onto all of them. The block's static drop was
 1.31% on VDD and 1.46% on VSS of 0.63 V at SS in the release 1.3 run,
-against a budget of 3% per rail. It was measured from ideal sources on
-the block's M9 straps, so it holds only when all straps are fed.
+against a budget of 3% per rail, and each grade's release 2.0 figure is in
+Speed grades. It is measured from ideal sources on the block's M9 straps,
+so it holds only when all straps are fed.
 
 The two drops add. On each rail a cell in the block sees the chip grid's
 drop at the straps plus the block's drop. If the chip allows a total drop
@@ -426,14 +530,16 @@ flops must load and expect their complement there.
 Power
 -----
 
-The block takes 59.1 mW on the workload at SS in the release 1.4 run, of
-which 40.2 mW is in the SRAM macros, as in release 1.3 (99.5 and 75.7 mW
-in release 1.2).
+The block took 59.1 mW on the workload at SS in the release 1.4 run, of
+which 40.2 mW was in the SRAM macros, as in release 1.3 (99.5 and 75.7 mW
+in release 1.2). Release 2.0's figures for each grade are in Speed
+grades.
 Each SRAM port's clock runs only in the cycles that it reads or writes,
 since the macro view charges every clock edge. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
 their timing and power are estimates as well. Their power is what their
-Liberty and the specification state (3 mW for each bank macro and 2 mW
-for the event macro). The flow and sign-off derate the macros by 10% both
+Liberty and the specification state, 3 mW for each bank macro and 2 mW
+for the event macro at 1.0 GHz, scaled with the clock to 3.6 and 2.4 mW
+in the speed grade. The flow and sign-off derate the macros by 10% both
 ways, and the package SDCs carry that derate.
 
 Spare cells
@@ -448,10 +554,8 @@ clock is tied, so they are on no tree and do not enter the timing views
 or the scan chain list. The map in the package gives each spare's place.
 A change that uses a spare flop hangs its clock pin on the nearest leaf
 of ``clk`` and must be timed again, since the views hold no such flop.
-Release 1.5 uses 36 spares in six clusters (``spare_c09``, ``c14``, ``c16``,
-``c26``, ``c38`` and ``c50``), and its map gives each used spare's role.
-Its four MONITOR flops sit on leaves of the register block's configuration
-clock gate and on scan chains 6, 7 and 8.
+Both grades carry their own 60 clusters, all unused, since MONITOR is in
+the RTL.
 
 Known weaknesses
 ----------------

@@ -5,6 +5,11 @@ This note gives what is seen at the ports and in the registers of
 ``saurashtra_sc``. Cycle numbering, the pipelines and the resets are defined
 in *Saurashtra-SC specification*.
 
+The block comes in two grades from one RTL, the product with ``clk`` at
+1.0 GHz and a speed grade at 1.2 GHz. Both have the same ports, registers
+and behaviour in cycles, and the same pipe, bus and register port budgets
+in picoseconds.
+
 Ports
 -----
 
@@ -20,7 +25,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - 1.0 ns
+     - 1.0 ns, 0.833 ns in the speed grade
      - N
      - core clock
    * - ``rst_n``
@@ -171,13 +176,30 @@ the read data in that cycle and is 0 otherwise. One transfer is
 outstanding at a time. The host may raise the next request in the cycle
 after ``reg_ack``. The bridge takes it once the core has dropped its
 acknowledge, four ``reg_clk`` edges after ``reg_ack`` while the core period
-is under 1.33 ns. The clocks are asynchronous, so a transfer's
-length depends on their phase: with the core at 1.0 ns, ``reg_ack`` comes
-at the third rising edge after the take for a register and at the fifth
-for a meter access, and at 1.25 ns a register transfer takes three or
-four. The specification (Register access, Port timing) gives the window
-for any pair of periods, with one more cycle for each synchronizer that
-resolves late.
+is under 1.33 ns. The clocks are asynchronous, so a transfer's length
+depends on their phase. With ``reg_clk`` at 4.0 ns, ``reg_ack`` comes at
+these rising edges after the take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core period
+     - Register
+     - Meter access
+   * - 0.833 ns (speed grade)
+     - third
+     - fourth or fifth
+   * - 1.0 ns (product)
+     - third
+     - fifth
+   * - 1.25 ns
+     - third or fourth
+     - fifth or sixth
+
+In the speed grade a host must therefore not count on a meter access
+taking five cycles. The specification (Register access, Port timing) gives
+the window for any pair of periods, with one more cycle for each
+synchronizer that resolves late.
 
 No acknowledge is given while either side is in reset.
 
@@ -203,7 +225,7 @@ not listed returns 0.
      - CONTROL
      - RW
      - [0] metering enable, [1] interrupt enable, [5:2] MONITOR, one bit
-       for each pipe (from release 1.5)
+       for each pipe
    * - 0x002
      - STATUS
      - RO

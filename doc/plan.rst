@@ -9,9 +9,11 @@ descriptors per cycle without backpressure. It also carries the 576-bit
 header-metadata bus from the parsers to the packet buffer.
 
 The block is one flat level, ``saurashtra_sc``, on ASAP7 with the reduced
-cell list, at 1.0 GHz (``clk``) with a 250 MHz register port (``reg_clk``)
-that is asynchronous to the core. Ports, register map and the outcome of
-colliding requests are in *Saurashtra-SC interface*.
+cell list. The product runs the core clock ``clk`` at 1.0 GHz, and a speed
+grade of the same RTL runs it at 1.2 GHz (833 ps). Both have a 250 MHz
+register port (``reg_clk``) that is asynchronous to the core. Ports,
+register map and the outcome of colliding requests are in *Saurashtra-SC
+interface*.
 
 Units
 -----
@@ -131,6 +133,38 @@ accepted) in flops. Each has six fields.
      - 20
      - packet credits at which a suppressed packet bucket is released
 
+A meter is refilled once every 1,024 cycles (Sweeper), so the traffic that a
+rate field allows scales with the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate field value
+     - At 1.0 GHz
+     - At 1.2 GHz
+   * - Byte rate, one integer unit
+     - 7.8125 Mb/s
+     - 9.375 Mb/s
+   * - Byte rate, one fraction step (1/256)
+     - 30.5 kb/s
+     - 36.6 kb/s
+   * - Byte rate, largest value (0xFFFFFF)
+     - 512.0 Gb/s
+     - 614.4 Gb/s
+   * - Packet rate, one integer unit
+     - 976,563 packets/s
+     - 1,171,875 packets/s
+   * - Packet rate, one fraction step (1/256)
+     - 3,815 packets/s
+     - 4,578 packets/s
+   * - Packet rate, largest value (0xFFFFF)
+     - 4.00 x 10^9 packets/s
+     - 4.80 x 10^9 packets/s
+
+Software that moves a profile from one grade to the other must scale its
+rates by the ratio of the clocks. Bursts and resume levels are credits and
+do not depend on the clock.
+
 Profiles have no reset. Software writes every profile that a meter can
 select before it enables metering. A profile index of ``PROFILES`` or more
 selects profile 0, and each refill that does so is counted in
@@ -149,9 +183,9 @@ the sweep has ended in all banks.
 Monitor mode
 ~~~~~~~~~~~~
 
-From release 1.5, CONTROL has a MONITOR bit for each pipe (bit 2+p for
-pipe p). While MONITOR[p] is 1, every valid descriptor of pipe p is
-forwarded, whatever its meter's state, and everything else goes on as
+CONTROL has a MONITOR bit for each pipe (bit 2+p for pipe p). While
+MONITOR[p] is 1, every valid descriptor of pipe p is forwarded, whatever
+its meter's state, and everything else goes on as
 with the bit at 0: the charge bit, the combining stage and its drop
 counts, the banks, the events, the counters and the sweeper. Software can
 so watch what storm control would suppress on a pipe before it enforces
@@ -333,6 +367,14 @@ the end of cycle 127, so register meter accesses, queue issue and (with
 the enable bit set) refills and charges start in cycle 128. All slice flops
 are 0 from the reset on.
 
+Each bank counts its sweep with an 8-bit counter whose bit 7 is its done
+flag, and the register block keeps a copy of that counter with the same
+reset and the same count. The active flag is ``control_enable &
+init_count[7]`` of the copy, in the same cycle as the banks' flags would
+give it, while STATUS[0] still reads the AND of the eight banks' done
+flags. The copy is there for timing, because at 0.833 ns the AND across
+the bank row headed the longest queue-join path.
+
 Sweeper
 -------
 
@@ -376,7 +418,8 @@ Event format
      - cycle counter in the operation's W cycle, low 17 bits
 
 One operation that changes both buckets makes one event with both changed
-bits set.
+bits set. The time stamp counts core cycles and wraps every 131,072 of
+them, which is 131.1 us at 1.0 GHz and 109.2 us at 1.2 GHz.
 
 Collection
 ~~~~~~~~~~
@@ -483,8 +526,27 @@ so that
 
     3 + floor(dT/R) <= n <= 2 + ceil((d+1)T/R)
 
-At T = 1.0 ns and R = 4.0 ns a register transfer takes n = 3 and a meter
-access n = 5; at T = 1.25 ns n is 3 or 4 for a register transfer. After
+With R = 4.0 ns this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - T
+     - Register transfer (d = 3)
+     - Meter access (d = 9 or 10)
+   * - 0.833 ns (speed grade)
+     - n = 3
+     - n = 4 or 5
+   * - 1.0 ns (product)
+     - n = 3
+     - n = 5
+   * - 1.25 ns
+     - n = 3 or 4
+     - n = 5 or 6
+
+At 0.833 ns a meter access that needs no refill slot (d = 9) spans
+3 + floor(7.497/4) = 4 to 2 + ceil(8.33/4) = 5, and is acknowledged at
+edge 4 when u is under 0.503 ns. With d = 10 it takes n = 5. After
 ``reg_ack`` at edge a, the core drops its acknowledge level within 3T, so a
 request held at that time is taken at an edge from a + 4 + floor(2T/R) to
 a + 3 + ceil(3T/R), which is a + 4 for T up to 1.33 ns.
@@ -508,12 +570,15 @@ Resets
 
 ``rst_n`` resets the core (``clk`` domain) and ``reg_rst_n`` the register
 port (``reg_clk`` domain). Each passes a two-flop synchronizer in its own
-domain, and the synchronizer output acts synchronously. The core is in
-reset in each cycle in which its synchronizer output is 0, and its
-registers take their reset values at the end of the first such cycle, so
-``dec_forward`` is 0 from the third rising edge of ``clk`` after ``rst_n``
-falls. Scan flops have no asynchronous reset, and pass-through and
-datapath flops have no reset. Synchronizer flops have no reset.
+domain, and the synchronizer output acts synchronously. The layout places
+the second stage of every synchronizer (resets, request, acknowledge and
+interrupt) beside its first, so that no wire and no skew between two clock
+leaves comes out of the resolution time. The core is in reset in each cycle
+in which its synchronizer output is 0, and its registers take their reset
+values at the end of the first such cycle, so ``dec_forward`` is 0 from the
+third rising edge of ``clk`` after ``rst_n`` falls. Scan flops have no
+asynchronous reset, and pass-through and datapath flops have no reset.
+Synchronizer flops have no reset.
 
 While the core is in reset, ``dec_forward`` is 0 and the core does not
 acknowledge. A request held across a core reset is served after the reset
@@ -652,7 +717,8 @@ M4 supply rows with 0.216 um M5 straps every 2.16 um, M6 straps every
 M8 mesh. Each via layer joins only the two layers beside it: a stack from
 M8 straight onto M5 leaves M6 and M7 landings that break the deck's M6
 width and V7 enclosure rules. Static drop must stay within 3% of 0.63 V at
-SS with 3 mW per bank macro and 2 mW for the event macro.
+SS with 3 mW per bank macro and 2 mW for the event macro at 1.0 GHz, and
+3.6 and 2.4 mW at 1.2 GHz, since the macros' power scales with the clock.
 
 Sizes and margins
 -----------------
@@ -690,6 +756,15 @@ the floorplan, and with the spare cells that placement adds (below):
   1.08 um grid of four rows;
 * the die is therefore 235.44 by 117.72 um (27,715.0 um2) and the core
   231.12 by 113.4 um, a starting utilization of 52.1%.
+
+These are the figures of release 1.4's netlist. The release 2.0 product
+netlist, with MONITOR and the initialization copy, gives the same die and
+core at 52.03%. The speed grade is laid out from the same RTL on this
+outline. Its floorplan reads the product's floorplan DEF for the die and
+the macro places, so its pins, their order and its macros stand where the
+product's do. For the speed grade the floorplan check asks for the
+product's die and rows, and holds the grade's own netlist to at most 56%
+on them.
 
 A step of the grid moves the utilization by about one point, so the
 floorplan check holds it to 52% within half a point, on the floorplan's
@@ -785,108 +860,6 @@ final netlist and DEF against the list that placement writes: every
 spare of its master, in its cluster (within 8 um of the centre), inputs
 tied, outputs open, on no chain or tree, and every row within 20 um of a
 cluster. The package carries the spare cell map.
-
-Monitor change in metal
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.5 adds MONITOR (Monitor mode) as a metal-only change on release
-1.4's base layers. The frozen RTL, bench, flow scripts and configuration
-stay as they are, so make still rebuilds release 1.4's database, and its
-DEF, netlist, parasitics and GDS are compared with release 1.4's hashes
-before the change is made. The RTL, model and bench changes are patches in
-eco/ that make applies to a copy, and the change itself is a stage on the
-rebuilt database, driven by the patch table (eco/monitor_patch.csv), which
-names every pin that moves, its new net and the RTL signal of that net.
-
-The RTL change is small. The register block gets ``monitor[3:0]`` in its
-configuration group, on the configuration clock gate beside
-``control_enable``, loaded from ``command_wdata[5:2]`` on a CONTROL write,
-cleared by the core reset and read back in CONTROL[5:2]. The decision
-stage takes it as an input and loads ``valid & !(active & s & !monitor)``
-into ``forward_q``.
-
-Each MONITOR bit is a spare SDFHx1 that stores the bit as the RTL does (QN
-is the complement), so that the proofs can pair it with the synthesized
-register. The enable of the configuration gate is ``rst | decode |
-done_any | inject_taken``, which covers every CONTROL write and every reset
-cycle, so the flop needs a hold term. With ``wsel`` the CONTROL write
-decode (release 1.4 net ``_045158_``, which is 0 in reset because the
-decode is gated by the reset synchronizer) the input is either
-
-* ``NOR2(rst, AOI21(wsel, wdata, NOR2(wsel, QN)))``, or
-* ``OAI21(wsel | rst, QN, NAND2(wsel, wdata))`` with ``wsel | rst`` an
-  inverted NOR2,
-
-whichever fits the cluster's cells. Both give 0 in reset with no
-assumption on ``wsel``.
-
-The read-back cannot go onto the read data flop's input: two x1 stages
-and their wires cost about 80 ps there, and bit 5 has 79.5 ps of slack at
-SS. While CONTROL is read, ``read_value[k]`` is 0 for k = 2 to 5, so each
-of the AND terms whose product gives ``!read_value[k]`` is 1. One such
-term with slack to spare takes the factor ``!(select_control &
-monitor)``, as ``INV(OAI21(!select_control, QN, term))``. For any other
-address ``select_control`` is 0 and the term is unchanged, and with no read
-decoded the read data flop holds whatever the term is. The terms chosen
-have 186.9 to 270.7 ps of slack at SS, and their gates stand beside
-clusters ``spare_c14``, ``spare_c09`` and ``spare_c16``.
-
-The forward flop of pipes 0 and 3 is an OA21 whose first input is
-``!active``, which becomes ``NAND2(active, !monitor)``. Pipes 1 and 2 use an
-AOI21 whose second input is ``active``, which becomes ``NOR2(!active,
-monitor)``. Each of these gates drives only its ``forward_q``. The run north
-from the register block is about 80 um, too long for a flop's QN at x1, so
-a BUFx2 drives ``!monitor`` north for pipes 0 and 3, and for pipes 1 and 2
-an XOR2x2 whose other input stays on the cluster's tie-low does, with an
-inverter beside the forward gate. A TIEHI would have served as well, but a
-tie cell that had no connection counts as an added cell in the frozen
-comparison.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Place (um)
-     - Cells
-   * - ``spare_c50``
-     - 107.7, 2.7
-     - MONITOR[0] and [1] with their hold terms and drivers north
-   * - ``spare_c14``
-     - 95.0, 17.6
-     - MONITOR[2] with its hold term and driver north, read-back of
-       bits 2 and 3
-   * - ``spare_c38``
-     - 129.4, 2.7
-     - MONITOR[3] with its hold term and driver north
-   * - ``spare_c09``
-     - 83.8, 36.7
-     - read-back of bit 4
-   * - ``spare_c16``
-     - 120.7, 26.2
-     - read-back of bit 5, and a BUFx2 for ``!select_control``
-   * - ``spare_c26``
-     - 127.3, 65.3
-     - the four forward terms and two inverters
-
-That is 36 cells. MONITOR[0] to [2] hang on leaf 0 of the configuration
-gate, which also clocks the read data flops, and MONITOR[3] on its leaf 3.
-Both leaves were read at SS before the clusters were chosen: with the
-flops 15 um and more from their leaf the slowest pin of leaf 3 read
-56.8 ps, so each flop now stands beside sinks of its leaf. Each is spliced
-into a scan chain between two flops of its leaf that follow each other on
-the chain: its scan input takes the first flop's output, the second flop's
-scan input takes its output, and its scan enable joins the second flop's.
-A chain so grows by one flop and changes its inversion.
-
-The patch nets are the new nets and every net that gains or loses a pin.
-A net that loses a pin loses its wires, since they still reach that pin.
-A net that only gains pins, such as a clock leaf, keeps its wires and gets
-branches. The router moves neighbouring wires and clock trunks when it
-repairs a net, so the patch nets are routed in a separate session from
-the DEF in which every other net is special, with its wires as fixed
-shapes, and their wiring is spliced back into the patched DEF. The flow's
-final report and GDS run on the spliced database in the change's own
-results folder, where the layer map finds the LEFs.
 
 Header bus
 ~~~~~~~~~~
@@ -994,12 +967,69 @@ at FF in the release 1.1 run), and the output setup keeps at least
 Timing
 ~~~~~~
 
-At placement, with ideal clocks, scan flops, OCV and uncertainty, the
-worst setup path at SS has 33 ps of slack. It runs from the arrival flags
-of a bank queue through the join adders into the queue's byte count. The
-ten worst endpoints lie in the combining queues and bank 7, so every other
-path, the decision lookup, the recurrence of stage C and the profile trip
-included, has at least that margin at placement.
+At placement, with ideal clocks, scan flops, OCV and uncertainty, the worst
+setup path of each class at SS in release 2.0 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Product, 1.0 ns, before the copy
+     - Speed grade, 0.833 ns, before the copy
+     - Speed grade, 0.833 ns, with the copy
+   * - Register block
+     - -107.8 ps
+     - -145.5 ps
+     - -180.3 ps
+   * - Event queue
+     - -66.9 ps
+     - -17.3 ps
+     - -175.8 ps
+   * - Queue joins
+     - -157.7 ps
+     - -273.5 ps
+     - -153.8 ps
+   * - Sweeper
+     - -97.1 ps
+     - -167.6 ps
+     - -108.9 ps
+   * - SECDED decode
+     - +82.4 ps
+     - -24.5 ps
+     - -87.3 ps
+   * - Bank write and history
+     - -57.9 ps
+     - -123.7 ps
+     - -79.1 ps
+   * - Decision lookup
+     - +128.3 ps
+     - -105.7 ps
+     - -63.9 ps
+   * - Bank read-modify-write and bypass
+     - -44.6 ps
+     - -76.9 ps
+     - -60.8 ps
+   * - Bank stage A and R
+     - +14.8 ps
+     - -72.8 ps
+     - +63.9 ps
+
+The copy is the register block's copy of the initialization counter
+(Initialization). Before it, the worst queue-join path started at a bank's
+``init_count[7]`` (``g_bank[6]`` in the product, 21 levels, and
+``g_bank[0]`` in the speed grade, 18 levels) and crossed the bank row
+through the AND of the done flags. With it, the queue joins start at
+``u_regs.pending``. The worst paths of the speed grade are then the
+register block's, from ``u_combine.g_queue[4].arrive_q`` into
+``u_regs.drop_increment_q`` (22 levels), and the event queue's, from
+``u_reset_sync`` into ``u_events.head_q`` (20 levels). Placement noise
+between two runs of one netlist is tens of picoseconds.
+
+The placement netlist has not been sized yet, since timing repair comes
+after the tree, and the layout flow closes the rest. On the speed grade's
+first layout, before the copy, the flow's own estimate had +13.7 ps at
+0.833 ns after global routing and +29.9 ps in its final report, with 12.6%
+SLVT cells.
 
 Hold is repaired three times: after the tree on placement estimates, after
 global routing on its estimates, and in the ECO on extracted wires. Each
@@ -1067,8 +1097,9 @@ buffers. The upper bound comes from sign-off, which holds clock pins to
 1.56 times its slew at TT (median 1.43). The low end belongs to the far pins
 of long trunk nets, where the wire sets the edge, and the kit's wire RC is the
 same at every corner. A limit of L at SS therefore keeps TT under L/1.13, so L
-must stay at or below 68 ps. The limit is 60 ps, 6% of the 1 ns period, which
-holds every pin under 53 ps at TT.
+must stay at or below 68 ps. The limit is 60 ps, 6% of the product's 1 ns
+period and 7.2% of the speed grade's 833 ps, which holds every pin under
+53 ps at TT.
 
 The tree of the first full pass broke the limit only on its trunk, where
 the level-5 BUFx4s drove their leaf buffers at 63 to 80 ps: read by the
@@ -1124,8 +1155,8 @@ the second-pass run had 6,900.
      - Mode
      - Endpoints
      - Reason
-   * - ``set_max_delay`` 1 ns (10 ns in shift), ``clk`` to ``reg_clk``,
-       ignoring clock latency
+   * - ``set_max_delay`` 1 ns, 833 ps in the speed grade (10 ns in
+       shift), ``clk`` to ``reg_clk``, ignoring clock latency
      - func, shift
      - 34
      - The acknowledge and interrupt levels enter two-flop synchronizers,
@@ -1135,8 +1166,8 @@ the second-pass run had 6,900.
      - func, shift
      - 34
      - Hold has no meaning against an unrelated edge.
-   * - ``set_max_delay`` 1 ns (10 ns in shift), ``reg_clk`` to ``clk``,
-       ignoring clock latency
+   * - ``set_max_delay`` 1 ns, 833 ps in the speed grade (10 ns in
+       shift), ``reg_clk`` to ``clk``, ignoring clock latency
      - func, shift
      - 46
      - The request level enters a two-flop synchronizer, and the hold
@@ -1146,7 +1177,8 @@ the second-pass run had 6,900.
      - func, shift
      - 46
      - As above.
-   * - ``set_max_delay`` 1 ns (10 ns in shift) from ``rst_n``
+   * - ``set_max_delay`` 1 ns, 833 ps in the speed grade (10 ns in
+       shift), from ``rst_n``
      - func, shift
      - 1
      - The pin has no clock and enters the core's reset synchronizer.
@@ -1206,3 +1238,9 @@ slot gates at every fill level. The outline stayed the same.
 Release 1.4 keeps the RTL of release 1.3. It sizes the outline again on
 that netlist with the spare cells (Outline) and adds the spares in
 placement, so the die shrank to 235.44 by 117.72 um (27,715.0 um2).
+
+Releases 1.5 and 1.6 added MONITOR as a metal-only change on release 1.4's
+layers. Release 2.0 carries it in the RTL (Monitor mode), and adds the
+register block's copy of the initialization counter for the speed grade's
+timing (Initialization). Both grades are built from that RTL, and the
+outline stayed the same.
