@@ -86,8 +86,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(SC_CLO
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SC_SCAN_RESTITCH_TCL = $(FLOW_DIR)/scan_restitch.tcl
-# The bus's entry stage is clocked this many buffers above the tree's own
-# leaves (cts.tcl, plan: Header bus).
+# The bus's entry stage is clocked through a branch of this many buffers
+# from the clock port, ahead of the tree's own leaves (cts.tcl, plan: Header
+# bus).
 export SC_ENTRY_CLOCK_LEVELS = 4
 export SC_SDC = $(FLOW_SDC)
 

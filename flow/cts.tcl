@@ -158,6 +158,26 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock gates taken off"
 
+# CLOCK GATE DRIVE
+# Synthesis gives every register clock gate an ICGx1, and the tree builder
+# hangs a BUFx16f behind each. At SS in release 1.3 such an ICGx1 output came
+# to 58.3 ps, the worst clock pin against the 60 ps limit, and an ICGx2 drove
+# every one of them under 47 ps on the same wires. The gates are upsized
+# here, before the tree, so that the builder balances the gated branches on
+# the cell that stays. Upsized after the tree, they made the gated registers
+# 5.4 ps earlier on average at SS than the tree had balanced them, which
+# neither the last balancing nor the repair took back, and the bank queues'
+# joins into the slot registers lost that much.
+set upsized_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+  incr upsized_gates
+}
+puts "Clock gates: $upsized_gates register clock gates upsized from ICGx1 to ICGx2"
+
 # Nets below a clock net that reach register clock pins through tree buffers
 # alone. Branches behind clock gates are left out, since the SRAMs run on the
 # free clock.
@@ -296,13 +316,13 @@ proc hang_sram_clock_pins {} {
 # tree's own leaves, 7 buffers deep like the rest, their late arrival plus
 # the hold uncertainty and the flop's hold time stood 31 ps past the data at
 # FF, which the hold repair filled with about four buffers a bit. Their leaf
-# drivers are therefore fed, through one trunk buffer of their own, from the
-# net SC_ENTRY_CLOCK_LEVELS buffers further up, so that the stage is clocked
-# ahead of the mean (plan, Header bus). The crossing to the exit stage has
-# some 150 ps of hold margin at FF and the input setup some 370 ps at SS,
-# which the earlier clock spends in part. A register of other logic that
-# shares such a leaf moves to the nearest leaf without entry flops, so that
-# it keeps the tree's latency. Buffers left without a load are removed.
+# drivers are therefore fed through a branch of their own that starts at the
+# clock port, so that the stage is SC_ENTRY_CLOCK_LEVELS buffers deep and
+# clocked ahead of the mean (plan, Header bus). The crossing to the exit
+# stage has some 150 ps of hold margin at FF and the input setup some 370 ps
+# at SS, which the earlier clock spends in part. A register of other logic
+# that shares such a leaf moves to the nearest leaf without entry flops, so
+# that it keeps the tree's latency. Buffers left without a load are removed.
 set ::entry_trunk_cell BUFx16f_ASAP7_75t_L
 
 proc clock_net_driver {net} {
@@ -363,21 +383,26 @@ proc advance_entry_leaves {levels} {
       incr moved_registers
     }
 
-    # The net the given number of buffers above the leaf driver's input.
+    # The tree above the leaf driver, up to the clock port's net.
     set net [[$leaf_driver findITerm A] getNet]
-    for {set level 0} {$level < $levels} {incr level} {
+    set depth 1
+    while {[llength [$net getBTerms]] == 0} {
       set driver [clock_net_driver $net]
       if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        utl::error FLW 946 "The tree above entry leaf $name has fewer than $levels buffers."
+        utl::error FLW 946 "The tree above entry leaf $name reaches [$net getName], which no buffer drives."
       }
       set net [[$driver findITerm A] getNet]
+      incr depth
+    }
+    if {$depth <= $levels} {
+      utl::error FLW 949 "Entry leaf $name is $depth buffers deep, no deeper than the entry stage's $levels."
     }
     dict set roots [$net getName] 1
     lappend entry_drivers $leaf_driver
     incr moved_leaves
   }
   if {[dict size $roots] != 1} {
-    utl::error FLW 947 "The entry leaves meet [dict size $roots] nets [join [dict keys $roots] {, }] $levels buffers up, not one."
+    utl::error FLW 947 "The entry leaves reach [dict size $roots] port nets [join [dict keys $roots] {, }], not one."
   }
 
   # One trunk buffer at the leaf drivers' centre drives them all. Fed
@@ -387,24 +412,27 @@ proc advance_entry_leaves {levels} {
   # each half of the leaves, with BUFx12f leaf drivers, came 6 ps later than
   # one: the wire from the tree to the band sets the delay, and a second
   # trunk and larger leaf inputs only load it more.
-  # The trunk's wire from the tree's root at the north pin to the west band
-  # is split between two buffers of its own: a twin of the root, fed from
-  # the root's own input and standing beside it, and a twin of the branch
-  # buffer halfway from there to the trunk, so the stage keeps its depth.
-  # Hung on the branch net itself, the trunk's wire pushed that net over the
-  # ECO's slew mark, and the buffer that the ECO split off put 43 ps into
-  # the entry clock. Fed from the root net halfway to the trunk, the root
-  # net ran some 140 um from the north pin and read 56.9 ps at its far end
-  # at SS in release 1.3, and up to 79 ps in development runs on the
-  # smaller outline.
+  # The trunk's wire from the clock port at the north pin to the west band
+  # is split between buffers of its own: a twin of the tree's root, fed from
+  # the port's net and standing beside the root, and evenly spaced feeders
+  # up to the trunk. Hung on the tree's own nets, the trunk's wire pushed
+  # them over the ECO's slew mark (a split buffer put 43 ps into the entry
+  # clock in release 1.3), and the root net ran some 140 um to the band.
+  # Counted a fixed number of buffers up from the leaves, the branch started
+  # one buffer later, behind the root, once the tree grew to 8 levels: some
+  # 14 ps later at FF, and 311 bits of the product and 540 of the speed
+  # grade took hold buffers.
   set master [[ord::get_db] findMaster $::entry_trunk_cell]
-  set branch [clock_net_driver $net]
-  set above [[$branch findITerm A] getNet]
-  set top [clock_net_driver $above]
-  if {$top eq "" || ![regexp {^BUF} [[$top getMaster] getName]]} {
-    utl::error FLW 948 "The branch net [$above getName] has no buffer driving it."
+  set port_net [$block findNet [lindex [dict keys $roots] 0]]
+  set top ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set top [$iterm getInst]
+    }
   }
-  set top_input [[$top findITerm A] getNet]
+  if {$top eq ""} {
+    utl::error FLW 948 "The clock port's net [$port_net getName] drives no buffer."
+  }
   set sum_x 0
   set sum_y 0
   foreach leaf_driver $entry_drivers {
@@ -416,27 +444,33 @@ proc advance_entry_leaves {levels} {
   set trunk_y [expr {$sum_y / [llength $entry_drivers]}]
   lassign [$top getLocation] top_x top_y
 
-  set root [odb::dbInst_create $block [$top getMaster] entry_clock_root]
-  set root_net [odb::dbNet_create $block entry_clock_top]
-  $root_net setSigType CLOCK
-  [$root findITerm A] connect $top_input
-  [$root findITerm Y] connect $root_net
-  $root setLocation $top_x $top_y
-  $root setPlacementStatus PLACED
-
-  set middle [odb::dbInst_create $block [$branch getMaster] entry_clock_middle]
-  set feed_net [odb::dbNet_create $block entry_clock_feed]
-  $feed_net setSigType CLOCK
-  [$middle findITerm A] connect $root_net
-  [$middle findITerm Y] connect $feed_net
-  $middle setLocation [expr {($top_x + $trunk_x) / 2}] [expr {($top_y + $trunk_y) / 2}]
-  $middle setPlacementStatus PLACED
-  set root_net $feed_net
+  # Root twin and feeders
+  set feeders [expr {$levels - 2}]
+  set feed_net $port_net
+  set chain {}
+  for {set index 0} {$index < $feeders} {incr index} {
+    if {$index == 0} {
+      set name entry_clock_root
+    } else {
+      set name entry_clock_feed_$index
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    set x [expr {$top_x + ($trunk_x - $top_x) * $index / $feeders}]
+    set y [expr {$top_y + ($trunk_y - $top_y) * $index / $feeders}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend chain $name
+    set feed_net $net
+  }
 
   set trunk [odb::dbInst_create $block $master entry_clock_trunk]
   set trunk_net [odb::dbNet_create $block entry_clock]
   $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm A] connect $feed_net
   [$trunk findITerm Y] connect $trunk_net
   foreach leaf_driver $entry_drivers {
     set input [$leaf_driver findITerm A]
@@ -484,9 +518,161 @@ proc advance_entry_leaves {levels} {
       set again 1
     }
   }
-  puts "Clock tree: $moved_leaves entry leaves fed from [join [dict keys $roots] {, }], $levels buffers higher,\
- through entry_clock_root ([[$root getMaster] getName]), entry_clock_middle ([[$middle getMaster] getName]) and [$master getName] entry_clock_trunk; $moved_registers other registers moved to [dict size $receiving]\
- normal leaves, $upsized of whose drivers were upsized; $removed buffers left without load removed"
+  puts "Clock tree: $moved_leaves entry leaves fed from [$port_net getName] through [join $chain {, }] and\
+ entry_clock_trunk ($::entry_trunk_cell), $levels buffers deep; $moved_registers other registers moved to\
+ [dict size $receiving] normal leaves, $upsized of whose drivers were upsized; $removed buffers left without load removed"
+}
+
+# GATED BRANCH TRIM
+# Every register clock gate drives one tree buffer, which drives its leaves
+# or registers. The builder balances these branches only coarsely: after
+# the tree, the mean arrival of a gate's registers stood from 17 ps early
+# to 21 ps late against that of the ungated registers at SS, and the bank
+# queues' joins, from ungated flags into gated slot registers, lost what
+# their capture clock was early. Each gate and its buffer are therefore
+# sized, one branch at a time, to the pair of sizes that brings the branch
+# closest to the ungated mean at the slow corner, within the slew mark at
+# the gate's clock pin, the gate's output and the buffer's output, or within
+# what the branch had there before. A larger gate makes its branch later as
+# often as earlier, since its clock pin loads the net above, so every pair
+# is tried. Branches within the tolerance are left as they are.
+set ::trim_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set ::trim_slew_mark 45.0
+set ::trim_tolerance 3.0
+
+proc pin_path {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc branch_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers [get_pins [pin_path $iterm]]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc trim_gated_branches {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set free {}
+  set branches {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::trim_gate_cells $master] >= 0} {
+      set output [[$inst findITerm GCLK] getNet]
+      set buffers {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
+      if {[llength $buffers] == 1 && [regexp {^BUF} [[[lindex $buffers 0] getMaster] getName]]} {
+        set registers [branch_registers $output]
+        set step [expr {([llength $registers] + 11) / 12}]
+        set sample {}
+        for {set index 0} {$index < [llength $registers]} {incr index $step} {
+          lappend sample [lindex $registers $index]
+        }
+        set registers $sample
+        if {[llength $registers] > 0} {
+          lappend branches [list $inst [lindex $buffers 0] $registers]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master] && ![regexp {^u_hdr\.entry_q\\?\[} [$inst getName]]} {
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock ne "NULL" && [clock_source $clock] eq "clk"} {
+        lappend free [get_pins [pin_path [$inst findITerm CLK]]]
+      }
+    }
+  }
+  set target [mean_arrival $free]
+
+  set spread_before {}
+  set spread_after {}
+  set changed 0
+  foreach branch $branches {
+    lassign $branch gate buffer registers
+    set gate_output [get_pins [pin_path [$gate findITerm GCLK]]]
+    set buffer_output [get_pins [pin_path [$buffer findITerm Y]]]
+    set gate_master [$gate getMaster]
+    set buffer_master [$buffer getMaster]
+    set offset [expr {[mean_arrival $registers] - $target}]
+    set gate_input [get_pins [pin_path [$gate findITerm CLK]]]
+    set slew_limit [expr {max($::trim_slew_mark, [get_property $gate_input slew_max_rise],
+      [get_property $gate_output slew_max_rise], [get_property $buffer_output slew_max_rise])}]
+    lappend spread_before $offset
+    set best [list [expr {abs($offset)}] $gate_master $buffer_master $offset]
+
+    set trials {}
+    if {abs($offset) > $::trim_tolerance} {
+      foreach gate_cell $::trim_gate_cells {
+        foreach buffer_cell $::env(SC_CLOCK_CELLS) {
+          lappend trials [list $gate_cell $buffer_cell]
+        }
+      }
+    }
+    foreach trial_cells $trials {
+      lassign $trial_cells gate_cell buffer_cell
+      $gate swapMaster [$db findMaster $gate_cell]
+      $buffer swapMaster [$db findMaster $buffer_cell]
+      if {[get_property $gate_input slew_max_rise] > $slew_limit || [get_property $gate_output slew_max_rise] > $slew_limit
+          || [get_property $buffer_output slew_max_rise] > $slew_limit} {
+        continue
+      }
+      set trial [expr {[mean_arrival $registers] - $target}]
+      if {abs($trial) < [lindex $best 0] - 0.5} {
+        set best [list [expr {abs($trial)}] [$db findMaster $gate_cell] [$db findMaster $buffer_cell] $trial]
+      }
+    }
+    lassign $best distance gate_best buffer_best trial
+    $gate swapMaster $gate_best
+    $buffer swapMaster $buffer_best
+    if {$gate_best ne $gate_master || $buffer_best ne $buffer_master} {
+      incr changed
+    }
+    lappend spread_after $trial
+  }
+  set spread_before [lsort -real $spread_before]
+  set spread_after [lsort -real $spread_after]
+  puts [format "Clock gates: %d branches against the ungated mean of %.1f ps, %d resized; offsets %.1f to %.1f ps before, %.1f to %.1f ps after" \
+    [llength $branches] $target $changed [lindex $spread_before 0] [lindex $spread_before end] \
+    [lindex $spread_after 0] [lindex $spread_after end]]
+}
+
+# The clock port above a clock net through tree buffers alone, or nothing
+# where a gate or another cell stands in between.
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
 # A clock with only a few registers can be left with no buffer at all, which

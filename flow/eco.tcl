@@ -100,56 +100,66 @@ proc clock_net_slews {block} {
 # to SC_ECO_HOLD_MARGIN, the last of the three hold repairs (config.mk).
 remove_fillers
 global_route -start_incremental
+# A larger driver loads the net above it more, which then can pass the
+# mark in turn (clkbuf_5_7__f_clk/A read 56.9 ps after its own net was
+# mended), so the nets are read again until a round mends none.
 set clock_fixes 0
-foreach entry [clock_net_slews $block] {
-  lassign $entry net driver load_slews net_worst
-  if {$net_worst <= $clock_slew_mark} {
-    continue
-  }
-  set driver_inst [$driver getInst]
-  set cells $::env(SC_CLOCK_CELLS)
-  set index [lsearch -exact $cells [[$driver_inst getMaster] getName]]
-  if {$index >= 0 && $index < [llength $cells] - 1} {
-    set bigger [lindex $cells [expr {$index + 1}]]
-    puts [format "ECO clock: %s at %.1f ps, driver %s upsized to %s" [$net getName] $net_worst \
-      [$driver_inst getName] $bigger]
-    $driver_inst swapMaster [[ord::get_db] findMaster $bigger]
-  } else {
-    # The loads over the mark, or the slower half where all are, so that as
-    # few branches as possible take the extra buffer's delay.
-    set by_slew [lsort -real -decreasing -index 0 $load_slews]
-    set far {}
-    foreach item $by_slew {
-      if {[lindex $item 0] > $clock_slew_mark} {
-        lappend far $item
-      }
-    }
-    if {[llength $far] == [llength $by_slew]} {
-      set far [lrange $by_slew 0 [expr {[llength $by_slew] / 2 - 1}]]
-    }
-    if {[llength $far] == 0} {
-      puts [format "ECO clock: %s at %.1f ps has one load and its largest driver, left as it is" \
-        [$net getName] $net_worst]
+for {set round 1} {$round <= 3} {incr round} {
+  set round_fixes 0
+  foreach entry [clock_net_slews $block] {
+    lassign $entry net driver load_slews net_worst
+    if {$net_worst <= $clock_slew_mark} {
       continue
     }
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach item $far {
-      set iterm [lindex $item 1]
-      lappend pins [get_pins "[string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    set driver_inst [$driver getInst]
+    set cells $::env(SC_CLOCK_CELLS)
+    set index [lsearch -exact $cells [[$driver_inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $cells] - 1} {
+      set bigger [lindex $cells [expr {$index + 1}]]
+      puts [format "ECO clock: %s at %.1f ps, driver %s upsized to %s" [$net getName] $net_worst \
+        [$driver_inst getName] $bigger]
+      $driver_inst swapMaster [[ord::get_db] findMaster $bigger]
+    } else {
+      # The loads over the mark, or the slower half where all are, so that as
+      # few branches as possible take the extra buffer's delay.
+      set by_slew [lsort -real -decreasing -index 0 $load_slews]
+      set far {}
+      foreach item $by_slew {
+        if {[lindex $item 0] > $clock_slew_mark} {
+          lappend far $item
+        }
+      }
+      if {[llength $far] == [llength $by_slew]} {
+        set far [lrange $by_slew 0 [expr {[llength $by_slew] / 2 - 1}]]
+      }
+      if {[llength $far] == 0} {
+        puts [format "ECO clock: %s at %.1f ps has one load and its largest driver, left as it is" \
+          [$net getName] $net_worst]
+        continue
+      }
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach item $far {
+        set iterm [lindex $item 1]
+        lappend pins [get_pins "[string map {\[ \\[ \] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+      insert_buffer -load_pins $pins -buffer_cell [[$driver_inst getMaster] getName] -location $location \
+        -buffer_name eco_clock_split -net_name eco_clock_split
+      puts [format "ECO clock: %s at %.1f ps, %d slowest of %d loads split off at (%.1f, %.1f) um" \
+        [$net getName] $net_worst [llength $far] [llength $load_slews] {*}$location]
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
-    insert_buffer -load_pins $pins -buffer_cell [[$driver_inst getMaster] getName] -location $location \
-      -buffer_name eco_clock_split -net_name eco_clock_split
-    puts [format "ECO clock: %s at %.1f ps, %d slowest of %d loads split off at (%.1f, %.1f) um" \
-      [$net getName] $net_worst [llength $far] [llength $load_slews] {*}$location]
+    incr clock_fixes
+    incr round_fixes
   }
-  incr clock_fixes
+  if {$round_fixes == 0} {
+    break
+  }
 }
 puts "ECO clock: $clock_fixes clock nets over [format %.1f $clock_slew_mark] ps mended"
 # The bus inputs, kept out of the repairs on estimated wires (post_cts.tcl),

@@ -1,24 +1,3 @@
-# CLOCK GATE DRIVE
-# Synthesis gives every register clock gate an ICGx1, and the tree builder
-# hangs a BUFx16f behind each. At SS in release 1.3 such an ICGx1 output came
-# to 58.3 ps, the worst clock pin against the 60 ps limit, and an ICGx2 drove
-# every one of them under 47 ps on the same wires. The gates are upsized
-# ahead of the tree's last balancing, which then sees their delay.
-set upsized_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
-    continue
-  }
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
-      incr upsized_gates
-      break
-    }
-  }
-}
-puts "Clock gates: $upsized_gates ICGx1 that drive a tree buffer upsized to ICGx2"
-
 # SRAMS ON THE REGISTER TREE
 hang_sram_clock_pins
 if {[info exists ::env(SC_CLOCK_TREE_TCL)] && $::env(SC_CLOCK_TREE_TCL) ne ""} {
@@ -27,6 +6,11 @@ if {[info exists ::env(SC_CLOCK_TREE_TCL)] && $::env(SC_CLOCK_TREE_TCL) ne ""} {
 buffer_bare_clocks
 advance_entry_leaves $::env(SC_ENTRY_CLOCK_LEVELS)
 source $::env(SC_SCAN_RESTITCH_TCL)
+
+# GATED BRANCHES
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+trim_gated_branches
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean register arrival, which exists only now,
