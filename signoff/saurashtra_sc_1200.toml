@@ -91,7 +91,7 @@ reason = "the header bus's entry register is clocked ahead of the mean register 
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833,phase_ns=1.45"
 
 # FAULTY MONITOR COPIES
 [[fault]]
