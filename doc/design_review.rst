@@ -517,3 +517,186 @@ The bench change takes on these risks:
        check beside it
      - ``make bench-bad`` (``reg_ack`` one cycle late, with the exact
        comparison off)
+
+Release 2.0
+-----------
+
+Release 2.0 merges MONITOR into the RTL, lays the 1.0 GHz product out
+anew and adds the 1.2 GHz speed grade on the product's outline. Before the
+first RTL change, a reviewer with no part in the plan read the
+requirements, the release plan and the speed grade's first table of worst
+paths by unit at placement. Its findings (R1 to R15) and the points that
+the reading of release 1.6 left open (R16 to R23) are answered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The bench and the specification fix the cycle of every path that
+       fails at placement, so a speed change that moves a stage fails the
+       locked bench, and about 230 um2 is left for such changes on the
+       product's outline.
+     - high
+     - Only changes that keep every cycle: the initialization copy in the
+       register block (R2). The flow closes the rest.
+     - ``make rtl-checks`` (bench matrix, bad inputs); sign-off ``design``
+       and ``bench`` of both configurations
+   * - R2
+     - The worst queue-join path (-273.5 ps at placement, 18 levels) and
+       the worst stage A and R path start at one bank's initialization
+       flag and cross the die through the eight banks' AND and ``active``.
+     - high
+     - ``active`` comes from a copy of the initialization counter in the
+       register block, in the same cycle. Queue joins then read -153.8 ps
+       at placement, from ``u_regs.pending``.
+     - Placement tables before and after (speed grade run record);
+       sign-off ``design``, ``bench``, ``equiv``, ``rtl`` of both grades
+   * - R3
+     - The core reset synchronizer's two stages stood 100 um apart on
+       different clock leaves, which takes resolution time, and no MTBF
+       is stated for 1.2 GHz.
+     - high
+     - The layout places every synchronizer's later stage beside its
+       first (``flow/sync_pairs.tcl``). No MTBF figure is given: the kit
+       has no characterized resolution constant, and none was simulated.
+     - Synchronizer stage distances in the final DEFs (release record).
+       MTBF: open
+   * - R4
+     - CI never reads the speed grade's constraints, and its clk scan
+       budget of 333 ps is under 40% of 833 ps.
+     - high
+     - The budget is 334 ps, the design file names the grade's SDC, and CI
+       runs the grade's early sign-off on its synthesized netlist.
+     - ``make ci-early-1200`` (constrained, exceptions, sdc pass)
+   * - R5
+     - Statements in the specification, interface and integration notes
+       give the 1.0 ns figures only (meter access length, pipe budgets,
+       reset bound, scan budget, clock transition, rates per second, time
+       stamp wrap).
+     - high
+     - Both grades are given in each place.
+     - Specification (Profiles, Port timing, Event format); interface
+       note; integration notes (Speed grades)
+   * - R6
+     - The placement table gives no cause and no skew.
+     - medium
+     - Placement tables are read with ideal clocks, where skew is zero by
+       definition. The routed tables at SS give skew and the limit of each
+       worst path.
+     - ``make worst-paths`` of both grades (release record)
+   * - R7
+     - The speed grade's macros were placed from its own netlist's unit
+       shares, so the row or pitch could move.
+     - medium
+     - The speed grade reads the macro places from the product's floorplan
+       DEF.
+     - ``make check-floorplan GRADE=1200`` (die and rows equal to the
+       product's); floorplan logs
+   * - R8
+     - SRAM paths at SS rest on a typical-only view, and at 0.833 ns their
+       margin is within its error.
+     - medium
+     - The views stay typical-only with the SDC's 10% derate. Paths
+       through the macros are marked as estimates.
+     - Sign-off ``slack`` note; open
+   * - R9
+     - Coverage, mutants, faults and gate simulation had never run at
+       0.833 ns.
+     - medium
+     - The speed grade's configuration runs all of them.
+     - Sign-off ``coverage``, ``mutants``, ``faults``, ``gatesim`` of
+       ``signoff/saurashtra_sc_1200.toml``
+   * - R10
+     - Port budgets and port skew are tighter at 0.833 ns.
+     - medium
+     - No change to the budgets.
+     - Sign-off ``clocks`` and ``slack`` of the speed grade;
+       ``make bus-figures GRADE=1200``
+   * - R11
+     - Hold margins and the SLVT share were set on another layout.
+     - medium
+     - Margins kept; the SLVT share is audited on every netlist.
+     - ``make audit`` of both grades; sign-off ``slack`` at FF
+   * - R12
+     - Nothing holds the two grades' abstracts to one geometry, and their
+       timing views carry the same library names.
+     - medium
+     - The integration notes tell the chip to take every file from its
+       grade's package.
+     - Release record compares the two LEFs
+   * - R13
+     - ``make release`` could race on the product's floorplan stamp and
+       runs two layouts at once.
+     - medium
+     - The speed grade does not remake the product's floorplan inside
+       ``make release`` (``OUTLINE_BUILT``).
+     - ``make release`` from a clean checkout
+   * - R14
+     - The 0.833 ns bench points fall within 33 ps of one another modulo
+       T/5, and ``reset_port`` counts its port reset sweep in core cycles.
+     - low
+     - Left as they are; the bench is locked.
+     - Open (README weaknesses)
+   * - R15
+     - Power and drop at 1.2 GHz.
+     - low
+     - Measured for each grade.
+     - Sign-off ``power`` and ``ir`` of both grades
+   * - R16
+     - The register port window assumes the clock edges never meet, and a
+       synchronizer that resolves late is stated, not simulated.
+       ``reset_port`` counts its port reset delays in core cycles.
+     - low
+     - Left as they are; the bench is locked for this release.
+     - Open (README weaknesses)
+   * - R17
+     - Mutant 105 of the MONITOR configuration (a queue slot's clock
+       enable stuck at 1) survived in release 1.5's run and was proved
+       equivalent in release 1.6's, on the same RTL.
+     - low
+     - Sign-off runs each mutant's proof under a 20 s CPU limit. In
+       release 1.5's run both proof logs of mutant 105 are empty, so the
+       proof was cut off before it printed; in release 1.6's run the same
+       proof ended in 15.4 s and its strict form in 10.5 s. The verdict
+       rests on a proof that runs close to its limit.
+     - Proof logs of both runs (``mutants/proofs/proof105.log`` and
+       ``spread105.log``); this release's ``mutants`` record
+   * - R18
+     - Release 1.6's record found ``workload`` passing at 0.833 ns on
+       release 1.5's bench, against the report that it stopped.
+     - note
+     - Nothing to do.
+     - Release 1.6 record
+   * - R19
+     - ``tools/monitor.mk`` expanded ``$(MONITOR_DESIGN)`` before the
+       Makefile defined it.
+     - low
+     - The file leaves with the metal change.
+     - Removed
+   * - R20
+     - Release 1.5's ``equiv`` ran against release 1.4's synthesis with
+       twelve registers' cones grafted from the patched copy.
+     - medium
+     - Both grades are synthesized whole from the merged RTL, and
+       sign-off compares each layout with its own synthesis and the RTL.
+     - Sign-off ``equiv`` and ``rtl`` of both configurations
+   * - R21
+     - The patch routing of release 1.5 added 13 stock-rule markers
+       (M4.S.5, V5.M6.AUX.2).
+     - low
+     - The patch routing is gone. Both grades are routed whole.
+     - Sign-off ``drc`` of both configurations; the stock deck's markers
+       of the new layouts in the release record
+   * - R22
+     - The mutant draw placed no mutant in the MONITOR logic.
+     - low
+     - The draw is the sign-off command's own. The four faulty MONITOR
+       copies are now sign-off faults of both configurations.
+     - Sign-off ``faults``; ``make monitor-bad``; the mutants record
+       says whether the default draw reaches MONITOR

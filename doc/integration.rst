@@ -58,7 +58,7 @@ Both grades come from the same RTL, scripts and shift constraints, and
      - ``signoff/saurashtra_sc_1200.toml``
 
 The chip gets one abstract geometry for both. The outline is sized by the
-product's netlist at 52.03% starting utilization (core 231.12 by 113.4 um),
+product's netlist at 52.02% starting utilization (core 231.12 by 113.4 um),
 and the speed grade's floorplan reads the product's floorplan for the
 outline and the macro places. The two abstracts therefore have the same
 LEF size, pins, pin order and obstructions, and the GDS of each has one

@@ -759,7 +759,7 @@ the floorplan, and with the spare cells that placement adds (below):
 
 These are the figures of release 1.4's netlist. The release 2.0 product
 netlist, with MONITOR and the initialization copy, gives the same die and
-core at 52.03%. The speed grade is laid out from the same RTL on this
+core at 52.02%. The speed grade is laid out from the same RTL on this
 outline. Its floorplan reads the product's floorplan DEF for the die and
 the macro places, so its pins, their order and its macros stand where the
 product's do. For the speed grade the floorplan check asks for the
@@ -949,7 +949,15 @@ every bit needed hold buffers. Since release 1.4 the trunk's wire starts
 at a twin of the tree's root, beside it on the clock port's net, and a
 twin of the first-level buffer stands halfway from there to the trunk, so
 the stage keeps four buffers and the tree's root net no longer carries
-the wire to the west band. The nets from the ``hdr_in`` pins to the
+the wire to the west band. Release 1.4 found the branch's start by
+counting four buffers up from the leaves. Once the tree grew to eight
+levels that count started it one buffer below the root, some 14 ps later
+at FF, and 311 bits of the product and 543 of the speed grade took hold
+buffers. In release 2.0 the branch starts at the clock port, and its
+stage leads the mean arrival by about 57 ps at FF. No ``hdr_in`` bit then
+needs a hold buffer, with about 24 ps of hold slack at FF, and the input
+setup keeps 272.5 ps at SS in the product and 97.1 ps in the speed grade
+(clock tree development runs). The nets from the ``hdr_in`` pins to the
 entry flops are kept out of the hold repairs on estimated wires, which read
 these paths up to 23 ps apart from one step to the next, and are opened to
 the ECO, which repairs them on extracted wires if they need it. The
