@@ -525,8 +525,9 @@ Release 2.0 merges MONITOR into the RTL, lays the 1.0 GHz product out
 anew and adds the 1.2 GHz speed grade on the product's outline. Before the
 first RTL change, a reviewer with no part in the plan read the
 requirements, the release plan and the speed grade's first table of worst
-paths by unit at placement. Its findings (R1 to R15) and the points that
-the reading of release 1.6 left open (R16 to R23) are answered as follows.
+paths by unit at placement. Its findings (R1 to R15), the points that
+the reading of release 1.6 left open (R16 to R25) and a fault found in
+development (R26) are answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -700,3 +701,38 @@ the reading of release 1.6 left open (R16 to R23) are answered as follows.
        copies are now sign-off faults of both configurations.
      - Sign-off ``faults``; ``make monitor-bad``; the mutants record
        says whether the default draw reaches MONITOR
+   * - R23
+     - ``hdr_in`` took 573 hold buffers in release 1.4, and 311 (product)
+       and 543 (speed grade) on the merged RTL.
+     - medium
+     - The entry branch starts at the clock port, four buffers deep, so
+       that the entry stage leads the mean arrival by about 57 ps at FF
+       (specification, Header bus).
+     - ``make bus-figures`` and ``make cell-account`` of both grades
+       (hold buffers on the bus, at most 58)
+   * - R24
+     - The bank queues' capture clocks stood 50 to 66 ps early behind the
+       slot gates in release 1.4, which is a clock tree fault at 0.833 ns.
+     - high
+     - Gates are sized before the tree, and each gated branch is trimmed
+       to the ungated registers' mean arrival at SS.
+     - ``make gate-report`` and ``make worst-paths`` of both grades;
+       clock tree development runs
+   * - R25
+     - Global routing overflows in and below banks 3 and 4 before
+       detailed routing absorbs it.
+     - medium
+     - Cause named (pipelines of banks 3 and 4 pulled behind their
+       macros, M6 the only horizontal layer over them, M4 tracks taken
+       at the M5 strap columns). Five attempts, none at zero without
+       breaking another target; open.
+     - Speed grade development record (Global routing overflow);
+       global routing logs of both grades
+   * - R26
+     - The scan restitch after the tree moved a buffer on a functional
+       net to the chain's new last flop, and the first layout of the
+       merged RTL failed equivalence.
+     - high
+     - The restitch moves the output gate's own pin.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of both grades; the
+       project's equivalence on both final netlists
