@@ -605,7 +605,7 @@ cell-account:
 	  --final $(CELL_ACCOUNT_RESULTS)/6_final.v --def $(CELL_ACCOUNT_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_ACCOUNT_LEFS)) $(addprefix --liberty ,$(LIB_FF) $(MACRO_LIBS)) \
 	  --approved $(APPROVED_CELLS) $(CELL_ACCOUNT_STAGES) \
-	  --router "$(OPENROAD_EXE)" --threads $(THREADS) --spef $(CELL_ACCOUNT_RESULTS)/6_final.spef \
+	  --router "$(OPENROAD_EXE)" --threads $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4) --spef $(CELL_ACCOUNT_RESULTS)/6_final.spef \
 	  --sdc $(FUNC_SDC) --work $(CELL_ACCOUNT_DIR)/timing --detail $(CELL_ACCOUNT_DIR)/hold_buffers.tsv \
 	  > $(CELL_ACCOUNT_DIR)/tables.rst
 	@echo "tables in $(CELL_ACCOUNT_DIR)/tables.rst"

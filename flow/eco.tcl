@@ -102,15 +102,20 @@ remove_fillers
 global_route -start_incremental
 # A larger driver loads the net above it more, which then can pass the
 # mark in turn (clkbuf_5_7__f_clk/A read 56.9 ps after its own net was
-# mended), so the nets are read again until a round mends none.
+# mended), so the nets are read again until a round mends none. Each net
+# is mended once: the speed grade's release run split clknet_leaf_12_clk
+# three times on the same reading, which put three buffers in front of a
+# subtree and its port registers 60 ps behind the mean arrival.
 set clock_fixes 0
+set mended [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set round_fixes 0
   foreach entry [clock_net_slews $block] {
     lassign $entry net driver load_slews net_worst
-    if {$net_worst <= $clock_slew_mark} {
+    if {$net_worst <= $clock_slew_mark || [dict exists $mended [$net getName]]} {
       continue
     }
+    dict set mended [$net getName] 1
     set driver_inst [$driver getInst]
     set cells $::env(SC_CLOCK_CELLS)
     set index [lsearch -exact $cells [[$driver_inst getMaster] getName]]
