@@ -577,3 +577,32 @@ unit-paths:
 	  || { tail -n 5 $(UNIT_OUT).log; exit 1; }
 	tail -n 1 $(UNIT_OUT).log | grep -qx 'worst paths: PASS' || { tail -n 5 $(UNIT_OUT).log; exit 1; }
 	cat $(UNIT_OUT)
+
+# SECDED CHECK
+# The encoder and decoder alone: every single-bit error of zeros, ones,
+# walking ones and random words is corrected and flagged, and a spread of
+# double errors is flagged. It must fail on a decoder whose syndrome bit 1
+# is stuck at 1 in the correction compare (tests/cases/secded), a mutant
+# that the system bench's ecc test leaves alive.
+SECDED_DIR := $(POPPY_DIR)/secded
+SECDED_RTL := $(filter %/sc_pkg.sv %/sc_secded_encode.sv %/sc_secded_decode.sv,$(RTL_FILES))
+secded_bench = $(POPPY) sim --top secded_tb --seed 1 --threads 1 --timescale $(BENCH_TIMESCALE) $(1) tests/secded_tb.sv
+
+.PHONY: secded-check secded-check-bad
+secded-check:
+	mkdir -p $(SECDED_DIR)
+	$(call secded_bench,$(SECDED_RTL)) > $(SECDED_DIR)/secded.log 2>&1 || { tail -n 5 $(SECDED_DIR)/secded.log; exit 1; }
+	tail -n 2 $(SECDED_DIR)/secded.log
+	tail -n 1 $(SECDED_DIR)/secded.log | grep -qx 'BENCH PASS'
+
+secded-check-bad:
+	rm -rf $(SECDED_DIR)/syndrome_bit1_stuck
+	mkdir -p $(SECDED_DIR)/syndrome_bit1_stuck
+	cp -r rtl $(SECDED_DIR)/syndrome_bit1_stuck/rtl
+	patch -s --batch -d $(SECDED_DIR)/syndrome_bit1_stuck -p1 < tests/cases/secded/syndrome_bit1_stuck.patch
+	$(call secded_bench,$(addprefix $(SECDED_DIR)/syndrome_bit1_stuck/,$(SECDED_RTL))) \
+	    > $(SECDED_DIR)/syndrome_bit1_stuck.log 2>&1 && status=0 || status=$$?; \
+	    grep -m 2 '^ERROR' $(SECDED_DIR)/syndrome_bit1_stuck.log || true; \
+	    tail -n 2 $(SECDED_DIR)/syndrome_bit1_stuck.log; \
+	    tail -n 1 $(SECDED_DIR)/syndrome_bit1_stuck.log | grep -qx 'BENCH FAIL' \
+	    && echo "bad input syndrome_bit1_stuck: failed as it must"
