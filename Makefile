@@ -516,7 +516,7 @@ signoff: $(ECO_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/
 # RTL CHECKS
 # The checks of the RTL and bench that no grade's layout changes: the
 # four-state reset check on the RTL, the combining stage against its
-# reference queue, the bench at every clock point of the matrix, the bad
+# reference queue, the SECDED encoder and decoder alone, the bench at every clock point of the matrix, the bad
 # bench inputs and the faulty MONITOR copies, and the mutant and register
 # polarity proofs. Each runs even when an earlier one failed.
 .PHONY: rtl-checks
@@ -524,6 +524,7 @@ rtl-checks:
 	status=0; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory combine-check combine-check-bad || status=1; \
+	$(MAKE) --no-print-directory secded-check secded-check-bad || status=1; \
 	$(MAKE) --no-print-directory bench-matrix BENCH_JOBS=$(BENCH_RELEASE_JOBS) || status=1; \
 	$(MAKE) --no-print-directory bench-bad monitor-bad || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
@@ -631,7 +632,8 @@ CI_CORES ?= 8
 CI_OUT = $(BUILD)/signoff/ci
 
 .PHONY: ci ci-function ci-equivalence ci-audit ci-self-tests
-ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad ci-bench ci-flow ci-audit \
+ci: ci-self-tests ci-function sim-bench reset-check combine-check combine-check-bad secded-check secded-check-bad \
+  ci-bench ci-flow ci-audit \
   ci-equivalence early ci-early-1200
 
 # The speed grade's design file, whose runs start at three phases of 0.833 ns
