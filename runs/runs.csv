@@ -37,3 +37,8 @@ release-1.6-trial,make signoff from a clean checkout (bench stimulus differed fr
 release-1.6-second,make signoff from a clean checkout (bench 38.5 s of simulator time; stopped in make signoff-monitor),0.040,0.000,0.011,409 (total congestion),0,14567,546661a,2026-12-25,2026-12-25-release-1.6.rst
 release-1.6,make signoff and make signoff-monitor from one clean checkout,0.040,0.000,0.011,409 (total congestion) / 0 (patch nets),0,14567,732cc52,2026-12-25,2026-12-25-release-1.6.rst
 ci-1.6,.ci/run from a clean clone with an empty HOME (ci: 10 passed),,,,,,,7925456,2026-12-25,2026-12-25-release-1.6.rst
+merged-first,make eco and sign-off of the first product layout of the merged RTL (equiv and rtl failed: scan restitch),,,,,,,7b6c402,2026-12-26,2026-12-26-speed-grade.rst
+dev-2.0,make release in a development build (product PASS; speed grade power and ir named no run),,,,,,,551acb1,2026-12-26,2026-12-26-speed-grade.rst
+release-2.0-trial,make release from a clean checkout (stopped: disk full),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
+release-2.0-first,make release from a clean checkout (product PASS; speed grade clocks failed on port skew 60.1 ps),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
+ci-2.0,.ci/run from a clean clone with an empty HOME (ci: 12 passed),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst

@@ -7,11 +7,57 @@ four descriptors per cycle from the four ingress pipes with a forward or
 suppress bit four cycles later. It also carries the 576-bit header-metadata
 bus from the parsers to the packet buffer in exactly two cycles. The block,
 `saurashtra_sc`, is built flat on ASAP7 with a reduced, yield-approved cell
-list at 1.0 GHz, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM.
+list, with eight 128x64 meter-bank SRAMs and one 64x64 event SRAM, in two
+grades from one RTL: the product with the core clock at 1.0 GHz and a speed
+grade at 1.2 GHz, both with the register port at 250 MHz, on one outline
+with the same pins and macro places.
 
-![Final layout of release 1.5, which release 1.6 keeps: the metal-only change on release 1.4's layout, bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout_monitor.png)
+![Final layout of the release 2.0 product at 1.0 GHz, bank row across the middle, event SRAM in the centre column, clock tree wires drawn](doc/layout.png)
 
-**Release 1.6 is commit `732cc52`.** It changes the testbench and the
+![Final layout of the release 2.0 speed grade at 1.2 GHz on the same outline](doc/layout_1200.png)
+
+**Release 2.0 is commit `8054a1b`.** It merges MONITOR into the RTL,
+lays the 1.0 GHz product out anew from that RTL and adds the 1.2 GHz speed
+grade on the product's outline, pins and macro places, with the locked
+bench and model of release 1.6 and the speed grade's locked limits. One
+clean checkout of that commit ran `make release SIGNOFF_ARGS=--record
+RELEASE_CORES=7`, which built both grades side by side and signed both
+off: SIGNOFF PASS for the product (`signoff/saurashtra_sc.toml`, 29 checks passed) and SIGNOFF PASS for the speed grade (`signoff/saurashtra_sc_1200.toml`, 29 checks passed), both with empty pending lists. The run took @@RUNTIME@@ and is recorded in
+`runs/2026-12-26-release-2.0.rst` (`release-2.0` in `runs/runs.csv`); the
+development is in `runs/2026-12-26-speed-grade.rst`. A fresh clone of
+`c4555ef`, which differs from the release commit only in the ECO's clock
+slew repair, the cell account's thread count and documents, passed
+`.ci/run` with an empty `HOME` in 32 minutes (`ci: 12 passed`). The
+commits after the release commit change only documents and run records.
+
+### Releases
+
+Each release was signed off by one run from a clean checkout of its commit.
+The sign-off command's `lock` check compares the project's bench, model and
+limits with the lock of the day, and each release was signed against its
+own commit's files, whose hashes follow (SHA-256, first 12 digits; full
+hashes in the release 2.0 record). Today's lock holds release 1.6's bench
+and model with the monitor bench patch applied and the speed grade's
+limits, so a checkout of an earlier commit passes `lock` only against a
+lock that holds that commit's own files.
+
+| Release | Commit | Rebuild and sign-off from a checkout of the commit | Configuration | Bench, model, limits |
+|---|---|---|---|---|
+| 1.0 | `cf0ebb2` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8` | `signoff/saurashtra_sc.toml` | `f75154a1495c`, `73cc2d5fdc06`, `106aca43ecf3` |
+| 1.1 | `ffc7276` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8` | `signoff/saurashtra_sc.toml` | `f75154a1495c`, `73cc2d5fdc06`, `106aca43ecf3` |
+| 1.2 | `5a1d0df` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8` | `signoff/saurashtra_sc.toml` | `bc3a85a65efd`, `73cc2d5fdc06`, `106aca43ecf3` |
+| 1.3 | `4a12cfd` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8` | `signoff/saurashtra_sc.toml` | `bc3a85a65efd`, `73cc2d5fdc06`, `106aca43ecf3` |
+| 1.4 | `46a0bff` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8` | `signoff/saurashtra_sc.toml` | `bc3a85a65efd`, `73cc2d5fdc06`, `106aca43ecf3` |
+| 1.5 | `70f9e69` | `make signoff-monitor SIGNOFF_ARGS=--record SIGNOFF_CORES=8` | `signoff/saurashtra_sc_monitor.toml` (bench and model patched by that commit's `eco/monitor_bench.patch`) | `d2527367e413`, `6919f6211a94`, `106aca43ecf3` |
+| 1.6 | `732cc52` | `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`, then `make signoff-monitor` with the same arguments in the same checkout | `signoff/saurashtra_sc.toml`; `signoff/saurashtra_sc_monitor.toml` | `118f0c48e4ad`, `73cc2d5fdc06`, `106aca43ecf3`; patched `65ffc98a11c3`, `6919f6211a94` |
+
+### Earlier releases
+
+The paragraphs below describe each release as it was signed off. The metal
+change of releases 1.5 and 1.6 (`eco/`, `make signoff-monitor`) left the
+repository with release 2.0, and their commits still hold it.
+
+**Release 1.6 was commit `732cc52`.** It changes the testbench and the
 model only, so that they judge the block at any core period from 0.8 to
 1.25 ns with `reg_clk` at 4.0 ns, from any start phase between the clocks
 and with `reg_clk` drifting: the register port is checked by transaction
@@ -88,7 +134,39 @@ from `doc/integration.rst`.
 
 ## Targets and results
 
-Every figure in this table comes from the release 1.4 run; release 1.5's
+Every figure in this table comes from the release 2.0 run (`release-2.0`,
+commit `8054a1b`), product and speed grade side by side; the release
+record has the full before-and-after table against release 1.6. Timing
+rests on the typical-only SRAM views and is an estimate for paths through
+the macros.
+
+| Target | Specification | Product, 1.0 GHz | Speed grade, 1.2 GHz | Status |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, pending list empty | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | met |
+| Setup, func | 30 ps uncertainty, 5% OCV | SS +52.1 ps (TT +282.4, FF +367.8) | SS +33.9 ps (TT +159.9, FF +192.8) | met |
+| Hold, func | 8 ps uncertainty | FF +11.9 ps (TT +19.9, SS +34.4) | FF +9.2 ps (TT +18.3, SS +35.0) | met |
+| Shift mode | 100 MHz, 40% port budgets | setup +5.61 ns, hold +11.9 ps | setup +5.64 ns, hold +9.2 ps | met |
+| Throughput, latency, refill | 4 per cycle, 4 cycles, 1,024 cycles | 4.0, 4, 1,024 | 4.0, 4, 1,024 | met |
+| Outline | one die for both, at most 28,227 um2 | 235.44 x 117.72 um (27,716.0 um2) | the same die, rows and macro places | met |
+| Starting utilization | 52% (product), at most 56% (speed grade) | 52.02% | 53.31% | met |
+| Clock pins at SS | at least 5 ps under 60 ps | 53.7 ps worst (TT 38.5 ps) | 53.7 ps worst | met |
+| Port skew | sign-off's bar (50 and 41.7 ps) | 15.1 ps | 23.1 ps | met |
+| SLVT share | at most 35% of instances | 7.6% | 11.4% | met |
+| IR drop | 3% per rail | 1.87% | 1.53% | met |
+| Power at SS on the workload | reported | 59.36 mW (logic 19.17 mW), 14.84 pJ per descriptor | 76.26 mW (logic 24.63 mW), 15.88 pJ per descriptor | reported |
+| `hdr_in` hold buffers | at most 58 | 0 (hold +18.0 ps at FF, setup +276.5 ps at SS) | 0 (hold +24.6 ps at FF, setup +96.1 ps at SS) | met |
+| Global routing overflow | none before detailed routing | 306 tracks | 286 tracks | missed |
+| Cell audit | approved cells on every netlist | pass, seven netlists | pass, seven netlists | met |
+| Coverage | release 1.6's 100% and 98.1% | 100%, 98.1% | 100%, 98.1% | met |
+| Mutants | sign-off's bars | 90.0% all, 85.0% control | 90.0% all, 85.0% control | met |
+| Spare cells | 60 clusters, check passing | 60, 19.66 um coverage | 60, 19.69 um coverage | met |
+| Cells and area | about 53,000 cells planned; the size check allows 79,500 | 66,643 synthesized, 75,171 placed, 12,010.0 um2 | 70,341 synthesized, 81,756 placed, 12,447.2 um2 | within the check |
+| Gate simulation, equivalence | bench on every netlist; layout equal to RTL | pass | pass | met |
+
+
+### Targets of earlier releases
+
+Every figure in the next table comes from the release 1.4 run; release 1.5's
 sign-off figures are the same within 0.1 ps, 0.01 mW and 0.01 points,
 release 1.6's equal release 1.4's and 1.5's (the layouts are the same
 files), and each release's own targets follow below. Timing rests on the typical-only SRAM views
@@ -186,12 +264,13 @@ the change), each figure from `release-1.6` unless named otherwise:
 
 ## Hand-off package
 
-`make signoff` writes it to `build/handoff/`, all from the database after
-the ECO, and `doc/integration.rst` describes each file and its checks.
-`make signoff-monitor` writes release 1.4's package there and release
-1.5's, the same files from the changed layout, to `build/handoff_monitor/`,
-whose manifest marks each file as the same as release 1.4's or differing
-from it:
+`make signoff` writes each grade's package, all from the database after
+the ECO: the product's to `build/handoff/` and the speed grade's to
+`build/grade_1200/handoff/`. Both have the same abstract geometry, since
+the layouts share outline, pins and macro places, and each has its own
+timing views, constraints and manifest. The views of both grades carry the
+same library names, so a chip takes every file from the package of the
+grade it builds. `doc/integration.rst` describes each file and its checks:
 
 * `saurashtra_sc.gds` and `saurashtra_sc_macros.txt`, the note on the
   SRAM macros, which the GDS holds as empty cells;
@@ -213,6 +292,36 @@ from it:
   SHA-256 of each file.
 
 ## What is closed and what is open
+
+Closed in release 2.0 (`runs/2026-12-26-speed-grade.rst`,
+`runs/2026-12-26-release-2.0.rst`):
+
+* MONITOR is part of the RTL; `eco/`, the metal change's flow scripts,
+  targets and configuration are gone, and release 1.4's hash list is in
+  `runs/`. The four faulty MONITOR copies fail their runs in
+  `make monitor-bad` and as sign-off faults of both configurations.
+* The speed grade: `signoff/saurashtra_sc_1200.toml` with the locked
+  limits, `design_1200.json` (twelve runs at 0.833 ns from three start
+  phases), `constraints/saurashtra_sc_1200_func.sdc`, and `make
+  GRADE=1200`, whose floorplan takes the product's die, rows and macro
+  places from the product's floorplan DEF. Both grades' abstracts are the
+  same file, byte for byte.
+* `make release` builds both grades from one checkout and signs both off,
+  then runs the RTL checks once.
+* The first table of worst paths by unit at placement for both grades
+  (`make unit-paths`), a fresh review of the plan (R1 to R15 in the design
+  review), and one RTL change for speed that keeps every cycle: the
+  register block's copy of the initialization counter.
+* The scan restitch after the tree no longer moves a buffer on a
+  functional net, which had broken equivalence on the merged RTL.
+* Synchronizer stages stand side by side.
+* Gated capture clocks: gates sized before the tree and each gated branch
+  trimmed to the ungated mean at SS (within 1 ps on the mean).
+* `hdr_in` takes no hold buffer in either grade: the entry branch starts
+  at the clock port.
+* The spare coverage guard measures on the spare check's own grid.
+
+### Earlier releases
 
 The RTL was frozen as of commit `084aaf6`. One change followed, for a
 reason from the second pass's exception audit: the register block copies
@@ -351,7 +460,22 @@ Closed in release 1.6 (`runs/2026-12-25-bench-clock-ratios.rst`,
   polarity proofs, the cell and power accounts and the gate report, on the
   change's own results.
 
-Open: nothing in `signoff/pending`.
+Open:
+
+* `signoff/pending` is empty for both configurations.
+* Global routing still overflows before detailed routing absorbs it:
+  306 and 286 tracks at the end of global routing in the product and the speed grade
+  of the release run. The cause is named and five attempts are recorded
+  (speed grade development record, Global routing overflow); none reached
+  zero without breaking another target, so the target is missed.
+* The speed grade's timing at placement is not within 5% of 0.833 ns. One
+  RTL change kept every cycle (the initialization copy: queue joins from
+  -273.5 to -153.8 ps at placement), and the remaining classes (register
+  block, event queue, sweeper, bank stages) would need a change of cycle
+  that the locked bench forbids or more area than the outline leaves
+  (design review, R1). The flow closes the rest with 11.4% SLVT cells.
+* No MTBF is stated for the synchronizers at 1.2 GHz: the kit has no
+  characterized resolution constant, and none was simulated (R3).
 
 Known weaknesses, none of which fails a check:
 
@@ -359,92 +483,46 @@ Known weaknesses, none of which fails a check:
   them 5 ps apart, and no run models a synchronizer that resolves a cycle
   late, so the window's extra cycle for it is stated, not simulated.
 * A `reg_ack` that comes a cycle late passes the window while transfers
-  follow each other, since it also moves the edge from which the next take
-  is counted; a transfer from an idle port catches it, and the cycle-exact
-  comparison catches it on every transfer.
+  follow each other; a transfer from an idle port catches it, and the
+  cycle-exact comparison catches it on every transfer.
 * The port reset sweeps of `reset_port` count their delays in core
-  cycles, so at 1.25 ns they cover fewer `reg_clk` cycles of a transfer;
-  each outcome is still required.
-* `make monitor-bench` and `make monitor-bench-bad` run at 1.0 ns; the
-  patched bench's other clock points run in `make bench-matrix`.
-
-* Release 1.5's `equiv` compares the layout with release 1.4's synthesis
-  into which the input cones of the 12 registers that the RTL patch changes
-  were grafted from the patched copy's whole synthesis
-  (`scripts/graft_netlist.py`), not with that whole synthesis. Against the
-  whole synthesis, sign-off left 19 SRAM inputs undecided at two
-  time-outs: the SECDED check bits of five banks, which that synthesis
-  builds as parity trees of another grouping (monitor change record). The
-  whole synthesis is still built and audited, and `rtl` proves the layout
-  against the patched RTL but for the same kind of SECDED points that rest
-  on random runs in release 1.4.
-* The patched bench changes three expected values of the locked bench's
-  registers run: it writes all ones to CONTROL, and the read-back now
-  carries MONITOR in [5:2] (0x3C, 0x3E and 0x3D for 0, 2 and 1). Every other
-  existing check is unchanged.
-* The mutant draw on the patched copy placed no mutant in the MONITOR
-  logic; the faulty copies of `make monitor-bench-bad` stand in for it.
-* MONITOR[2]'s flop is the slowest pin of leaf 0 of the configuration
-  gate, 52.7 ps at SS in the flow's extraction, inside the 55 ps mark
-  with 2.3 ps to spare.
-* The change adds 13 markers to two DRC rules that the sign-off command
-  does not judge (M4.S.5 and V5.M6.AUX.2, 43,912 markers in all).
-
+  cycles, so at 0.833 ns they cover 32.5 and 36.7 ns, and the last
+  `reg_clk` cycle of some meter transfers may go untested. The three start
+  phases of the speed grade's runs fall within 33 ps of one another modulo
+  a fifth of the period (R14).
+* The speed grade's timing views carry the same library names as the
+  product's; only the package they come in tells them apart.
+* The register block's initialization copy rests on every bank counting
+  its clear with the same counter from the same reset; STATUS still reads
+  the AND of the eight banks' flags.
+* The SRAM timing views are typical only, and their power is what Liberty
+  and the specification state, so paths through the macros, power and drop
+  are estimates. At 0.833 ns the margin of the SRAM paths is within the
+  view's likely error at SS (R8).
 * The standard-cell area target of release 1.3 (11,700 um2) was missed
-  there after four attempts (12,296, 12,192, 11,970 and 11,976 um2,
-  recovery record); the 14,519 scan flops take 5,293 um2, 44% of the cell
-  area, and layout adds the clock tree, the hold and port buffers and the
-  repairs' sizing to some 5,750 um2 of synthesized logic and clock gates.
-* The slot clock gates are checked by simulation, not proved: the locked
-  system bench and `make combine-check` with joins.
-* The spare cells' coverage of the rows is 19.7 um against 20 um: the band
-  rows beside banks 0 and 7 stand 19.5 um from the nearest point where a
-  cluster may go, so the margin cannot grow with more clusters.
-* The ECO mends each clock net once on one extraction; a net that it
-  upsized is not read again.
-* `hdr_in` takes 573 hold buffers again (none in release 1.3): the entry
-  stage comes 82 ps ahead of the other flops at SS, 25 ps less than in
-  release 1.3, and the ECO buffered the short bits on extracted wires
-  (release 1.4 record). Port and crossing slacks stay positive.
-* The pipe and scan inputs keep their hold buffers:
-  their minimum input delay is 0 from the mean arrival in the
-  specification, and neither the capture clock nor the placement nor the
-  stitch order is behind them (layout growth record).
-* Four branches stay uncovered (98.1% of branches, 98.6% in release 1.2).
-  Two are the 63-packet overflow arm of the bank queues (`sc_combine.sv`),
-  which 8-deep queues cannot reach, since an entry waits about 9 cycles at
-  most. The third is the saturation of a 32-bit register counter
-  (`sc_regs.sv`), which no bench run reaches. The fourth, new in release
-  1.3, is the hold arm of a suppression flag (`sc_decide.sv`), which the
-  slice's clock gate makes unreachable, since it opens only on reset or a
-  write.
-* Mutants that survive: the default draw on the release 1.3 RTL, which
-  release 1.4 keeps, leaves five survivors. Four are of kinds argued
-  before (two latest-entry flag faults that only an overflow can use, the
-  register bridge's start term, the queue overflow arm). The fifth, a
-  constant of the slot enable, drops the fourth of four fresh arrivals in
-  one cycle; `make combine-check-bad` shows the combining stage's check
-  failing on it. A patch of the same constant
-  (`tests/cases/combine_queue/arrivals_constant.patch`) fails the locked
-  system bench's `storm` and `reset_core` runs in the project's four-state
-  simulator; why the sign-off command's mutant run passed its mutant was
-  not traced. Over five draws on the release 1.1 RTL, every
-  survivor that legal stimulus can reach is caught by a bench check, three
-  are proved unobservable by `make mutant-proofs` and twelve are argued
-  (`runs/2026-12-24-mutant-survivors.rst`, `doc/design_review.rst`). The
-  arguments are not proofs.
-* The RTL check of the final netlist is not a full proof: 401 of 45,531 compare points (the first of them SRAM write-data pins) rest on random runs of 20,000 cycles.
-  The project's equivalence run pairs registers freely and holds `scan_en`
-  at 0.
+  there after four attempts; the scan flops take some 44% of the cell area.
+* The slot clock gates are checked by simulation, not proved.
+* The spare cells' coverage of the rows is 19.66 um (product) and 19.69 um (speed grade) against 20 um: the
+  band rows beside banks 0 and 7 stand 19.5 um from the nearest point where
+  a cluster may go.
+* The pipe and scan inputs keep their hold buffers: their minimum input
+  delay is 0 from the mean arrival in the specification.
+* Four branches stay uncovered (98.1% of branches): the 63-packet
+  overflow arm of the bank queues (two), the saturation of a 32-bit
+  register counter, and the hold arm of a suppression flag behind its
+  clock gate.
+* Mutants that survive are listed in the release record; over five draws
+  on the release 1.1 RTL every survivor that legal stimulus can reach is
+  caught by a bench check, three are proved and twelve are argued
+  (`runs/2026-12-24-mutant-survivors.rst`). The arguments are not proofs.
+* The RTL check of each final netlist is not a full proof: some SRAM
+  write-data points rest on random runs (release record). The project's
+  equivalence run pairs registers freely and holds `scan_en` at 0.
 * The sign-off command does not judge the SDC's clock transition limit at
   SS; it reads propagated clock pins against the Liberty limit. The
   project's clock report is the check.
-* The SRAM timing views are typical only, and their power is what Liberty
-  and the specification state, so paths through the macros, power and drop
-  are estimates. The SRAM saving rests on the view's charge for each clock
-  edge.
-* DRC runs on 58 of the die's 288 windows, as the command draws them, and
-  does not judge 14 rules that stock blocks also break (43,899 markers in the release 1.4 run).
+* DRC runs on the windows that the command draws and does not judge the
+  stock rules that stock blocks also break (43,342 and 43,426 markers).
 
 ## Building and testing
 
@@ -452,47 +530,41 @@ The test command is
 
     make ci
 
-which runs the function checks of the sign-off command (lock, design,
-bench, coverage, mutants), the bench in the four-state simulator, the
-four-state reset check, the bank queue check and its bad inputs, the
-library, audit and spare check self-tests, release 1.5's patched bench on
-its patched RTL in both simulators and on four faulty copies, both benches
-at five clock points off the ratio of four with the bad bench inputs
-(`make bench-matrix-ci bench-bad`), the flow through
+which runs the function checks of the sign-off command for both grades
+(lock, design, bench, coverage and mutants for the product; lock, design
+and bench for the speed grade, whose twelve runs start at three phases of
+0.833 ns), the bench in the four-state simulator, the four-state reset
+check, the bank queue check and its bad inputs, the library, audit and
+spare check self-tests, the bench at five clock points off the ratio of
+four with the bad bench inputs and the four faulty MONITOR copies
+(`make bench-matrix-ci bench-bad monitor-bad`), the product's flow through
 global placement with its constraint, macro, supply, floorplan, scan and
-spare cell checks and their bad inputs, the equivalence of the placed netlist with the RTL, and the early
-sign-off run on the placed layout. `make signoff` rebuilds everything from a
-clean checkout to GDS, audits every netlist from synthesis through the ECO
-(cells and SLVT share), writes the hand-off package and runs the whole
-sign-off, then the package checks and the project's own checks: floorplan
-(with every header bus flop and port buffer held to its band),
-utilization and outline, scan shift through every chain of the final
-netlist, the four-state reset check on the RTL and the final netlist, and
-skew, insertion delay and the slew at every clock pin of the final database
-at SS, TT and FF in both modes, each also on its bad input, and reports the
-header bus's port and crossing slacks (`make bus-figures`), runs the
-mutant and polarity proofs (`make mutant-proofs polarity-proofs`), the
-bank queue check and its bad input (`make combine-check
-combine-check-bad`), the cell account (`make cell-account`), the register
-loads and power account (`make register-load power-account`) and the
-clock gate report (`make gate-report`), the spare cell check with its
-bad inputs (`make check-spares check-spares-bad`) and the worst-path
-tables (`make worst-paths`), and the base bench at ten clock points
-(`make bench-matrix`: 1.0 ns at three start phases and with drift,
+spare cell checks and their bad inputs, the equivalence of the placed
+netlist with the RTL, and the early sign-off runs of both grades (the
+product on its placed layout, the speed grade on its synthesized netlist).
+
+`make release` rebuilds both grades from a clean checkout and signs both
+off. It builds the product's floorplan first, whose outline and macro
+places the speed grade takes, then runs `make signoff` for each grade side
+by side (`RELEASE_CORES` cores each, logs in `build/release_1000.log` and
+`build/release_1200.log`), and then `make rtl-checks`. `make signoff`
+builds one grade to GDS, audits every netlist from synthesis through the
+ECO (cells and SLVT share), writes the hand-off package and runs the whole
+sign-off of the grade's configuration, then the package checks and the
+project's own checks of that layout: floorplan (the header bus bands, the
+utilization and the outline, and for the speed grade the product's die and
+rows with its own utilization at most 56%), spare cells, scan shift
+through every chain and the four-state reset check on the final netlist,
+skew, insertion delay and the slew at every clock pin at SS, TT and FF in
+both modes, each also on its bad input, and the reports of the run record
+(`make bus-figures cell-account register-load power-account gate-report
+worst-paths`). `make rtl-checks` runs the four-state reset check on the
+RTL, the bank queue check and its bad inputs, the bench at ten clock
+points (`make bench-matrix`: 1.0 ns at three start phases and with drift,
 0.833 ns at three phases, 1.25 ns at two, 0.9 ns with drift), the bad bench
-inputs (`make bench-bad`) and the checks counted per run against release
-1.5's bench (`make check-counts count-checks-bad`). It writes the
-package's manifest last and exits non-zero if any of them fails. `make signoff SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. `make signoff-monitor` builds release 1.4 the
-same way, compares it with `eco/release_1.4.sha256`, makes release 1.5's
-change, writes both packages and runs `signoff/saurashtra_sc_monitor.toml`
-with the change's checks (`doc/plan.rst`, Monitor change in metal, and
-`tools/README.rst`). It also runs the reports and proofs of `make signoff`
-on the change and writes them under `build/monitor/`: the bus figures and
-the power account from the change's sign-off folder, with register loads
-from the patched bench, the mutant and polarity proofs on the patched RTL,
-and the cell account and clock gate report of the changed layout, and
-the patched bench on its faulty copies and at the ten clock points. The
+inputs, the faulty MONITOR copies, and the mutant and polarity proofs.
+Every target takes `GRADE=1200` for the speed grade, which builds in
+`build/grade_1200`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The
 bench takes `+period_ns`, `+phase_ns` (the first rising `reg_clk` edge),
 `+drift_ppm` and `+port_exact=0`, which leaves the register port to the
 transaction check alone. The block is flat, so no timing across levels is
@@ -502,7 +574,8 @@ Needed on the machine: the sign-off command `signoff` (its verdict is the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
 and the synthesis, layout, simulation and equivalence tools listed with their
 versions in `tools/README.rst`. `build/` holds every generated file and is
-not committed.
+not committed. A release build of both grades with its sign-off copies
+takes some 30 GB of disk.
 
 ## Layout of the repository
 
@@ -511,12 +584,11 @@ not committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the two SRAM macros, and of the LVT clock gate for the project's netlist simulations |
 | `tb/` | reference model and testbench |
-| `eco/` | release 1.5's RTL and bench patches, its patch table with the script that writes it, and release 1.4's hash list |
 | `tests/` | own check benches and their good and bad inputs |
-| `constraints/` | SDC for the functional and shift modes |
+| `constraints/` | SDC for the functional mode of each grade and the shift mode |
 | `flow/` | layout configuration and hook scripts |
 | `scripts/` | library reduction, audit and layout checks |
 | `tools/` | tool-specific scripts, make include and versions |
-| `signoff/` | sign-off configurations (release 1.4's base and release 1.5's change), locked limits, pending items |
+| `signoff/` | sign-off configurations of the product and the speed grade, locked limits of both, pending items |
 | `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and release 1.4's hash list |
