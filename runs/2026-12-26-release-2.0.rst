@@ -56,6 +56,24 @@ mended once. In the product's run the same repair upsized two drivers in
 its first round and did nothing after, so the product's ECO is unchanged
 by the fix.
 
+The run
+-------
+
+``make release SIGNOFF_ARGS=--record RELEASE_CORES=7`` in a clean clone of
+``8054a1b`` ran from 04:00 to 05:17 (77 minutes) and exited 0: both
+grades' ``make signoff`` ended with status 0, and ``make rtl-checks``
+passed. Every project and package check that those targets run passed,
+and each one that has a bad input failed on it as it must: the package
+checks (abstract, timing model, constraints), the floorplan check (bank 0
+reversed, a bus flop moved, release 1.3's outline, which for the speed
+grade fails on the die), the spare check, scan shift, the clock report
+(before the tree, and a weak clock buffer), the bank queue check, the bad
+bench inputs, the four faulty MONITOR copies, and the mutant and polarity
+proofs, each ending as listed. The bench matrix ran 120 runs at ten clock
+points with none failing (129 s on 5 jobs, 637 s of runs). The layout
+pictures were drawn afterwards from the run's final DEFs with
+``flow/picture.tcl``.
+
 Verdicts
 --------
 
@@ -341,6 +359,10 @@ The header bus (``make bus-figures``):
    * - ``hdr_out`` setup at SS, hold at FF (worst)
      - +273.7, +48.5 ps
      - +149.9, +40.6 ps
+
+Hold buffers by the step that placed them (``make cell-account``): the
+product 914 after the tree, 495 after global routing and 35 in the ECO
+(1,444), the speed grade 918, 412 and 65 (1,395). None is on ``hdr_in``.
 
 Outline and utilization
 -----------------------

@@ -42,3 +42,4 @@ dev-2.0,make release in a development build (product PASS; speed grade power and
 release-2.0-trial,make release from a clean checkout (stopped: disk full),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
 release-2.0-first,make release from a clean checkout (product PASS; speed grade clocks failed on port skew 60.1 ps),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
 ci-2.0,.ci/run from a clean clone with an empty HOME (ci: 12 passed),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
+release-2.0,make release from a clean checkout (both grades SIGNOFF PASS),0.052 / 0.034,0.000,0.012 / 0.009,306 / 286 (global route),0,12010.0 / 12447.2,8054a1b,2026-12-26,2026-12-26-release-2.0.rst

@@ -22,13 +22,17 @@ grade on the product's outline, pins and macro places, with the locked
 bench and model of release 1.6 and the speed grade's locked limits. One
 clean checkout of that commit ran `make release SIGNOFF_ARGS=--record
 RELEASE_CORES=7`, which built both grades side by side and signed both
-off: SIGNOFF PASS for the product (`signoff/saurashtra_sc.toml`, 29 checks passed) and SIGNOFF PASS for the speed grade (`signoff/saurashtra_sc_1200.toml`, 29 checks passed), both with empty pending lists. The run took @@RUNTIME@@ and is recorded in
+off: SIGNOFF PASS for the product (`signoff/saurashtra_sc.toml`, 29 checks passed) and SIGNOFF PASS for the speed grade (`signoff/saurashtra_sc_1200.toml`, 29 checks passed), both with empty pending lists. The run took 77 minutes and is recorded in
 `runs/2026-12-26-release-2.0.rst` (`release-2.0` in `runs/runs.csv`); the
 development is in `runs/2026-12-26-speed-grade.rst`. A fresh clone of
 `c4555ef`, which differs from the release commit only in the ECO's clock
 slew repair, the cell account's thread count and documents, passed
 `.ci/run` with an empty `HOME` in 32 minutes (`ci: 12 passed`). The
-commits after the release commit change only documents and run records.
+commits after the release commit add a check bench of the SECDED encoder
+and decoder for the one new mutant survivor (`make secded-check
+secded-check-bad`, in CI and `make rtl-checks`, run on its own and not in
+the release run), the layout pictures drawn from the release run, run
+records and documents.
 
 ### Releases
 
