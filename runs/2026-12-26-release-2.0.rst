@@ -403,6 +403,25 @@ fault with 3,224 failures (``make secded-check-bad``, commit ``062ff7f``);
 the release run did not include it. Coverage is 100% of lines and 98.1% of
 branches in both configurations, release 1.6's figures.
 
+What failed or went unchecked
+-----------------------------
+
+* Global routing overflow is not zero in either grade (306 and 286
+  tracks); the target is missed after five attempts.
+* Placed timing of the speed grade is not within 5% of 0.833 ns before
+  the flow's repairs: one RTL change kept every cycle, and the flow closed
+  the rest with 11.4% SLVT cells.
+* No MTBF is given for the synchronizers at 1.2 GHz.
+* The SECDED check bench came after this run and is not part of it; it was
+  run on its own on commit ``062ff7f`` (pass, and fail on its bad input).
+* The two grades' abstracts were compared with ``cmp`` on the run's
+  folders, not by a make target.
+* The layout pictures were drawn from the run's DEFs by ``flow/picture.tcl``
+  outside make, since make's dry run showed the stamps being read again.
+* In ``release-2.0-first`` the speed grade's project checks after the
+  sign-off run were not completed; that run stands only for its product
+  verdict and the port skew that it found.
+
 Releases 1.0 to 1.6
 -------------------
 
