@@ -2,8 +2,8 @@ Cell account of release 1.1
 ===========================
 
 Release 1.1 has 72,130 standard cells after synthesis and 84,596 placed
-standard cells after the ECO. We counted where they go: by unit and
-class in both netlists, the inverters that follow the QN-only flops and
+standard cells after the ECO. This record counts where they go: by unit
+and class in both netlists, the inverters that follow the QN-only flops and
 what synthesis could do without them, and the hold buffers with the hold
 slack their paths would have without them.
 Nothing was rebuilt or changed. Every figure below comes from the build
@@ -18,13 +18,13 @@ After ``make signoff`` in a checkout::
 
    make cell-account
 
-The target came after release 1.1, so we ran it on the release 1.1 build
+The target came after release 1.1, so it ran on the release 1.1 build
 with this commit's ``Makefile`` and script. It runs ``scripts/cell_account.py`` on the build's synthesized
 netlist, the base flow's netlists after the clock tree step and the final
 report, and the ECO's netlist, DEF and SPEF, with the FF Liberty of the
 reduced library, and writes the tables to
 ``build/flow/cell_account/tables.rst``. It takes about a minute, most of
-it reading the netlists. We repeated the timing part with the SS Liberty
+it reading the netlists. The timing part was repeated with the SS Liberty
 and ``--corner SS`` as a cross-check of the hold figures.
 
 Units
@@ -51,7 +51,7 @@ Cells and area by unit
 Areas are the LEF ``SIZE``. It equals the Liberty ``area`` for every
 standard cell used. The SRAMs differ (LEF 280.9 and 234.1 um2, Liberty
 275.2 and 229.3 um2), which is why synthesis reports 12,678 um2 with
-macros against our 12,728.6 um2.
+macros against the 12,728.6 um2 counted here.
 
 Synthesized netlist:
 
@@ -189,7 +189,7 @@ SRAM pin or a clock gate enable alone.
 What synthesis could absorb
 ---------------------------
 
-We checked each method against the reduced list. Every approved cell's
+Each method was checked against the reduced list. Every approved cell's
 Liberty function was turned into a truth table, and a swap counts only
 where an approved cell of the same inputs and Vt computes the needed
 function. Of the inverting complex gates the list has only AOI21, AOI22,
@@ -284,7 +284,7 @@ Hold buffers
 ------------
 
 The final netlist has 2,146 hold buffers (1,733 BUFx2, 412 BUFx4 and one
-BUFx3, all RVT). We dated them by name against the netlists of the base
+BUFx3, all RVT). They were dated by name against the netlists of the base
 flow after the clock tree step and after the final report:
 
 ============  ============
@@ -300,12 +300,12 @@ The release 1.1 run record gives 1,791 + 7 = 1,798. It leaves out the
 348 that the repair after global routing inserted (its log:
 ``Inserted 348 hold buffers``). None was removed later.
 
-We timed the final layout at FF with its DEF, its SPEF and the functional
+The final layout was timed at FF with its DEF, its SPEF and the functional
 SDC, with propagated clocks, ``::clock_tree_built`` set for the port
 budgets and ``SCAN_EN_FREE`` set as in the flow, so that shift paths are
 timed as the repair saw them. The design's worst hold slack is +15.3 ps
-(sign-off: +14.2 ps). For each hold buffer we took the worst hold path
-through its output and subtracted its stage: the arrival at the next pin
+(sign-off: +14.2 ps). For each hold buffer the worst hold path through
+its output was taken and its stage subtracted: the arrival at the next pin
 on that path less the arrival at the buffer's input, which is the cell
 delay plus its output wire. This is an estimate. It ignores the change of
 wire, load and slew at the driver once the buffer is gone. The class is
@@ -394,9 +394,9 @@ What was not measured
 * No cell was removed and no layout retimed. The hold figures are
   estimates that ignore the wire change, and the estimate for a chain
   assumes the worst path through its last buffer.
-* The absorption methods are counted on the synthesized netlist only. We
-  did not synthesize with them, check their timing or equivalence, or
-  count what the layout would add back.
+* The absorption methods are counted on the synthesized netlist only. No
+  synthesis ran with them, and their timing, their equivalence and what
+  the layout would add back were not checked or counted.
 * Hold was read at FF and SS only, in the functional constraints with
   ``scan_en`` free. The shift constraints and TT were not read.
 * The unit split is by connectivity (above), not by the RTL hierarchy.

@@ -24,8 +24,8 @@ draw   all, release 1.1       all, now               control, release 1.1    con
 The bars are 26 of 30 and 14 of 20. Each run took 10 to 24 minutes on
 two or three cores, five side by side.
 
-Draw 0 is the default. Twenty mutants survived in all. We read each one
-against the specification and the RTL and sorted it into one of three
+Draw 0 is the default. Twenty mutants survived in all. Each one was read
+against the specification and the RTL and sorted into one of three
 kinds:
 
 * reachable: stimulus that obeys the interface specification makes it

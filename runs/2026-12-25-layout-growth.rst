@@ -2,9 +2,9 @@ Layout growth and hold repair gap of release 1.2
 ================================================
 
 Release 1.2 has 72,130 standard cells after synthesis and 84,596 placed
-standard cells after the ECO. We dated every cell that layout adds to the
-flow step that added it and gave each one a reason. We also compared the
-flow's hold estimate with sign-off's hold at FF, and looked at the hold
+standard cells after the ECO. This record dates every cell that layout
+adds to the flow step that added it and gives each one a reason. It also
+compares the flow's hold estimate with sign-off's hold at FF, and looked at the hold
 chains behind the pipe and scan inputs. Nothing was rebuilt or changed.
 
 Every figure comes from the build of the release 1.2 sign-off run
@@ -60,7 +60,7 @@ net breaks without the repair. Two outcomes need a rule:
   as the setup repair, and 5,499 of its 7,147 cells sit on such nets.
 * A ``load_slew`` cell whose net stays within its limit was placed for the
   margin that repair keeps for routing, which the placement repair's log
-  gives for 12 nets. We count it as ``limit margin``.
+  gives for 12 nets. It is counted as ``limit margin``.
 
 Growth by step
 --------------
@@ -166,8 +166,8 @@ flow does after the tree. The worst hold is 19.9 ps at the clock tree step
 and 18.8 ps at the global route step (the flow logged 20.0 ps for both
 repairs) and 14.2 ps at sign-off, which equals sign-off's own 14.2 ps.
 
-We compared every endpoint that has a hold buffer in its fan-in on the
-final netlist or an estimate under 40 ps at either step: 19,203
+The comparison takes every endpoint that has a hold buffer in its fan-in
+on the final netlist or an estimate under 40 ps at either step: 19,203
 endpoints, 3,564 of them behind a hold buffer. The class is that of the
 worst hold path at sign-off. Sign-off minus the global route step estimate,
 in ps:
@@ -203,11 +203,11 @@ or more, and their tails come from paths that later steps resized.
 Hold chains from the input ports
 --------------------------------
 
-We took every endpoint whose worst hold path at sign-off starts at a
-``desc_*`` or ``scan_in`` port and passes two or more hold buffers: 163
+The study takes every endpoint whose worst hold path at sign-off starts
+at a ``desc_*`` or ``scan_in`` port and passes two or more hold buffers: 163
 endpoints on 458 buffers. The cell account counted 95 chains, so several
-endpoints share a chain. For each we read the capture flop's clock arrival
-from sign-off's FF facts against the mean over all ``clk`` registers
+endpoints share a chain. For each it reads the capture flop's clock
+arrival from sign-off's FF facts against the mean over all ``clk`` registers
 (144.6 ps), the path without its chain, the chain's own stage and the
 distance from the port to the flop. The script prints every endpoint. By
 port group (medians):
@@ -247,7 +247,7 @@ margin, and the repair fills the rest with two to five buffers.
 A fix before buffering:
 
 * Give ``desc_*`` a minimum input delay that reflects the parsers' launch
-  flop (its clock-to-output at FF and the wire to our pin). The chains
+  flop (its clock-to-output at FF and the wire to the block's pin). The chains
   above add 34 to 45 ps in the median by group. The interface note would carry it as a
   budget to the neighbour.
 * ``scan_in`` is timed at 1 GHz only because the functional SDC leaves
@@ -280,8 +280,8 @@ hold buffers behind ``desc_*``       184  a minimum input delay for the pipe por
 bus input hold buffers               480  a bus input margin of about 10 ps at the clock step
 =================================  =====  =====================================================
 
-The 4,844 placement cells that served setup alone are needed by setup as
-far as we can tell, since the clock step still found 264 setup endpoints
+The 4,844 placement cells that served setup alone appear to be needed by
+setup, since the clock step still found 264 setup endpoints
 failing by up to 38.6 ps before its own repair.
 
 Recommendations

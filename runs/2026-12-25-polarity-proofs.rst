@@ -97,7 +97,7 @@ default register policy. With registers free, the search for a relation
 between the registers used up its share of the 20 minutes twice, with no
 verdict. With registers paired it stopped at once, because synthesis had
 merged ``c_packet_addend[12]`` and the reference register had no partner.
-We repeated that synthesis on the case's patched RTL and it again gave 779
+That synthesis, repeated on the case's patched RTL, again gave 779
 of 780 registers (``/var/cache/h4/check_nokeep``). Keeping every register
 on the patched side gives all 780, and the paired proof then needs
 seconds.

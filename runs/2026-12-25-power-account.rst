@@ -2,8 +2,8 @@ Power account of release 1.2
 ============================
 
 Saurashtra-SC spends 99.55 mW on the workload at SS, and 75.73 mW of that
-is in the nine SRAM macros. We split the sign-off figure by class, unit,
-register group and SRAM, and set each register group's power beside how
+is in the nine SRAM macros. This record splits the sign-off figure by
+class, unit, register group and SRAM, and sets each register group's power beside how
 often the group changes value on the same workload. The goal is to show
 where clock gating or SRAM gating could recover power. Nothing was rebuilt
 or changed.
@@ -81,8 +81,8 @@ eight 128x64 macros and 2.0 mW for the 64x64 macro) to 26.000 mW. Together
 they make the report's ``power_mw`` of 99.546 mW, and the SRAM row is its
 ``macro_power_mw``. **Logic power, the total less the SRAMs, is 23.82 mW.**
 The report's own groups (clock 4.206, sequential 11.134, combinational
-8.478 mW) count leakage in each group, and its clock group is our clock
-network with its leakage.
+8.478 mW) count leakage in each group, and its clock group is the block's
+clock network with its leakage.
 
 Power by unit
 -------------

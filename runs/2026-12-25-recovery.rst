@@ -151,7 +151,7 @@ other ports and buffers                   11             9
 total                                  2,146         1,893
 ===============================  ===========  ============
 
-The paths from flops take 509 more buffers. We did not trace them one by
+The paths from flops take 509 more buffers. They were not traced one by
 one; the new gated branches, whose registers and their neighbours on free
 leaves now differ by a gate in the clock path, are the likely cause.
 

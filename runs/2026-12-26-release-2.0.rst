@@ -565,7 +565,7 @@ commit stores that bench or that model as ``tb/saurashtra_sc_tb.sv`` and
 which the lock now also holds. A rebuild of any release from its commit
 is therefore expected to fail sign-off's ``lock`` check against today's
 locked copies, and so to end in SIGNOFF FAIL whatever the other checks
-find. We have not run such a rebuild.
+find. No such rebuild has been run.
 
 Note that the patch of ``732cc52`` was made on the bench of ``1619a1e``,
 which ``732cc52`` then changed. Its four bench hunks apply three lines earlier than
