@@ -11,23 +11,18 @@ chip must provide around it and what it receives from the block. Port
 timing and the register map are in *Saurashtra-SC interface*, and
 cycle-level behaviour in *Saurashtra-SC specification*.
 
-Release 1.4 sizes the outline again for 52% starting utilization on its
-own netlist and adds spare cells. The die shrinks from 237.6 by 118.8 um
-to 235.44 by 117.72 um, so the abstract, the outline and every pin
-position change: the bus pins keep their order, layers and edges with a
-step of 0.143 um in place of 0.144 um, and the pipe groups, clock pins
-and register port keep their places relative to the edges' centres and
-quarters. A top floorplan that placed release 1.3's abstract must place
-this one again and route to the new pin positions.
+The die, the pins and their order, layers and edges are those of releases
+1.4 to 1.6, so a chip floorplan that placed one of their abstracts holds
+this one. The die of releases 1.0 to 1.3 was one grid step larger (237.6
+by 118.8 um) with every pin elsewhere: a floorplan made for it must place
+the block again and route to the new pins.
 
 MONITOR, CONTROL[5:2], has one bit for each pipe. While a pipe's bit is
 set, every valid descriptor of that pipe is forwarded, and everything else
 behaves as with the bit at 0 (*Saurashtra-SC interface*, Register map).
-Releases 1.5 and 1.6 added it as a metal-only change on release 1.4's base
-layers. Release 2.0 carries it in the RTL and lays both grades out anew,
-so the chip takes the whole GDS of its grade, every layer included. The
-die, the pins and their order are release 1.4's, so a top that placed
-release 1.4's abstract keeps its floorplan.
+It is in the RTL of both grades. Cell places and every layer differ from
+those of releases 1.4 to 1.6, so the chip takes the whole GDS of its
+grade.
 
 Speed grades
 ------------
@@ -67,10 +62,12 @@ other in the same place. Cell places, routing and every layout file below
 the abstract differ between the grades.
 
 Each grade has its own timing views, written at its own clock, and its own
-functional SDC. The shift SDC is the same file in both packages. The port
-budgets of Pins and budgets are the same picoseconds in both grades, so the
-block's share of each cycle is smaller in the speed grade. The functional
-constraints that follow the period are:
+functional SDC. Both packages' shift SDCs come from one source and give the
+same budgets, but each names its own layout's reference registers, so
+neither serves the other grade. The port budgets of Pins and budgets are
+the same picoseconds in both grades, so the block's share of each cycle is
+smaller in the speed grade. The functional constraints that follow the
+period are:
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +102,12 @@ the grade it builds, all from that grade's package, and never mix files of
 the two packages. Within a package, the ``clk`` period of the functional
 SDC and the sign-off report named in the manifest show the grade.
 
-Power and static drop differ by grade. The figures come from the release
-2.0 sign-off runs of each grade, power at SS on the workload and drop from
-ideal sources on the M9 straps. Cells marked "(release 2.0 run)" are to be
-filled from those runs.
+Power and static drop differ by grade. The figures come from the sign-off
+runs of each grade on release 2.0: power at SS on the workload, and static
+drop at SS from ideal sources on the block's M9 straps. Each rail's drop
+comes from the sign-off logs of ``release-2.0-rebuild``, a second build of
+the release commit whose recorded sign-off figures equal those of the
+release run (release 2.0 record, Rebuild).
 
 .. list-table::
    :header-rows: 1
@@ -120,17 +119,26 @@ filled from those runs.
      - 1.0 ns
      - 0.833 ns
    * - Total power at SS on the workload
-     - (release 2.0 run)
-     - (release 2.0 run)
+     - 59.36 mW
+     - 76.26 mW
    * - Logic power (total less the SRAM macros)
-     - (release 2.0 run)
-     - (release 2.0 run)
-   * - Energy per descriptor
-     - (release 2.0 run)
-     - (release 2.0 run)
-   * - Static IR drop at SS, VDD and VSS, of 0.63 V
-     - (release 2.0 run)
-     - (release 2.0 run)
+     - 19.17 mW
+     - 24.63 mW
+   * - SRAM macro power
+     - 40.19 mW
+     - 51.63 mW
+   * - Energy per descriptor, at four descriptors a cycle
+     - 14.84 pJ
+     - 15.88 pJ
+   * - Static IR drop at SS on VDD, of 0.63 V
+     - 1.56%
+     - 1.44%
+   * - Static IR drop at SS on VSS, of 0.63 V
+     - 1.87%
+     - 1.53%
+   * - Clock insertion delay at SS (sign-off's clock latency)
+     - 265.3 ps
+     - 273.7 ps
 
 Package
 -------
@@ -295,26 +303,53 @@ The top must follow two conventions when it reads the views.
      set_timing_derate -early -cell_delay 0.95 [get_cells u_saurashtra_sc]
      set_timing_derate -late -cell_delay 1.05 [get_cells u_saurashtra_sc]
 
-  Without it, clock-to-output reads 5% fast (``hdr_out[5]`` at SS reads
-  391.25 ps instead of 410.75 ps in release 1.0). A chip that applies the same derate to
-  all its cells already covers the instance. The check arcs must not be
-  derated again (no ``-cell_check`` on the instance).
+  Without it, clock-to-output reads 5% fast, some 20 ps on a 400 ps
+  clock-to-output. A chip that applies the same derate to all its cells
+  already covers the instance. The check arcs must not be derated again (no
+  ``-cell_check`` on the instance).
 * ``rst_n`` and ``reg_rst_n`` have setup arcs to ``clk`` and ``reg_clk``
-  that include the block's early clock latency to the reset synchronizer,
-  so the arcs are negative. A top-level ``set_max_delay
+  that include the block's early clock latency to the first flop of the
+  reset synchronizer, so the arcs are negative. A top-level ``set_max_delay
   -ignore_clock_latency`` removes the chip's latency but not this one, and
-  reads about 215 ps optimistic on ``rst_n`` at SS. When a chip register
-  on the same clock drives the reset, the top should constrain it without
+  so reads optimistic by that latency. When a chip register on the same
+  clock drives the reset, the top should constrain it without
   ``-ignore_clock_latency`` and with the chip's clock propagated to the
-  block's clock pin, so that the latency counts on both sides as it does
-  in the package check. Where the chip keeps ``-ignore_clock_latency``,
-  the bound (for ``rst_n`` 1000 ps in the product and 833 ps in the speed
-  grade, for ``reg_rst_n`` 4000 ps in both) must be lowered by the block's
-  early insertion delay at that corner. Each view gives it as the
-  ``min_clock_tree_path`` arc of its clock pin. With the 215 ps of the
-  product's view the bound for ``rst_n`` at SS is about 785 ps, and about
-  618 ps in the speed grade if its insertion delay is the same. The speed
-  grade's own view gives its figure.
+  block's clock pin, so that the latency counts on both sides as it does in
+  the package check. Where the chip keeps ``-ignore_clock_latency``, the
+  bound (for ``rst_n`` 1000 ps in the product and 833 ps in the speed
+  grade, for ``reg_rst_n`` 4000 ps in both) must be lowered by that latency
+  at each corner:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Early clock latency to the synchronizer's first flop
+       - SS
+       - TT
+       - FF
+     * - ``rst_n`` (``clk``), product
+       - 243.6 ps
+       - 180.5 ps
+       - 144.9 ps
+     * - ``rst_n`` (``clk``), speed grade
+       - 252.2 ps
+       - 185.9 ps
+       - 148.7 ps
+     * - ``reg_rst_n`` (``reg_clk``), product
+       - 58.4 ps
+       - 42.6 ps
+       - 33.9 ps
+     * - ``reg_rst_n`` (``reg_clk``), speed grade
+       - 64.9 ps
+       - 47.5 ps
+       - 37.8 ps
+
+  At SS the product's ``rst_n`` bound is then 756.4 ps and the speed
+  grade's 580.8 ps. The latencies were read on each package's netlist,
+  SPEF and functional SDC, one corner a session (release 2.0 record,
+  Rebuild). The ``min_clock_tree_path`` arc of ``clk`` in the views does
+  not serve here: it is the header bus entry stage's latency (129.1 ps at
+  SS in the product), which is clocked ahead of the other registers.
 
 Each timed output has two clock-to-output groups in the views. The one with
 an ``sdf_cond`` holds the early times, as the comment at the top of each view
@@ -323,15 +358,16 @@ says.
 Timing model tolerance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both sides of the timing-view check read the same constraints, derived from the
-package's functional SDC with three changes. Port delays count from the
+Both sides of the timing-view check read the same constraints, derived from
+the package's functional SDC with three changes. Port delays count from the
 clock ports, since the top has no register to refer to. Driving cells are
 left out, as they were when the views were written. Path delays keep the
 clock latency, because a Liberty arc cannot ignore it. Any difference in
 slack is then the model's error. The views hold the block's extracted
 delays as tables of slew and load, so what remains is interpolation at the
-5 fF load and rounding. In the release 1.3 run the largest difference was
-0.76 ps at SS, 0.25 ps at TT and 0.22 ps at FF.
+5 fF load and rounding. The largest difference was 0.83 ps at SS, 0.33 ps
+at TT and 0.39 ps at FF in the product, and 0.56, 0.33 and 0.34 ps in the
+speed grade (``make handoff-check``, ``release-2.0-rebuild``).
 
 The tolerance is 2 ps in both grades. That is more than twice the worst
 difference and 0.2% of the product's period (0.24% of the speed grade's),
@@ -345,14 +381,17 @@ Clocks and resets
 
 * ``clk`` runs at 1.0 GHz in the product and 1.2 GHz in the speed grade,
   and enters on M5 at the centre of the north edge. The block's tree starts
-  at that pin. Its insertion delay at SS is 257.2 ps (release 1.3 run). Its
-  skew, 131.9 ps, counts the header bus's entry register, clocked ahead on
-  purpose; the other flops span 35.9 ps. Since release 1.3 most register
-  groups and every SRAM port sit behind clock gates inside the block
-  (specification, Clocks, scan and floorplan), which changes nothing at the
-  block's clock pin. The chip's tree must reach the pin earlier than the
-  pipes' registers by the insertion delay, which the views give at each
-  corner as clock-tree arcs of the pin.
+  at that pin. Its insertion delay at SS is 265.3 ps in the product and
+  273.7 ps in the speed grade (Speed grades). Sign-off's skew, 119.9 and
+  143.2 ps, counts the header bus's entry register, which is clocked ahead
+  on purpose (its mean arrival at SS is 180.2 and 177.6 ps); the other
+  registers span 33.5 ps (273.0 to 306.5 ps) and 32.3 ps (290.6 to
+  322.9 ps), by the project's clock report on the release 2.0 run. Most
+  register groups and every SRAM port sit behind clock gates inside the
+  block (specification, Clocks, scan and floorplan), which changes nothing
+  at the block's clock pin. The chip's tree must reach the pin earlier
+  than the pipes' registers by the insertion delay, which the views give
+  at each corner as clock-tree arcs of the pin.
 * ``reg_clk`` runs at up to 250 MHz with no phase relation to ``clk``. It
   enters on M5 at the centre of the south edge and has a separate small
   tree.
@@ -370,7 +409,9 @@ Clocks and resets
   ``rst_n`` must be low for at least 32 ``clk`` and 8 ``reg_clk`` cycles.
   ``reg_rst_n`` must be low for at least 64 ``reg_clk`` cycles (256 ns)
   and 160 ``clk`` cycles. Both clocks must run during either reset. Both
-  resets may be asserted together, in either order.
+  resets may be asserted together, in either order. The host keeps
+  ``reg_req`` low while ``reg_rst_n`` is low: a request still held when
+  the register port reset ends is taken as a new transfer.
 * After ``rst_n`` the block initializes its meters for 128 cycles.
   Software then writes the profiles, which have no reset, sets the enable
   bit of CONTROL, and may set the interrupt enable.
@@ -472,17 +513,17 @@ Supply
 
 The block's supply pins are its M9 straps, VDD and VSS side by side and
 1.6 um wide, a pair every 10.8 um, running north to south over the core.
-The chip's grid must strap onto all of them. The block's static drop was
-1.31% on VDD and 1.46% on VSS of 0.63 V at SS in the release 1.3 run,
-against a budget of 3% per rail, and each grade's release 2.0 figure is in
-Speed grades. It is measured from ideal sources on the block's M9 straps,
-so it holds only when all straps are fed.
+The chip's grid must strap onto all of them. The block's static drop at SS,
+of 0.63 V, is 1.56% on VDD and 1.87% on VSS in the product and 1.44% and
+1.53% in the speed grade (Speed grades), against a budget of 3% per rail.
+It is measured from ideal sources on the block's M9 straps, so it holds
+only when all straps are fed.
 
 The two drops add. On each rail a cell in the block sees the chip grid's
 drop at the straps plus the block's drop. If the chip allows a total drop
 of B on a rail at the block's cells, its grid may drop at most B less the
-block's figure at the straps. The supply that a cell sees is reduced by the
-VDD and VSS drops together.
+block's figure at the straps, for the product on VSS B less 1.87%. The
+supply that a cell sees is reduced by the VDD and VSS drops together.
 
 Scan
 ----
@@ -499,7 +540,7 @@ are on no chain, and clock gates take ``scan_en`` as their test enable.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 962 or 963
+     - 963 or 964
      - ``scan_in[0]`` to ``scan_in[14]``, ``scan_out[0]`` to
        ``scan_out[14]``
    * - 15
@@ -521,26 +562,24 @@ and does not follow its length. The pattern generator must take the
 inversion from the netlist or from the ``inverts`` column of the chain
 list. The chain list gives the lengths, traced on the package's netlist.
 
-Since release 1.3 registers whose names end in ``_n`` (``u_hdr.exit_q_n``
-and nine registers of each bank, such as ``p1_word_n``, and
-``u_decide.lookup_length_n``) store the complement of the value that the
-RTL's plain register held. A pattern generator that maps RTL values onto
-flops must load and expect their complement there.
+Registers whose names end in ``_n`` (``u_hdr.exit_q_n`` and nine registers
+of each bank, such as ``p1_word_n``, and ``u_decide.lookup_length_n``)
+store the complement of the value that the RTL's plain register held. A
+pattern generator that maps RTL values onto flops must load and expect
+their complement there.
 
 Power
 -----
 
-The block took 59.1 mW on the workload at SS in the release 1.4 run, of
-which 40.2 mW was in the SRAM macros, as in release 1.3 (99.5 and 75.7 mW
-in release 1.2). Release 2.0's figures for each grade are in Speed
-grades.
-Each SRAM port's clock runs only in the cycles that it reads or writes,
-since the macro view charges every clock edge. This is an estimate. The macros rest on the kit's fakeregfile views, which are typical only, so
-their timing and power are estimates as well. Their power is what their
-Liberty and the specification state, 3 mW for each bank macro and 2 mW
-for the event macro at 1.0 GHz, scaled with the clock to 3.6 and 2.4 mW
-in the speed grade. The flow and sign-off derate the macros by 10% both
-ways, and the package SDCs carry that derate.
+Each grade's power on the workload at SS, with its SRAM share, is in Speed
+grades. Each SRAM port's clock runs only in the cycles that it reads or
+writes, since the macro view charges every clock edge. The macros rest on
+the kit's fakeregfile views, which are typical only, so their timing and
+power are estimates. Their power is what their Liberty and the
+specification state, 3 mW for each bank macro and 2 mW for the event macro
+at 1.0 GHz, scaled with the clock to 3.6 and 2.4 mW in the speed grade. The
+flow and sign-off derate the macros by 10% both ways, and the package SDCs
+carry that derate.
 
 Spare cells
 -----------
@@ -564,26 +603,29 @@ None of these fails a check, but each bears on integration.
 
 * The SRAM views are typical only, so paths through the macros, power and
   drop are estimates.
-* The RTL check of the final netlist is not a full proof: 401 of 45,531
-  compare points rest on random runs of 20,000 cycles (release 1.4 run).
+* The RTL check of the final netlist is not a full proof: 431 of 45,567
+  compare points in the product and 382 in the speed grade rest on random
+  runs of 20,000 cycles (``release-2.0-rebuild``). They are the banks'
+  stage P1 registers after the SECDED decode (corrected word and error
+  flags) and some check bits of the SRAM write data.
 * The equivalence run pairs registers freely and holds ``scan_en`` at 0.
   The scan paths are covered by the shift simulation through all chains,
   not by equivalence.
-* Mutants: over five draws of the sign-off command's mutants check, every
-  survivor that legal stimulus can reach is caught by a bench check.
-  Three others are proved unobservable, and twelve are argued from states
-  that legal stimulus cannot reach (queue entry overflow, the host holding
-  its request, the length of the core reset). The project's run record of
-  the five draws lists them. Four branches stay uncovered, among them the
-  saturation of a 32-bit register counter, which no bench run reaches. In
-  release 1.3 the default draw leaves one new survivor, a constant of a queue slot's
-  clock gate enable, which the combining stage's own check catches; a
-  patch of the same constant fails the system bench in the project's
-  four-state simulator (README).
+* Mutants: sign-off's default draw leaves 6 of 54 mutants alive in both
+  grades (release 2.0 run): two in the combining stage's latest flags, one
+  in the register bridge's start term, two in the combining stage's packet
+  sum and slot enable, and a stuck bit of a bank's SECDED syndrome
+  compare. The last fails the project's SECDED check bench, which the
+  release run did not include. The release 2.0 record and the run record of
+  the mutant survivors give what is known of the others; where they are
+  argued from states that legal stimulus cannot reach (queue entry
+  overflow, the host holding its request), the arguments are not proofs.
+  Four branches stay uncovered, among them the saturation of a 32-bit
+  register counter, which no bench run reaches.
 * DRC ran on 58 of the die's 288 windows, as the sign-off command draws
-  them. It does not judge 14 rules that stock blocks also break, and the
-  release 1.4 run found 43,899 markers in them. The chip's DRC of the merged
-  layout will show them.
+  them. It does not judge 14 rules that stock blocks also break, in which
+  the release 2.0 run found 43,342 markers in the product and 43,426 in
+  the speed grade. The chip's DRC of the merged layout will show them.
 * The gate-level netlist uses ``ICGx8DC_ASAP7_75t_L`` before each SRAM
   clock pin. The kit models its clock gates in RVT only, so a chip
   simulation of the netlist needs a model of that cell; the project's

@@ -157,9 +157,11 @@ Descriptors and decisions
 Each pipe sends at most one descriptor per cycle (``desc_valid[p]`` with
 its meter and length) and gets ``dec_forward[p]`` exactly four cycles
 later. There is no backpressure. An invalid slot gives 0 four cycles later.
-A descriptor is forwarded unless metering is active and its meter was
-suppressed. A forwarded descriptor is charged with one packet and its
-length in bytes while metering is active.
+A descriptor is forwarded unless metering is active, its meter was
+suppressed and its pipe's MONITOR bit is 0. A descriptor is charged with
+one packet and its length in bytes while metering is active and its meter
+is not suppressed, whatever MONITOR says. The specification (Decision
+stage, Monitor mode) gives the cycles in which each of these is read.
 
 Header-metadata bus
 -------------------
@@ -201,7 +203,11 @@ taking five cycles. The specification (Register access, Port timing) gives
 the window for any pair of periods, with one more cycle for each
 synchronizer that resolves late.
 
-No acknowledge is given while either side is in reset.
+``reg_ack`` stays 0 while the register port is in reset, that is while
+its reset synchronizer's output is 0 (specification, Resets). The core
+acknowledges nothing that it decodes in reset, but an acknowledge that it
+gave just before a core reset can still reach ``reg_ack`` after ``rst_n``
+falls.
 
 Register map
 ~~~~~~~~~~~~
@@ -242,7 +248,8 @@ not listed returns 0.
    * - 0x005
      - PROFILE_RANGE
      - RO, write clears
-     - refills whose profile index was ``PROFILES`` or more
+     - refills whose profile index was ``PROFILES`` or more, not counting
+       a refill that reads an uncorrectable word
    * - 0x006
      - ECC_CORRECTED
      - RO, write clears
@@ -299,7 +306,8 @@ an undefined value.
 ECC_INJECT is armed by a write with bit 31 set. The next SRAM write of the
 chosen bank, in a cycle after the decode cycle of that write, has codeword
 bit A flipped, and bit B as well when bit 16 is set (with A equal to B only
-one bit flips). Bit 31 then clears.
+one bit flips). Bit 31 clears at the end of the cycle of that write, so a
+read decoded in that cycle returns it as 1 and a read decoded later as 0.
 Codeword bits 56:0 are the data bits of the meter word and 63:57 the check
 bits.
 
@@ -349,7 +357,8 @@ Colliding requests
      - Returns 0 and changes nothing.
    * - A counter write and a count being added in the same cycle
      - The counter is cleared and then holds the counts added at that
-       edge, which are those of the cycle before.
+       edge, which are those of the cycle before. A write to
+       ECC_LAST_METER likewise keeps a meter loaded at that edge.
    * - A register access during the initialization sweep
      - A non-meter register is served at once. A meter access waits until
        the sweep has ended.
@@ -365,4 +374,7 @@ Colliding requests
    * - A register port reset during a transfer
      - The bridge drops the request, gives no acknowledge for it, and
        issues nothing new until the core has dropped its acknowledge. A
-       write that the core had decoded takes effect.
+       write that the core had decoded takes effect, and a read that it
+       had decoded has its effect (an EVENT read removes its event). The
+       host keeps ``reg_req`` low while ``reg_rst_n`` is low: a request
+       still held when the reset ends is taken as a new transfer.

@@ -106,7 +106,8 @@ Profiles
 ~~~~~~~~
 
 The profile table holds ``PROFILES`` profiles (16 planned, 8 to 24
-accepted) in flops. Each has six fields.
+accepted; the block is built with 8, which ID[7:0] reads) in flops. Each
+has six fields.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +220,7 @@ pins in cycle t gets its decision at ``dec_forward`` in cycle t+4.
   suppression bit ``s``. With ``a`` the metering-active flag and ``m`` the
   pipe's MONITOR bit in cycle t+2, the forward bit is
   ``valid & !(a & s & !m)`` and the charge bit is ``valid & a & !s``.
-  Both are loaded at the end of t+2. Releases 1.0 to 1.4 have no
-  MONITOR, which reads as ``m`` = 0.
+  Both are loaded at the end of t+2.
 * Cycle t+3: the output register beside the pins loads the forward bit at
   the end of t+3 and drives ``dec_forward`` in cycle t+4.
 
@@ -350,9 +350,9 @@ not checked or counted.
 
 An uncorrectable word is never re-encoded. For a charge, a refill or a
 register read, the bank writes the reset word and drops the operation's own
-change, and the meter's slice bit becomes 0. No event is made. A register
-read then returns the reset word. A register write writes its own data as
-usual.
+change, and the meter's slice bit becomes 0. No event is made. Such a
+refill is not counted in PROFILE_RANGE. A register read then returns the
+reset word. A register write writes its own data as usual.
 
 The ECC_INJECT register flips one or two chosen codeword bits of the next
 SRAM write of a chosen bank. The bypass keeps the word as computed, so the
@@ -561,9 +561,10 @@ Register counters saturate at their width. The counts reach the register
 block late in their cycle, so they are registered first. Drops are counted
 in their queue cycle, lost events and ECC results in the W cycle, and
 out-of-range profile indices in the P2 cycle. A count of cycle x is added
-at the end of x+1, and ECC_LAST_METER is loaded then as well. A write to a counter clears it at the end of the decode cycle k, and
-the counts added at that edge (those of cycle k-1) are kept in the new
-value.
+at the end of x+1, and ECC_LAST_METER is loaded then as well. A write to
+a counter clears it at the end of the decode cycle k, and the counts added
+at that edge (those of cycle k-1) are kept in the new value.
+ECC_LAST_METER likewise keeps a meter loaded at that edge.
 
 Resets
 ------
@@ -590,7 +591,9 @@ initialization sweep. Profiles keep their values.
 A register port reset alone clears the request level, ``reg_ack`` and
 ``reg_rdata`` and puts the bridge in WAIT_LOW. The core finishes what it has
 started and drops its acknowledge when it sees the request fall, and the
-bridge issues no new request before the acknowledge has fallen.
+bridge issues no new request before the acknowledge has fallen. The host
+keeps ``reg_req`` low while ``reg_rst_n`` is low, since a request still
+held when the reset ends is taken as a new transfer.
 ``event_irq`` is 0 while the register port is in reset.
 
 Minimum lengths
@@ -629,8 +632,9 @@ Clocks, scan and floorplan
 --------------------------
 
 ``clk`` is one tree from the north pin. Register groups that load in few
-cycles have a clock gate (ICGx1 from synthesis, an ICGx2 once it drives a
-tree branch, test enable ``scan_en``):
+cycles have a clock gate (ICGx1 from synthesis, ICGx2 to ICGx5 in the
+layout, where each drives a tree branch (Clock transition); test enable
+``scan_en``):
 
 .. list-table::
    :header-rows: 1
@@ -663,18 +667,21 @@ tree branch, test enable ``scan_en``):
      - 18
      - the port reads or writes in this cycle
 
-The last five rows came with release 1.3, from the power account of release
-1.2: those groups changed value in a small share of the workload's cycles
-while their flops were clocked in every cycle, and the SRAM view charges
-1.345 pJ for every edge at each clock pin whether the port is used or not.
+The last five rows follow the power account (run record Power account of
+release 1.2): those groups change value in a small share of the workload's
+cycles, so ungated their flops would be clocked in every cycle for
+nothing, and the SRAM view charges 1.345 pJ for every edge at each clock
+pin whether the port is used or not.
+
 A slot's gate takes its enable from registers alone. With count c and n
 arrivals, new entries land in slots below c + n, so slot j may be filled
 only if it is valid or slot j - n is, for some n up to the arrival count,
 and the enable covers every placement with joins and takes included.
 
-The SRAM port gates are balanced with the register tree: each is fed from
-the net above the nearest register leaf and stands in front of its pin, so
-the pin sits as many cells deep as that leaf's flops. A pin loads about as
+The SRAM port gates are balanced with the register tree: each stands in
+front of its pin and is driven by a buffer fed from the input of the
+nearest register leaf's parent, so the pin sits as many cells deep as that
+leaf's flops. A pin loads about as
 much as fifty register clock pins, and on a shared leaf it broke the
 clock-pin slew limit, so the gate is an ICGx8DC, which drives it at about
 38 ps at SS. ``reg_clk`` has its own small tree. In scan shift
@@ -728,19 +735,22 @@ Cell count
 
 The first synthesis counted 75,050 standard cells at 16 profiles and
 71,733 at 8, so a profile costs about 415 cells. Eight, the smallest
-accepted count, comes nearest the planned 53,000 cells. The block stays
-above the plan because about 15,500 of its cells are inverters behind the
-kit's flops, whose only output is inverted, and it stays within the size
-check's allowance of 1.5 times the plan (79,500). With the command
-registers of the register block the synthesized count was 72,139.
+accepted count, comes nearest the planned 53,000 cells.
 
-Release 1.3 takes out what the cell and power accounts of release 1.2
-showed to be free. The header bus exit register, nine registers of each
-bank pipeline and one of the decision stage, 2,136 flops, store the
-complement of their value, so that their readers take QN without the
-inverter that follows it (the library has QN flops only). Each profile
-field has its own clock gate in place of a select in front of every
-profile flop. The synthesized count is 66,937 cells.
+Registers whose readers want their inverse store the complement: the
+header bus exit register, nine registers of each bank pipeline and one of
+the decision stage, 2,136 flops, so that their readers take QN without an
+inverter after it (the library has QN flops only). Each profile field has
+its own clock gate in place of a select in front of every profile flop.
+
+The synthesized count is 66,643 cells in the product and 70,341 in the
+speed grade, which synthesis maps for the shorter period (release 2.0 run).
+The block stays above the plan because it is register-heavy and the kit's
+flops have an inverted output only: of the product's cells, 14,541 are
+flops and 11,697 inverters, 5,872 of them on a flop's QN (synthesized
+netlist of ``release-2.0-rebuild``, release 2.0 record, Rebuild). Both
+counts stay within the size check's allowance of 1.5 times the plan
+(79,500).
 
 Outline
 ~~~~~~~
@@ -749,28 +759,28 @@ The floorplan script sizes the die from the synthesized netlist, with
 every plain flop counted at its scan flop's area since the swap follows
 the floorplan, and with the spare cells that placement adds (below):
 
-* cells 11,051 um2, spare cells 130 um2 and macros 2,481 um2, so the core
-  must hold 13,663 um2 / 0.52 = 26,274 um2;
+* cells 11,023.8 um2, spare cells 130.3 um2 and macros 2,481.2 um2 in the
+  product, so the core must hold 13,635.3 um2 / 0.52 = 26,221.7 um2;
 * the die is 2H by H with a 2.16 um margin for the pins on every side, and
-  ``(2H - 4.32)(H - 4.32) = 26,274`` gives H = 117.9 um, rounded to the
+  ``(2H - 4.32)(H - 4.32) = 26,221.7`` gives H = 117.75 um, rounded to the
   1.08 um grid of four rows;
-* the die is therefore 235.44 by 117.72 um (27,715.0 um2) and the core
-  231.12 by 113.4 um, a starting utilization of 52.1%.
+* the die is therefore 235.44 by 117.72 um (27,716.0 um2) and the core
+  231.12 by 113.4 um (26,209.0 um2), a starting utilization of 52.03%
+  (release 2.0 run).
 
-These are the figures of release 1.4's netlist. The release 2.0 product
-netlist, with MONITOR and the initialization copy, gives the same die and
-core at 52.02%. The speed grade is laid out from the same RTL on this
-outline. Its floorplan reads the product's floorplan DEF for the die and
-the macro places, so its pins, their order and its macros stand where the
-product's do. For the speed grade the floorplan check asks for the
-product's die and rows, and holds the grade's own netlist to at most 56%
-on them.
+The speed grade is laid out from the same RTL on this outline. Its
+floorplan reads the product's floorplan DEF for the die and the macro
+places, so its pins, their order and its macros stand where the product's
+do, and its own netlist (11,507.8 um2 of cells with the spares,
+``release-2.0-rebuild``) fills the core to 53.37% (53.31% by the floorplan
+check). For the speed grade the floorplan check asks for the product's die
+and rows, and holds the grade's own netlist to at most 56% on them.
 
 A step of the grid moves the utilization by about one point, so the
-floorplan check holds it to 52% within half a point, on the floorplan's
-cells and the placed spares. Releases 1.0 to 1.3 kept the die of release
-1.0, 237.6 by 118.8 um, on which the release 1.3 netlist fills only 51.1%
-with its spares, and the check fails on that outline.
+floorplan check holds the product to 52% within half a point, on the
+floorplan's cells and the placed spares (52.02%). It fails on the
+237.6 by 118.8 um outline of releases 1.0 to 1.3, one grid step larger
+(``tests/cases/floorplan_outline_release13.sed``).
 
 The bank row spans y = 41.04 to 74.64 um. Its height is the macros'
 33.6 um, and its position leaves the area above it in proportion to the
@@ -908,69 +918,51 @@ reads the final layout in ``make signoff``, the placement in CI, and fails
 on a layout with one entry flop moved to the middle of the block.
 
 The crossing runs from the entry register to the exit register within one
-cycle, some 225 um. Up to release 1.2 each bit's QN drove the inverter that
-synthesis put there and two more inverters that the timing-driven placement
-and repair added, spread along the crossing (1,761 cells for the 576 bits in
-the release 1.1 run). Since release 1.3 the exit register stores the
-complement (``exit_q_n``), so the entry flop's QN drives the crossing and
-the exit flop's QN drives the port buffer, and neither stage needs the
-inverter that the band table above still leaves room for. The router takes the crossing straight across on the
-horizontal layers, half of its wire on M6 and a third on M4, and on M6
+cycle, some 225 um. The exit register stores the complement (``exit_q_n``),
+so the entry flop's QN drives the crossing and the exit flop's QN drives
+the port buffer, and neither stage needs an inverter after its QN; the band
+table above still leaves room for one. With a plain exit register each
+bit's QN drove the inverter that synthesis put there and two more that
+placement and repair spread along the crossing, 1,761 cells for the 576
+bits (release 1.1 run). The router takes the crossing straight across on
+the horizontal layers, half of its wire on M6 and a third on M4, and on M6
 over the macros, which block M1 to M4.
 
-The entry register is clocked ahead of the mean register arrival. ``hdr_in``
-has a minimum input delay of 0 from the mean arrival and reaches the flop
-through its port buffer, some 12 ps at FF, while the flop needs its late
-clock arrival plus the 8 ps hold uncertainty and about 7 ps of hold time.
-On the tree's own leaves, 7 buffers deep like every register, the entry
-flops were late by some 5 ps on the mean and the data stood 31 ps short,
-which the hold repair filled with 2,617 buffers. Their 19 leaf drivers are
-therefore fed from the tree's first level (``clknet_1_0_0_clk``) through
-one BUFx16f trunk of their own at their centre, so that the stage is four
-buffers deep: about 48 ps ahead of the other flops' mean arrival at FF and
-95 ps at SS (release 1.1 run, project clock report). That
-spends part of the crossing's hold margin (154 ps at FF for bit 300 on the
-tree's leaves, 111 ps after) and of the input setup margin. The 108 um
-wire from the first level to the band limits how early the stage can
-come: the trunk took some 49 ps at FF with that wire at the clock tree
-step. At the clock tree
-step, bit 300's flop was clocked 20 ps later with its leaf fed straight
-from the second level, 8 ps later through one trunk from the second level,
-and the stage 6 ps later with two trunks and larger leaf drivers. With the
-stage that early, the data stood a few picoseconds short of the flow's
-20 ps hold repair margin, and 480 of the 576 bits took one hold buffer
-(release 1.1 run), against 1,423 buffers on the input paths of release
-1.0. Release 1.3 fed the trunk through a buffer of its own, a twin of
-the first-level buffer on the net above it, placed halfway to the trunk.
-Hung on the first-level net itself, the trunk's long wire pushed that net
-over the ECO's slew mark, and the buffer that the ECO split off put 43 ps
-into the entry clock, so that the stage came back to the mean arrival and
-every bit needed hold buffers. Since release 1.4 the trunk's wire starts
-at a twin of the tree's root, beside it on the clock port's net, and a
-twin of the first-level buffer stands halfway from there to the trunk, so
-the stage keeps four buffers and the tree's root net no longer carries
-the wire to the west band. Release 1.4 found the branch's start by
-counting four buffers up from the leaves. Once the tree grew to eight
-levels that count started it one buffer below the root, some 14 ps later
-at FF, and 311 bits of the product and 543 of the speed grade took hold
-buffers. In release 2.0 the branch starts at the clock port, and its
-stage leads the mean arrival by about 57 ps at FF. No ``hdr_in`` bit then
-needs a hold buffer, with about 24 ps of hold slack at FF, and the input
-setup keeps 272.5 ps at SS in the product and 97.1 ps in the speed grade
-(clock tree development runs). The nets from the ``hdr_in`` pins to the
-entry flops are kept out of the hold repairs on estimated wires, which read
-these paths up to 23 ps apart from one step to the next, and are opened to
-the ECO, which repairs them on extracted wires if they need it. The
-sign-off configuration lists the entry register as clocked apart for pin
-timing.
+The entry register is clocked ahead of the mean register arrival.
+``hdr_in`` has a minimum input delay of 0 from the mean arrival and reaches
+the flop through its port buffer, some 12 ps at FF, while the flop needs
+its late clock arrival plus the 8 ps hold uncertainty and about 7 ps of
+hold time. On the tree's own leaves, as deep as every other register, the
+data stood 31 ps short, which the hold repair filled with 2,617 buffers
+(release 1.1 development run). The stage's leaf drivers are therefore fed
+through one BUFx16f trunk of their own at their centre. The trunk's wire
+starts at a twin of the tree's root, beside it on the clock port's net, and
+a twin of the first-level buffer stands halfway from there to the trunk, so
+the stage is four buffers deep and the root net does not carry the 108 um
+wire to the west band. That wire limits how early the stage can come. The
+stage leads the mean register arrival by about 57 ps at FF (clock tree
+development runs), and at SS by 114 ps in the product (entry mean 180.2 ps
+against 294.2 ps) and 126 ps in the speed grade (177.6 against 303.1 ps).
+No ``hdr_in`` bit needs a hold buffer: the worst ``hdr_in`` hold at FF is
++18.0 ps in the product and +24.6 ps in the speed grade, and the worst
+input setup at SS +276.5 ps and +96.1 ps (release 2.0 run, ``make
+bus-figures`` and the project's clock report). A branch that starts one
+buffer below the root comes some 14 ps later at FF, and then 311 bits of
+the product and 543 of the speed grade took hold buffers (speed grade
+development record). The nets from the ``hdr_in`` pins to the entry flops
+are kept out of the hold repairs on estimated wires, which read these paths
+up to 23 ps apart from one step to the next, and are opened to the ECO,
+which repairs them on extracted wires if they need it. The sign-off
+configuration lists the entry register as clocked apart for pin timing.
 
 The exit register stays on the tree's own leaves, near the mean arrival.
 ``hdr_out`` has a minimum output delay of 0 from the mean, so the exit
 flop's early arrival plus its clock-to-output must stay 8 ps past the
-mean's late arrival: with the flop at the mean, its clock-to-output of
-some 40 ps at FF covers that without buffers (worst output hold +54.1 ps
-at FF in the release 1.1 run), and the output setup keeps at least
-+249.5 ps at SS.
+mean's late arrival: with the flop at the mean, its clock-to-output of some
+40 ps at FF covers that without buffers. The worst ``hdr_out`` hold at FF
+is +48.5 ps in the product and +40.6 ps in the speed grade, and the worst
+output setup at SS +273.7 ps and +149.9 ps (release 2.0 run, ``make
+bus-figures``).
 
 Timing
 ~~~~~~
@@ -1109,13 +1101,15 @@ must stay at or below 68 ps. The limit is 60 ps, 6% of the product's 1 ns
 period and 7.2% of the speed grade's 833 ps, which holds every pin under
 53 ps at TT.
 
-The tree of the first full pass broke the limit only on its trunk, where
-the level-5 BUFx4s drove their leaf buffers at 63 to 80 ps: read by the
-clock report at SS, the final layout of the recorded second-pass run had
-195 pins over, the worst at 79.8 ps. With the limit in the SDC, the tree
-builder sizes the trunk for it and aims the leaves at 46 ps. Each SRAM
-buffer takes the cell of its leaf's driver, but at least a BUFx8, since a
-BUFx4 leaf driver would take the 25 fF pin to 86 ps.
+A tree sized without the limit breaks it on its trunk: in the second-pass
+run the level-5 BUFx4s drove their leaf buffers at 63 to 80 ps, and the
+final layout had 195 pins over at SS, the worst at 79.8 ps (project clock
+report). With the limit in the SDC the tree builder sizes the trunk for it,
+and it aims at 50 ps on the register clock pins (below). The ICGx8DC in
+front of each SRAM clock pin is driven by a buffer of its own, the cell of
+its leaf's driver but at least a BUFx8: hung straight on the net above a
+register leaf, with the wire to the macro, the gate's 5.7 fF clock pin read
+105 ps at SS.
 
 The sign-off command does not judge this limit: its timer applies the
 ``-clock_path`` value only to ideal clock pins, and reads propagated clock
@@ -1133,28 +1127,32 @@ over the mark a buffer of their own at their centre. That adds one
 buffer's delay to those branches, some 30 ps at SS, which the ECO's hold
 and setup repair then sees.
 
-Release 1.4 keeps every clock pin at least 5 ps under the limit at SS.
-Three changes hold it there (outline and spares run record):
+Every clock pin stays at least 5 ps under the limit at SS: the worst is
+53.7 ps in both grades (release 2.0 run, project clock report). Four
+choices hold it there (outline and spares run record, speed grade
+development record):
 
-* A register clock gate drives its branch as an ICGx2. An ICGx1 driving
-  the branch's BUFx16f reached 58.3 ps in release 1.3. The gates are
-  upsized after the tree is built and before its last balancing, which
-  then sees their delay. Upsized before the tree, they changed its
-  clustering and left SRAM clock buffers at 81.7 ps.
+* A register clock gate drives its branch as an ICGx2 or larger. An ICGx1
+  driving the branch's BUFx16f reached 58.3 ps (release 1.3 run). The
+  gates are upsized before the tree, so that the builder balances the
+  gated branches on the cell that stays.
+* After the tree, each gated branch's gate and first buffer are sized,
+  one branch at a time, to the pair that brings the branch's registers
+  nearest the mean arrival of the ungated registers at SS, within a 45 ps
+  slew mark at the gate and the buffer. Branches within 3 ps of that mean
+  are left as they are.
 * The tree aims at 50 ps on the register clock pins. Aimed at 60 ps, its
   level-1 to level-3 nets read 59 to 65 ps once routed.
 * The entry stage's trunk is fed from a root of its own beside the
-  tree's root, through a twin of the branch buffer halfway to the trunk.
-  Fed from the tree's root net, that net ran some 140 um and read 56.9 to
-  79 ps at its far end.
+  tree's root (Header bus). Fed from the tree's root net, that net ran
+  some 140 um and read 56.9 to 79 ps at its far end.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 Both modes have the same eight exceptions, all between the two clocks or
 from an unclocked reset pin. The endpoint counts are those of the release
-run's exception audit at SS, in each mode: 164 a mode, 328 in all, where
-the second-pass run had 6,900.
+2.0 run's exception audit at SS, in each mode: 164 a mode, 328 in all.
 
 .. list-table::
    :header-rows: 1
@@ -1208,12 +1206,12 @@ the second-pass run had 6,900.
      - 16
      - See below.
 
-Until the command registers came in, the hold registers fed the profile
-table, the configuration group and the counters directly, and the
-``reg_clk`` to ``clk`` bound covered 1,689 endpoints spread over the
-centre column. The core now copies the held request once, so the crossing
-ends at 45 command flops beside the synchronizer, and every other endpoint
-is timed as a normal ``clk`` path.
+The core copies the held request once into its command registers, so the
+crossing ends at 45 command flops beside the synchronizer, and every other
+endpoint is timed as a normal ``clk`` path. Without them the hold
+registers would feed the profile table, the configuration group and the
+counters directly, and the ``reg_clk`` to ``clk`` bound would cover 1,689
+endpoints spread over the centre column (second-pass run).
 
 The layout flow leaves ``scan_en`` free (``SCAN_EN_FREE``) so that shift
 paths get hold repair, and that makes a path from ``scan_en`` through each
@@ -1226,29 +1224,31 @@ sign-off never sets it, so it removes no path that sign-off times.
 RTL freeze
 ----------
 
-The RTL is frozen at the profile count of 8, with the outline of the first
-full pass through sign-off: a die of 237.6 by 118.8 um (28,226.9 um2) and a
-core of 233.28 by 114.48 um. Coverage (100% of lines, 98.6% of
-branches) and the mutant bars pass. A later RTL change needs a reason from a
-report, a review or a failing test. One change followed: the command
-registers of the register block, for the exception audit's 1,689 crossing
-endpoints (see Timing exceptions). The synthesized netlist grew from 71,733
-to 72,139 cells and the outline stayed the same.
+The RTL is frozen at the profile count of 8. A change needs a reason from
+a report, a review or a failing test, and the locked system bench must
+pass on it. The RTL holds these changes made after the freeze; the run
+records give each one's figures:
 
-Release 1.3 changed the RTL for power and area with the function
-unchanged: the clock gates of Clocks, scan and floorplan from the power
-account, the stored complement and the profile field gates from the cell
-account (Cell count). The locked system bench passes, the registers that
-store the complement are proved equal to the old ones register by register
-(polarity proofs), and a testbench of the combining stage checks the queue
-slot gates at every fill level. The outline stayed the same.
+.. list-table::
+   :header-rows: 1
 
-Release 1.4 keeps the RTL of release 1.3. It sizes the outline again on
-that netlist with the spare cells (Outline) and adds the spares in
-placement, so the die shrank to 235.44 by 117.72 um (27,715.0 um2).
-
-Releases 1.5 and 1.6 added MONITOR as a metal-only change on release 1.4's
-layers. Release 2.0 carries it in the RTL (Monitor mode), and adds the
-register block's copy of the initialization counter for the speed grade's
-timing (Initialization). Both grades are built from that RTL, and the
-outline stayed the same.
+   * - Change
+     - Reason
+     - Further check
+   * - Command registers of the register block (Register access)
+     - the exception audit's 1,689 crossing endpoints (Timing exceptions)
+     - none
+   * - Clock gates (Clocks, scan and floorplan)
+     - the power account
+     - the combining stage bench drives the queue slot gates at every
+       fill level
+   * - Stored complement and profile field gates (Cell count)
+     - the cell account
+     - the polarity proofs, register by register against a plain copy
+   * - MONITOR (Monitor mode)
+     - a change of the specification
+     - the monitor checks of the bench and four faulty copies
+   * - Register block's copy of the initialization counter
+       (Initialization)
+     - the speed grade's placement timing (Timing)
+     - none

@@ -41,6 +41,13 @@ Runs named here
      - ``8054a1b``
      - The same command from a new clean checkout
      - SIGNOFF PASS saurashtra_sc (29 passed) and SIGNOFF PASS saurashtra_sc_1200 (29 passed), pending lists empty
+   * - ``release-2.0-rebuild``
+     - ``8054a1b``
+     - The same command from a new clean checkout, after the release, to
+       read figures that the release record did not keep (Rebuild)
+     - SIGNOFF PASS saurashtra_sc (28 passed) and SIGNOFF PASS
+       saurashtra_sc_1200 (28 passed), ``lock`` not applicable; the
+       sign-off figures equal those of ``release-2.0``
    * - ``ci-2.0``
      - ``c4555ef``
      - ``.ci/run`` from a clean clone with an empty ``HOME``
@@ -681,3 +688,136 @@ Full SHA-256 of the files above:
      - ``tb/sc_model.sv patched by eco/monitor_bench.patch``
      - ``6919f6211a94599faf69da08c262cb7aeea1c0fe1f52511539aba93151dbfabc``
      - yes
+
+Rebuild
+-------
+
+The release run's build folder was not kept, and this record did not give
+each rail's static drop, the timing-view differences, the scan chain
+lengths, the RTL check's random points or the reset synchronizers' clock
+latency. ``release-2.0-rebuild`` built the release commit again to read
+them: ``env -u MAKEFLAGS make release SIGNOFF_ARGS=--record
+RELEASE_CORES=7`` in a clean clone of ``8054a1b``, from 12:05 to 13:08
+(63 minutes) with nothing else running, exit 0. Both grades ended in
+SIGNOFF PASS with 28 checks passed; ``lock`` found no locked copies beside
+the clone's folder and was not applicable, where ``release-2.0`` passed it.
+Every project and package check passed and failed on its bad input, and
+``make rtl-checks`` passed.
+
+The run rewrote ``runs/signoff.csv`` in its clone, and the file it wrote
+equals the one that ``release-2.0`` wrote (``diff``, no difference): the
+synthesized cells, cell area, power, setup and hold slack, timed and
+excepted endpoints and wire length of both grades are the same to the
+last digit. The figures below are read from this run and stand for the
+release on that ground. The release run's package hashes were not kept,
+so the packages are tied to it by these figures and not by file hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, read from ``release-2.0-rebuild``
+     - 1.0 GHz
+     - 1.2 GHz
+   * - Static IR drop at SS on VDD, on VSS (sign-off's ``ir`` logs)
+     - 1.56%, 1.87%
+     - 1.44%, 1.53%
+   * - Timing views against the block, largest difference at SS, TT, FF
+       (``make handoff-check``)
+     - 0.83, 0.33, 0.39 ps
+     - 0.56, 0.33, 0.34 ps
+   * - Scan chains on ``clk``, flops a chain (package chain list)
+     - 963 (10 chains), 964 (5)
+     - 963 (10 chains), 964 (5)
+   * - Scan chain on ``reg_clk``
+     - 81
+     - 81
+   * - RTL check points on random cycles (sign-off's ``rtl`` note)
+     - 431 of 45,567: 378 stage P1 registers after the SECDED decode and
+       53 SRAM write-data bits
+     - 382 of 45,567, of the same kinds
+   * - Synthesized netlist: flops, inverters, inverters on a flop's QN
+     - 14,541, 11,697, 5,872
+     - 14,541, 12,570, 5,981
+   * - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in
+       the SS view, lowest input slew
+     - 129.1, 263.3 ps
+     - 125.7, 279.7 ps
+
+The inverter counts come from a short script run on the synthesized
+netlists that counts INV cells and those whose input is a flop's QN; it is
+not part of the project.
+
+The reset synchronizers' clock latency was read on each grade's package
+(``saurashtra_sc.v``, ``saurashtra_sc.spef``, ``saurashtra_sc_func.sdc``)
+with the corner's reduced libraries and the macros' views, one corner a
+session, in the layout tool's timer: the early and late arrival of the
+clock at the first flop of each reset synchronizer. These sessions are not
+a make target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin of the first synchronizer flop, early / late arrival
+     - SS
+     - TT
+     - FF
+   * - ``u_reset_sync.sync_q[0]`` (``clk``), 1.0 GHz
+     - 243.6 / 292.3 ps
+     - 180.5 / 214.0 ps
+     - 144.9 / 170.5 ps
+   * - ``u_reset_sync.sync_q[0]`` (``clk``), 1.2 GHz
+     - 252.2 / 297.9 ps
+     - 185.9 / 217.6 ps
+     - 148.7 / 173.1 ps
+   * - ``u_bridge.u_reset_sync.sync_q[0]`` (``reg_clk``), 1.0 GHz
+     - 58.4 / 71.2 ps
+     - 42.6 / 51.6 ps
+     - 33.9 / 40.4 ps
+   * - ``u_bridge.u_reset_sync.sync_q[0]`` (``reg_clk``), 1.2 GHz
+     - 64.9 / 79.9 ps
+     - 47.5 / 57.7 ps
+     - 37.8 / 45.4 ps
+
+At SS in the product the path from ``rst_n`` to that flop takes 28.5 ps and
+its setup 13.4 ps against the 1,000 ps bound. The views' setup arc of
+``rst_n`` holds these less the early latency (about -188 ps rising and
+-200 ps falling at the lowest slews), so a chip that reads the arc under
+``set_max_delay -ignore_clock_latency`` is optimistic by the early
+latency, 243.6 ps, and not by the views' ``min_clock_tree_path`` of
+129.1 ps, which is the header bus entry stage's. The integration notes
+gave that arc as the correction until this run; they now give the
+latencies above.
+
+Package files of this run (SHA-256, first 12 digits). The GDS carries its
+write date, so its hash changes from one build to the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 1.0 GHz
+     - 1.2 GHz
+   * - ``saurashtra_sc.lef``
+     - ``4f22cde18227``
+     - ``4f22cde18227``
+   * - ``saurashtra_sc.v``
+     - ``df2af82866b1``
+     - ``92d99ec9fa42``
+   * - ``saurashtra_sc.spef``
+     - ``90d6a60e57ee``
+     - ``48c5a1efb690``
+   * - ``saurashtra_sc_SS.lib``
+     - ``eb100e7ef3e1``
+     - ``38ce6a06c695``
+   * - ``saurashtra_sc_TT.lib``
+     - ``7113766759cb``
+     - ``8caf87069126``
+   * - ``saurashtra_sc_FF.lib``
+     - ``d1a486cd52d5``
+     - ``b5f47cd808bf``
+   * - ``saurashtra_sc_func.sdc``
+     - ``f00f6d7984d1``
+     - ``43f00bfebe1d``
+   * - ``saurashtra_sc_shift.sdc``
+     - ``243ba8966726``
+     - ``f7947825d9bd``

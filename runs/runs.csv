@@ -43,3 +43,4 @@ release-2.0-trial,make release from a clean checkout (stopped: disk full),,,,,,,
 release-2.0-first,make release from a clean checkout (product PASS; speed grade clocks failed on port skew 60.1 ps),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
 ci-2.0,.ci/run from a clean clone with an empty HOME (ci: 12 passed),,,,,,,c4555ef,2026-12-26,2026-12-26-release-2.0.rst
 release-2.0,make release from a clean checkout (both grades SIGNOFF PASS),0.052 / 0.034,0.000,0.012 / 0.009,306 / 286 (global route),0,12010.0 / 12447.2,8054a1b,2026-12-26,2026-12-26-release-2.0.rst
+release-2.0-rebuild,make release from a new clean checkout after the release (both grades SIGNOFF PASS; sign-off figures equal release-2.0's),0.052 / 0.034,0.000,0.012 / 0.009,306 / 286 (global route),0,12010.0 / 12447.2,8054a1b,2026-12-26,2026-12-26-release-2.0.rst

@@ -34,6 +34,25 @@ secded-check-bad`, in CI and `make rtl-checks`, run on its own and not in
 the release run), the layout pictures drawn from the release run, run
 records and documents.
 
+A second clean build of the release commit, `release-2.0-rebuild` (same
+command, 63 minutes, exit 0), ended in SIGNOFF PASS for both grades with
+28 checks passed (`lock` had no locked copies beside its folder) and
+wrote a `runs/signoff.csv` equal to the release run's, so every recorded
+sign-off figure of both grades was reproduced. It supplies the figures
+that the release record had not kept: each rail's static drop, the
+timing-view differences, the scan chain lengths, the RTL check's random
+points and the clock latency of the reset synchronizers (release 2.0
+record, Rebuild). The specification, the interface note and the
+integration notes were then brought to the block as built and to these
+figures: the register port's acknowledge around a core reset, the charge
+and forward rules with MONITOR, `ECC_LAST_METER` and `ECC_INJECT` timing,
+`PROFILE_RANGE` on an uncorrectable refill, `reg_req` during a register
+port reset, the built profile count, each grade's power, drop and clock
+figures, and the reset bound for a chip that ignores clock latency, which
+the notes had tied to the views' smallest clock-tree arc (129.1 ps at SS,
+the header bus entry stage's) where the reset synchronizer's own latency
+(243.6 ps) is the one that counts.
+
 ### Releases
 
 Each release was signed off by one run from a clean checkout of its commit.
@@ -156,7 +175,7 @@ the macros.
 | Clock pins at SS | at least 5 ps under 60 ps | 53.7 ps worst (TT 38.5 ps) | 53.7 ps worst | met |
 | Port skew | sign-off's bar (50 and 41.7 ps) | 15.1 ps | 23.1 ps | met |
 | SLVT share | at most 35% of instances | 7.6% | 11.4% | met |
-| IR drop | 3% per rail | 1.87% | 1.53% | met |
+| IR drop | 3% per rail | 1.87% (VSS; VDD 1.56%, `release-2.0-rebuild`) | 1.53% (VSS; VDD 1.44%, `release-2.0-rebuild`) | met |
 | Power at SS on the workload | reported | 59.36 mW (logic 19.17 mW), 14.84 pJ per descriptor | 76.26 mW (logic 24.63 mW), 15.88 pJ per descriptor | reported |
 | `hdr_in` hold buffers | at most 58 | 0 (hold +18.0 ps at FF, setup +276.5 ps at SS) | 0 (hold +24.6 ps at FF, setup +96.1 ps at SS) | met |
 | Global routing overflow | none before detailed routing | 306 tracks | 286 tracks | missed |
@@ -519,8 +538,10 @@ Known weaknesses, none of which fails a check:
   on the release 1.1 RTL every survivor that legal stimulus can reach is
   caught by a bench check, three are proved and twelve are argued
   (`runs/2026-12-24-mutant-survivors.rst`). The arguments are not proofs.
-* The RTL check of each final netlist is not a full proof: some SRAM
-  write-data points rest on random runs (release record). The project's
+* The RTL check of each final netlist is not a full proof: 431 compare
+  points of 45,567 in the product and 382 in the speed grade rest on
+  random runs, the banks' stage P1 registers after the SECDED decode and
+  some check bits of the SRAM write data (`release-2.0-rebuild`). The project's
   equivalence run pairs registers freely and holds `scan_en` at 0.
 * The sign-off command does not judge the SDC's clock transition limit at
   SS; it reads propagated clock pins against the Liberty limit. The
