@@ -486,20 +486,16 @@ its side of hold directly.
   entry register. Each bit crosses the block once, from entry to exit, in
   the cycle between.
 * The parsers keep their 500 ps before ``hdr_in`` and the packet buffer
-  its 500 ps after ``hdr_out``. The block's share of each end is now a few
-  microns of wire and fixed by the floorplan rather than by where a flop
-  landed: in the release 1.3 run every ``hdr_in`` bit has at least
-  +276.0 ps (median +293.8 ps) of setup slack at SS against the 500 ps
-  input delay, and every ``hdr_out`` bit at least +284.8 ps (median
-  +341.3 ps) against the 500 ps output delay. With minimum delays of 0 on
-  both, hold at FF holds with at least +16.9 ps at the inputs, with no hold
-  buffer, and at least +46.7 ps at the outputs.
-* The entry register is clocked ahead of the block's mean register
-  arrival, by about 56 ps at FF and about 108 ps at SS (late arrivals against
-  the other flops' mean, release 1.3 run), so that ``hdr_in``'s hold
-  needs no buffer. Port budgets still count from the mean arrival, as
+  its 500 ps after ``hdr_out``, with minimum delays of 0 on both. The
+  block's share of each end is a few microns of wire, fixed by the
+  floorplan rather than by where a flop lands. The entry register is
+  clocked ahead of the block's mean register arrival, so that ``hdr_in``'s
+  hold needs no buffer. Port budgets still count from the mean arrival, as
   the package SDCs state, and the views carry the early latency in their
-  ``hdr_in`` arcs.
+  ``hdr_in`` arcs. The specification (Header bus) gives each grade's
+  worst setup slack at SS and hold slack at FF of ``hdr_in`` and
+  ``hdr_out`` from the release 2.0 run, whose packages are handed over,
+  and the entry register's lead over the mean arrival.
 * In shift mode both clocks run at 10 ns and each port has 40% of the
   period. In functional mode the scan ports on ``clk`` have 40% of the
   core period, 400 ps in the product and 334 ps in the speed grade, and

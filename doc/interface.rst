@@ -203,11 +203,12 @@ taking five cycles. The specification (Register access, Port timing) gives
 the window for any pair of periods, with one more cycle for each
 synchronizer that resolves late.
 
-``reg_ack`` stays 0 while the register port is in reset, that is while
-its reset synchronizer's output is 0 (specification, Resets). The core
-acknowledges nothing that it decodes in reset, but an acknowledge that it
-gave just before a core reset can still reach ``reg_ack`` after ``rst_n``
-falls.
+``reg_ack`` is 0 from the third rising edge of ``reg_clk`` after
+``reg_rst_n`` falls until the register port reset ends. Before that edge it
+can still rise once, for a transfer that the bridge completed before its
+reset took effect (specification, Resets). The core acknowledges nothing
+that it decodes in reset, but an acknowledge that it gave just before a
+core reset can still reach ``reg_ack`` after ``rst_n`` falls.
 
 Register map
 ~~~~~~~~~~~~
@@ -372,8 +373,9 @@ Colliding requests
        holds the request. Otherwise the bridge has taken the acknowledge
        and completed it.
    * - A register port reset during a transfer
-     - The bridge drops the request, gives no acknowledge for it, and
-       issues nothing new until the core has dropped its acknowledge. A
+     - The bridge drops the request and, from the third rising edge of
+       ``reg_clk`` after ``reg_rst_n`` falls, gives no acknowledge for it,
+       and issues nothing new until the core has dropped its acknowledge. A
        write that the core had decoded takes effect, and a read that it
        had decoded has its effect (an EVENT read removes its event). The
        host keeps ``reg_req`` low while ``reg_rst_n`` is low: a request

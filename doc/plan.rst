@@ -593,8 +593,11 @@ A register port reset alone clears the request level, ``reg_ack`` and
 started and drops its acknowledge when it sees the request fall, and the
 bridge issues no new request before the acknowledge has fallen. The host
 keeps ``reg_req`` low while ``reg_rst_n`` is low, since a request still
-held when the reset ends is taken as a new transfer.
-``event_irq`` is 0 while the register port is in reset.
+held when the reset ends is taken as a new transfer. The register port is
+in reset in each ``reg_clk`` cycle in which its synchronizer output is 0,
+and its registers take their reset values at the end of the first such
+cycle, so ``reg_ack``, ``reg_rdata`` and ``event_irq`` are 0 from the third
+rising edge of ``reg_clk`` after ``reg_rst_n`` falls.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -42,16 +42,7 @@ sign-off figure of both grades was reproduced. It supplies the figures
 that the release record had not kept: each rail's static drop, the
 timing-view differences, the scan chain lengths, the RTL check's random
 points and the clock latency of the reset synchronizers (release 2.0
-record, Rebuild). The specification, the interface note and the
-integration notes were then brought to the block as built and to these
-figures: the register port's acknowledge around a core reset, the charge
-and forward rules with MONITOR, `ECC_LAST_METER` and `ECC_INJECT` timing,
-`PROFILE_RANGE` on an uncorrectable refill, `reg_req` during a register
-port reset, the built profile count, each grade's power, drop and clock
-figures, and the reset bound for a chip that ignores clock latency, which
-the notes had tied to the views' smallest clock-tree arc (129.1 ps at SS,
-the header bus entry stage's) where the reset synchronizer's own latency
-(243.6 ps) is the one that counts.
+record, Rebuild).
 
 ### Releases
 
